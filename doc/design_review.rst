@@ -1,0 +1,104 @@
+auckland-tic design review
+==========================
+
+The plan was reviewed before design work by readers who had no part in it and were given only the requirements, the plan and the limits. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second reading of the plan later added R1 to R4. The last column names the testbench run (``+test=NAME``) or flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR1
+     - serious
+     - ``run`` falls while streaming. The ``out`` region's last edge leaves ``out_vld`` at 1, so a long stop shows one pair many times, and the pair is shown again after the restart.
+     - ``out_vld`` is a flop on the ungated east branch, cleared whenever the ``out`` gate is closed.
+     - ``workload``: no valid pair while stopped, no pair repeated, latency equal after the restart
+   * - DR2
+     - serious
+     - Power-up with ``run`` low. Every gate is closed during reset, so synchronous resets never act and ``out_vld`` and the snapshot state are unknown.
+     - ``run_q`` and the region enables reset to 1, so every gate is open during reset, and ``rst_core_n`` is held for at least four cycles.
+     - four-state Icarus reset simulation with ``run`` low; ``reset_core``
+   * - DR3
+     - serious
+     - The first transform after a start reads unwritten frame-delay words, equalizer history or samples from before a stop, and every bin mixes them.
+     - The first frame after every start is never valid. ``restart`` clears the valid bit of every frame in flight. The model does the same.
+     - ``workload`` (restart, bit-exact after it); gate-level runs from random starts
+   * - DR4
+     - serious
+     - At power-up every coefficient set is undefined, and output weighted by undefined words would be marked valid.
+     - A loaded flag for each set, cleared by core reset and set by an apply. Each frame's valid bit takes the flag of the set that weighted it.
+     - ``boot``: no valid pair until the apply
+   * - DR5
+     - serious
+     - A toggle handshake with both sides at 1: ``apb_presetn`` alone sends a phantom command, and ``rst_core_n`` alone repeats the last one.
+     - Four-phase request and acknowledge, idle at 0. The core acts only on a rising request while its acknowledge is low, and its request history resets to "seen". ``rst_core_n`` is synchronized into ``pclk``, so commands during a core reset get ``apb_pslverr`` at once.
+     - ``reset_core``, ``reset_apb``: each reset in the middle of a command, an access in the first cycle after the release
+   * - DR6
+     - serious
+     - A write to an idle set is accepted on the edge where ``run_q`` falls. The ``cor`` gate closes before the access, so the write is lost, or ``apb_pready`` waits for the whole stop.
+     - The access is held in ungated control with a four-phase handshake to the region, so a stop delays it and never loses or repeats it. A command that meets the fall of ``run_q`` is refused.
+     - ``coef_switch``: command in the cycle ``run`` falls; read-back after the restart
+   * - DR7
+     - serious
+     - ``rst_adc_n`` alone zeroes the write pointer while the read pointer stands elsewhere, so stale words are read as new pairs.
+     - Each fast reset is synchronized into the other fast domain. Both pointers are held at zero until both are released, and the stream restarts as after a full reset.
+     - ``reset_adc``, ``reset_core``
+   * - DR8
+     - serious
+     - The intake reads a pair in the first cycle that its pointer is visible, so a late pointer update moves latency by a cycle, and the two FIFOs may start a cycle apart.
+     - Both FIFOs start together once both hold four words and are then read every cycle. Empty or full afterwards sets a sticky error and restarts the stream.
+     - ``fifo``: several phases and a drift; latency equal across resets at each phase
+   * - DR9
+     - serious
+     - Insertion at SS adds up to about 340 ps against 350 ps, where the plan had 240 ps.
+     - Budget of 120 ps trunk, 45 ps gate and at most 150 ps local tree. The trunk is on double-width M6 and M7 with large buffers and is timed alone at floorplan. A region needing more than three buffer levels gets a second ICG cell.
+     - clock report after floorplan (trunk) and after the tree (every region)
+   * - DR10
+     - serious
+     - Regions of 420 and 2,500 sinks differ by 60 to 75 ps, and one ungated branch serving both ends adds 55 ps. The port registers must sit near the mean.
+     - One insertion target for every region, shallow regions padded at the gate output. The ungated branch is split west and east. The ``run`` register is at the east port.
+     - clock report per region; sign-off clocks check on the port registers
+   * - DR11
+     - serious
+     - Four copies repeat every 78 µm against a 50 µm bump grid, so one copy has a single bump row for each rail and its drop doubles.
+     - IR is judged with the feed points of the worst offset, and the grid is sized to read under 2.5% there.
+     - sign-off ``ir`` with those sources
+   * - DR12
+     - minor
+     - Four coefficient RAMs per edge leave 9 µm pin channels that input flops, hold buffers and output flops fill before the pin escapes.
+     - Read flops and the 8:1 multiplexer sit in the central channel, and blockages are kept off the hold-buffer rows.
+     - congestion map at the first placement
+   * - DR13
+     - minor
+     - ``adc_d1`` at +511 with an offset of -1 LSB gives 2048 quarter LSB, which wraps to -2048.
+     - The intake output saturates at 12 bits.
+     - ``full_scale``
+   * - DR14
+     - minor
+     - A snapshot capture that meets a stop cannot hold 1,536 consecutive samples.
+     - The capture is abandoned and reported in STATUS, and the host arms it again.
+     - ``snapshot``: stop during a capture
+   * - R1
+     - serious
+     - With an 8-entry FIFO the pointer synchronizers' delay leaves the overflow check seeing seven or eight words while the FIFO holds about six, so a healthy stream is restarted.
+     - Each FIFO has 16 entries with 5-bit Gray pointers, and the start level stays at four words. Latency does not change.
+     - ``fifo``: drift in both directions, no false error at steady phases
+   * - R2
+     - serious
+     - A fall of ``run`` during a memory command holds ``apb_pready`` low for the whole stop, and an apply while stopped waits for a frame boundary that cannot come.
+     - An APB command transfer ends once the ungated control has accepted or refused it. Progress shows in STATUS.MEM_BUSY. An apply while ``run`` is low is accepted at once and taken at the first frame starts after the restart.
+     - ``coef_switch``: command before a stop, apply while stopped
+   * - R3
+     - serious
+     - ``out_vld`` follows the loaded flag of the set in use at the output, so frames weighted by an unwritten set are marked valid after a switch, and good frames are dropped after a switch to an unloaded set.
+     - The correction unit samples the loaded flag of the set that weights each frame, and the flag travels with the frame to the output.
+     - ``boot``, ``coef_switch``
+   * - R4
+     - serious
+     - With the ``clk_adc`` edge inside the synchronizer's resolving window, latency can differ by one cycle between two resets at the same phase.
+     - A phase detector picks the ``clk_core`` edge farther from the write-pointer change for the start decision, and the choice is kept through both fast resets.
+     - ``fifo``: a phase jittering around the ``clk_core`` edge, latency equal across resets

@@ -1,0 +1,343 @@
+auckland-tic interface
+======================
+
+This is what is seen at the ports and registers of ``auckland_tic``. The block's function, formats and latency are in the specification (``doc/spec.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Edge
+     - Description
+   * - ``clk_core``
+     - in
+     -
+     - west
+     - 1.0 GHz core clock
+   * - ``clk_adc``
+     - in
+     -
+     - west
+     - 1.0 GHz converter clock, mesochronous with ``clk_core``
+   * - ``pclk``
+     - in
+     -
+     - east
+     - 100 MHz APB clock, asynchronous
+   * - ``rst_core_n``
+     - in
+     - async
+     - west
+     - core reset, active low, held at least four ``clk_core`` cycles
+   * - ``rst_adc_n``
+     - in
+     - async
+     - west
+     - converter-side reset, active low
+   * - ``apb_presetn``
+     - in
+     - async
+     - east
+     - APB reset, active low
+   * - ``adc_d0[9:0]``
+     - in
+     - ``clk_adc``
+     - west
+     - even (reference) sub-converter, two's complement, a sample every cycle
+   * - ``adc_d1[9:0]``
+     - in
+     - ``clk_adc``
+     - west
+     - odd sub-converter, two's complement
+   * - ``out_d0[11:0]``
+     - out
+     - ``clk_core``
+     - east
+     - corrected even sample, quarter LSB, the earlier of the pair
+   * - ``out_d1[11:0]``
+     - out
+     - ``clk_core``
+     - east
+     - corrected odd sample, quarter LSB
+   * - ``out_vld``
+     - out
+     - ``clk_core``
+     - east
+     - ``out_d0`` and ``out_d1`` hold a valid pair
+   * - ``run``
+     - in
+     - ``clk_core``
+     - east
+     - acquisition running; low stops every region
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - ``pclk``
+     - east
+     - APB3 control
+   * - ``apb_paddr[11:0]``
+     - in
+     - ``pclk``
+     - east
+     - byte address, word aligned
+   * - ``apb_pwdata[31:0]``
+     - in
+     - ``pclk``
+     - east
+     - write data
+   * - ``apb_prdata[31:0]``
+     - out
+     - ``pclk``
+     - east
+     - read data
+   * - ``apb_pready``
+     - out
+     - ``pclk``
+     - east
+     - transfer complete
+   * - ``apb_pslverr``
+     - out
+     - ``pclk``
+     - east
+     - transfer refused
+   * - ``scan_en``
+     - in
+     - test
+     - east
+     - scan shift enable, also the clock gates' test enable
+   * - ``test_mode``
+     - in
+     - test
+     - east
+     - holds the reset synchronizers released
+   * - ``scan_in[15:0]``
+     - in
+     - test
+     - east
+     - chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - test
+     - east
+     - chain outputs, tied low in the RTL until the chains are stitched
+
+``scan_en`` and ``test_mode`` must be 0 in functional operation.
+
+Streams
+-------
+
+The converter side presents a pair at every ``clk_adc`` rising edge, with no valid signal. The output side presents a pair with ``out_vld`` in every cycle once the pipeline has filled, one pair per ``clk_core`` cycle (two samples per cycle). The acquisition block has no back-pressure. ``out_vld`` is low during the first transform frame after each start, while ``run`` is low, and for frames weighted by a set that the host has not loaded since core reset.
+
+APB transfers
+-------------
+
+The APB is APB3. A transfer completes in its access phase unless stated below. Unmapped addresses read 0 and ignore writes without an error. While ``apb_presetn`` is low ``apb_pready`` is low and no transfer is taken.
+
+Commands (a write to APPLY, SNAP_ARM, MEM_COMMAND, or a write to STATUS) cross into the core by a four-phase handshake. Such a transfer waits with ``apb_pready`` low until the core has accepted or refused the command, which takes a few ``pclk`` cycles, and completes with ``apb_pslverr`` high if the core refused it. A command transfer that starts while the previous handshake is still returning to idle also waits for it. The command then goes on in the core without holding the APB, and STATUS shows its progress. While the core is in reset every command completes at once with ``apb_pslverr``. Register writes that are not commands never wait and never fail.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5449_0901 for 9 taps
+     - [31:16] 0x5449, [15:8] ``EQ_TAPS``, [7:0] version 1
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0
+     - [2:0] SET, the coefficient set that the next apply selects
+   * - 0x008
+     - STATUS
+     - RO, command on write
+     - see below
+     - see below
+   * - 0x00C
+     - OFFSET0
+     - RW
+     - 0
+     - [11:0] offset of sub-converter 0, signed, quarter LSB
+   * - 0x010
+     - OFFSET1
+     - RW
+     - 0
+     - [11:0] offset of sub-converter 1
+   * - 0x014
+     - APPLY
+     - WO, command
+     -
+     - any value: apply OFFSET0, OFFSET1, EQ_COEF and CONTROL.SET, and mark that set loaded
+   * - 0x018
+     - SNAP_ARM
+     - WO, command
+     -
+     - any value: arm a snapshot capture
+   * - 0x020 + 4j
+     - EQ_COEF[j]
+     - RW
+     - 0x4000 for the centre tap, else 0
+     - [15:0] coefficient c(j), Q1.14 signed, j = 0 to (``EQ_TAPS``-1)/2, the last being the centre tap
+   * - 0x040
+     - MEM_SELECT
+     - RW
+     - 0
+     - [3:0] memory: 0 to 7 coefficient set, 8 snapshot of sub-converter 0, 9 snapshot of sub-converter 1
+   * - 0x044
+     - MEM_ADDRESS
+     - RW
+     - 0
+     - [7:0] word address (0 to 127 for a set, 0 to 255 for a snapshot)
+   * - 0x048
+     - MEM_WDATA_LO
+     - RW
+     - 0
+     - word bits 31:0
+   * - 0x04C
+     - MEM_WDATA_HI
+     - RW
+     - 0
+     - word bits 63:32
+   * - 0x050
+     - MEM_RDATA_LO
+     - RO
+     - 0
+     - bits 31:0 of the word that the last completed read returned
+   * - 0x054
+     - MEM_RDATA_HI
+     - RO
+     - 0
+     - bits 63:32 of that word
+   * - 0x058
+     - MEM_COMMAND
+     - WO, command
+     -
+     - [0] 0 reads, 1 writes the selected memory at MEM_ADDRESS
+
+STATUS fields. Sticky bits are set by the core and cleared by writing 1 to them (a command). The others follow the core's state through synchronizers, a few ``pclk`` cycles late. Every bit reads 0 after core reset, except PHASE_FALLING, which core reset does not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Kind
+     - Meaning
+   * - 0
+     - FIFO_OVERFLOW
+     - sticky
+     - an intake FIFO was full after the start; the stream restarted
+   * - 1
+     - FIFO_UNDERFLOW
+     - sticky
+     - an intake FIFO was empty after the start; the stream restarted
+   * - 2
+     - CMD_ERROR
+     - sticky
+     - a command was refused
+   * - 3
+     - SNAP_DONE
+     - sticky
+     - a capture completed
+   * - 4
+     - SNAP_ABORTED
+     - sticky
+     - a capture met a fall of ``run`` and was abandoned
+   * - 5
+     - SNAP_BUSY
+     - state
+     - a capture is armed or in progress
+   * - 6
+     - MEM_BUSY
+     - state
+     - an accepted memory command has not completed
+   * - 7
+     - APPLY_PENDING
+     - state
+     - an apply has not yet been taken over, or the correction unit does not yet use the applied set
+   * - 8
+     - CORE_RESET
+     - state
+     - the core is in reset
+   * - 11:9
+     - ACTIVE_SET
+     - state
+     - the set in use by the correction unit
+   * - 19:12
+     - LOADED
+     - state
+     - one bit a set, set by an apply of that set, cleared by core reset
+   * - 20
+     - PHASE_FALLING
+     - state
+     - the intake start is timed from the falling edge of ``clk_core``
+   * - 21
+     - STREAMING
+     - state
+     - the intake has started and is reading
+
+Commands and their outcomes
+---------------------------
+
+The core decides each command when it sees the request, in this order. The first rule that applies decides it, and a refused command changes nothing but CMD_ERROR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Refused when
+     - Accepted
+   * - any
+     - the core is in reset (``apb_pslverr`` at once, CMD_ERROR is not set since the core is in reset)
+     -
+   * - APPLY
+     - ``run_q`` is 1 and APPLY_PENDING is 1; or MEM_BUSY is 1
+     - LOADED[SET] is set at once. Offsets, equalizer coefficients and set take effect from the intake's next frame start, within 128 cycles, and the two transform frames that follow are not valid. While ``run`` is low it is never refused for a pending switch, and the last apply wins.
+   * - SNAP_ARM
+     - ``run_q`` is 0, SNAP_BUSY is 1, or a snapshot memory command is busy
+     - SNAP_BUSY is set. The capture starts at the intake's next frame start.
+   * - MEM_COMMAND
+     - ``run_q`` is 0; MEM_BUSY is 1; MEM_SELECT above 9; an address above 127 for a set; a set equal to ACTIVE_SET, to the applied set, or to a set that a frame in flight will use; a snapshot while SNAP_BUSY
+     - MEM_BUSY is set until the access completes. A read's word appears in MEM_RDATA_LO and MEM_RDATA_HI when MEM_BUSY falls.
+   * - write to STATUS
+     - never, outside reset
+     - the sticky bits written with 1 are cleared
+
+Where requests meet
+-------------------
+
+- A memory command to the active set, or to the pending set, is refused with ``apb_pslverr``. Idle sets can be written and read while data streams, with no effect on the output.
+- A command that the core accepts while ``run_q`` is 1 is held in the ungated control until the region's access logic acknowledges it. If ``run`` falls first, the access is carried out after ``run`` rises again, and MEM_BUSY stays 1 meanwhile. It is never lost or repeated. A command that reaches the core in the cycle in which ``run_q`` falls is refused.
+- An apply while a switch is pending and ``run`` is high is refused. While ``run`` is low an apply is accepted at once and replaces any earlier one. The control takes it over at the intake's next frame start, since the intake is never stopped, and the correction unit uses it from the first frames that reach it after ``run`` rises.
+- A snapshot arm during a capture is refused. A fall of ``run`` during a capture abandons it, clears SNAP_BUSY and sets SNAP_ABORTED. The host arms it again.
+- Two commands never overlap, because a command transfer waits for the previous handshake to return to idle.
+- A status-clear write and a sticky event in the same core cycle leave the bit set.
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset. While ``apb_presetn`` is low the APB takes no transfer. While the core is in reset every command completes at once with ``apb_pslverr``, and register writes that are not commands still reach the ``pclk`` side. A command in flight when ``rst_core_n`` is asserted is dropped and completes with ``apb_pslverr``. It is never repeated after the release, since the core acts only on a rising request while its acknowledge is low. A command in flight when ``apb_presetn`` is asserted has been seen by the core, because the request is held for at least one ``pclk`` cycle, so the core carries it out once, and the host reads the outcome in STATUS. The request and acknowledge are both 0 after either reset.
+
+The effect of each reset alone on the data path is in the specification.
+
+Boot sequence
+-------------
+
+1. Release ``apb_presetn``, then ``rst_core_n`` (held at least four ``clk_core`` cycles), then ``rst_adc_n``, at least 300 ``clk_core`` cycles after ``apb_presetn``. ``run`` may be low or high.
+2. With ``run`` high, write an idle set (any set other than 0) word by word with MEM_COMMAND, polling MEM_BUSY.
+3. Write OFFSET0, OFFSET1, the EQ_COEF registers and CONTROL.SET, then APPLY.
+4. ``out_vld`` rises at the fixed latency once frames weighted by the loaded set reach the output. Until the first apply after core reset no frame is valid, since set 0 is in use and not loaded.
+
+To compute coefficients the host arms a snapshot, waits for SNAP_DONE, reads both snapshot memories, computes the offsets and a set from them, writes the set into an idle set and applies it.
