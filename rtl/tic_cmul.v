@@ -1,0 +1,114 @@
+module tic_cmul #(
+    parameter IN_WIDTH  = 18,
+    parameter OUT_WIDTH = 18,
+    parameter CONJUGATE = 0
+) (
+    input                             clk,
+    input      signed [IN_WIDTH-1:0]  in_re,
+    input      signed [IN_WIDTH-1:0]  in_im,
+    input      signed [15:0]          coef_re,
+    input      signed [15:0]          coef_im,
+    output reg signed [OUT_WIDTH-1:0] out_re,
+    output reg signed [OUT_WIDTH-1:0] out_im
+);
+
+    // the product, with the coefficient conjugated under CONJUGATE, is rounded once and saturated
+    // and leaves five cycles after its inputs
+    localparam PRODUCT = IN_WIDTH + 10;
+    localparam SUM     = IN_WIDTH + 11;
+    localparam TOTAL   = IN_WIDTH + 12;
+    localparam SHIFTED = IN_WIDTH + 6;
+
+    // three products, re = c(a+b) - b(c+d) and im = c(a+b) + a(d-c)
+    wire signed [17:0] coef_c  = {{2{coef_re[15]}}, coef_re};
+    wire signed [17:0] coef_jw = {{2{coef_im[15]}}, coef_im};
+    wire signed [17:0] coef_d  = CONJUGATE ? -coef_jw : coef_jw;
+
+    reg signed [IN_WIDTH:0]   data_sum;
+    reg signed [IN_WIDTH-1:0] data_re;
+    reg signed [IN_WIDTH-1:0] data_im;
+    reg signed [15:0]         coef_first;
+    reg signed [17:0]         coef_diff;
+    reg signed [17:0]         coef_sum;
+
+    always @(posedge clk) begin
+        data_sum   <= in_re + in_im;
+        data_re    <= in_re;
+        data_im    <= in_im;
+        coef_first <= coef_re;
+        coef_diff  <= coef_d - coef_c;
+        coef_sum   <= coef_c + coef_d;
+    end
+
+    // partial products on byte halves of the coefficients
+    wire signed [7:0] first_hi = coef_first[15:8];
+    wire signed [8:0] first_lo = {1'b0, coef_first[7:0]};
+    wire signed [9:0] diff_hi  = coef_diff[17:8];
+    wire signed [8:0] diff_lo  = {1'b0, coef_diff[7:0]};
+    wire signed [9:0] sum_hi   = coef_sum[17:8];
+    wire signed [8:0] sum_lo   = {1'b0, coef_sum[7:0]};
+
+    reg signed [PRODUCT-1:0] k1_hi;
+    reg signed [PRODUCT-1:0] k1_lo;
+    reg signed [PRODUCT-1:0] k2_hi;
+    reg signed [PRODUCT-1:0] k2_lo;
+    reg signed [PRODUCT-1:0] k3_hi;
+    reg signed [PRODUCT-1:0] k3_lo;
+
+    always @(posedge clk) begin
+        k1_hi <= data_sum * first_hi;
+        k1_lo <= data_sum * first_lo;
+        k2_hi <= data_re * diff_hi;
+        k2_lo <= data_re * diff_lo;
+        k3_hi <= data_im * sum_hi;
+        k3_lo <= data_im * sum_lo;
+    end
+
+    // cross sums, rounding constant on the low halves
+    reg signed [SUM-1:0] re_hi;
+    reg signed [SUM-1:0] re_lo;
+    reg signed [SUM-1:0] im_hi;
+    reg signed [SUM-1:0] im_lo;
+
+    always @(posedge clk) begin
+        re_hi <= k1_hi - k3_hi;
+        re_lo <= k1_lo - k3_lo + 8192;
+        im_hi <= k1_hi + k2_hi;
+        im_lo <= k1_lo + k2_lo + 8192;
+    end
+
+    // recombine, only bits 14 and up are kept
+    wire signed [TOTAL-1:0] re_upper = {re_hi[SUM-1], re_hi};
+    wire signed [TOTAL-1:0] im_upper = {im_hi[SUM-1], im_hi};
+    wire signed [TOTAL-1:0] re_carry = {{9{re_lo[SUM-1]}}, re_lo[SUM-1:8]};
+    wire signed [TOTAL-1:0] im_carry = {{9{im_lo[SUM-1]}}, im_lo[SUM-1:8]};
+    reg  signed [TOTAL-1:0] re_total;
+    reg  signed [TOTAL-1:0] im_total;
+
+    always @(posedge clk) begin
+        re_total <= re_upper + re_carry;
+        im_total <= im_upper + im_carry;
+    end
+
+    // saturate
+    wire signed [SHIFTED-1:0] re_shifted = re_total[TOTAL-1:6];
+    wire signed [SHIFTED-1:0] im_shifted = im_total[TOTAL-1:6];
+    wire [SHIFTED-OUT_WIDTH:0] re_top = re_shifted[SHIFTED-1:OUT_WIDTH-1];
+    wire [SHIFTED-OUT_WIDTH:0] im_top = im_shifted[SHIFTED-1:OUT_WIDTH-1];
+    wire re_fits = (&re_top) | ~(|re_top);
+    wire im_fits = (&im_top) | ~(|im_top);
+
+    always @(posedge clk) begin
+        if (re_fits) begin
+            out_re <= re_shifted[OUT_WIDTH-1:0];
+        end else begin
+            out_re <= {re_shifted[SHIFTED-1], {(OUT_WIDTH-1){~re_shifted[SHIFTED-1]}}};
+        end
+        if (im_fits) begin
+            out_im <= im_shifted[OUT_WIDTH-1:0];
+        end else begin
+            out_im <= {im_shifted[SHIFTED-1], {(OUT_WIDTH-1){~im_shifted[SHIFTED-1]}}};
+        end
+    end
+
+endmodule

@@ -1,0 +1,49 @@
+module tic_equalizer_tree (
+    input                clk,
+    input  [22*8-1:0]    terms,
+    output signed [24:0] sum
+);
+
+    genvar j;
+
+    // level 1
+    reg [23*4-1:0] level1;
+
+    generate
+        for (j = 0; j < 4; j = j + 1) begin : g_level1
+            wire signed [21:0] a = terms[22*(2*j)+:22];
+            wire signed [21:0] b = terms[22*(2*j+1)+:22];
+
+            always @(posedge clk) begin
+                level1[23*j+:23] <= a + b;
+            end
+        end
+    endgenerate
+
+    // level 2
+    reg [24*2-1:0] level2;
+
+    generate
+        for (j = 0; j < 2; j = j + 1) begin : g_level2
+            wire signed [22:0] a = level1[23*(2*j)+:23];
+            wire signed [22:0] b = level1[23*(2*j+1)+:23];
+
+            always @(posedge clk) begin
+                level2[24*j+:24] <= a + b;
+            end
+        end
+    endgenerate
+
+    // level 3
+    wire signed [23:0] half_a = level2[23:0];
+    wire signed [23:0] half_b = level2[47:24];
+
+    reg signed [24:0] total;
+
+    always @(posedge clk) begin
+        total <= half_a + half_b;
+    end
+
+    assign sum = total;
+
+endmodule

@@ -1,0 +1,34 @@
+module fakeregfile_32x46 (
+    input             rclk,
+    input             wclk,
+    input             ren_in,
+    input             wen_in,
+    input      [4:0]  raddr_in,
+    input      [4:0]  waddr_in,
+    input      [45:0] wdata_in,
+    input      [45:0] wmask_in,
+    output reg [45:0] rdata_out
+);
+
+    reg [45:0] mem [0:31];
+
+    always @(posedge wclk) begin
+        if (wen_in) begin
+            mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+    always @(posedge rclk) begin
+        if (ren_in) begin
+            rdata_out <= mem[raddr_in];
+        end
+    end
+
+    // same-address read and write
+    always @(posedge rclk) begin
+        if (ren_in && wen_in && raddr_in == waddr_in) begin
+            $error("fakeregfile_32x46: read and write of address %0d in the same cycle", raddr_in);
+        end
+    end
+
+endmodule
