@@ -9,7 +9,8 @@ TAPER = 16
 
 def equalizer_response(coefficients, omega):
     taps = np.concatenate([coefficients[:-1], coefficients[-1:], coefficients[-2::-1]]).astype(np.float64)
-    lags = np.arange(len(taps))
+    # the equalizer advances an odd centre delay by one sample
+    lags = np.arange(len(taps)) - ((len(taps) - 1) // 2) % 2
     return np.exp(-1j * np.outer(omega, lags)) @ taps / 16384
 
 

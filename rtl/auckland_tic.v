@@ -1,5 +1,5 @@
 module auckland_tic #(
-    parameter EQ_TAPS = 9
+    parameter EQ_TAPS = 7
 ) (
     input         clk_core,
     input         clk_adc,
