@@ -14,7 +14,7 @@
   ],
   "bench": {
     "top": "auckland_tic_tb",
-    "files": ["tb/tic_tb_*.v", "tb/auckland_tic_tb.v"],
+    "files": ["tb/auckland_tic_tb.v"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,

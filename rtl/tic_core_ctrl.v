@@ -156,14 +156,16 @@ module tic_core_ctrl #(
         end
     end
 
-    wire take_over = frame_start & apply_waiting;
+    // with no stream in flight an apply is taken over at once and marks no frame
+    wire take_over = apply_waiting & (frame_start | ~streaming);
+    wire frame_take_over = take_over & frame_start;
 
     always @(posedge clk) begin
         if (!rst_n)
             apply_waiting <= 1'b0;
         else if (apply_accept)
             apply_waiting <= 1'b1;
-        else if (frame_start)
+        else if (take_over)
             apply_waiting <= 1'b0;
     end
 
@@ -191,7 +193,7 @@ module tic_core_ctrl #(
 
     // frame configuration table, written at each intake frame start
     wire [2:0] entry_set = take_over ? pending_set : cfg_set;
-    wire [4:0] entry = {take_over, cfg_loaded[entry_set], entry_set};
+    wire [4:0] entry = {frame_take_over, cfg_loaded[entry_set], entry_set};
 
     always @(posedge clk) begin
         if (!rst_n)

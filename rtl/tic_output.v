@@ -222,11 +222,12 @@ module tic_output (
         sample_odd <= a_slot ? buffered : odd_b;
     end
 
+    // the slot flag is stale at the first edge after a stop, until restart clears it
     always @(posedge clk_free) begin
         if (!rst_n) begin
             valid <= 1'b0;
         end else begin
-            valid <= out_enable & slot_valid;
+            valid <= out_enable & slot_valid & ~restart;
         end
     end
 

@@ -1,0 +1,2069 @@
+`timescale 1ns/1ps
+
+module auckland_tic_tb;
+
+    localparam DEPTH = 8192;
+    localparam RING = 4096;
+    localparam FILE_SETS = 4;
+    localparam EPOCHS = 64;
+    localparam SEQ = 64;
+    localparam LOCK_PAIRS = 48;
+
+    localparam ADDR_ID = 12'h000;
+    localparam ADDR_CONTROL = 12'h004;
+    localparam ADDR_STATUS = 12'h008;
+    localparam ADDR_OFFSET0 = 12'h00C;
+    localparam ADDR_OFFSET1 = 12'h010;
+    localparam ADDR_APPLY = 12'h014;
+    localparam ADDR_SNAP_ARM = 12'h018;
+    localparam ADDR_EQ_COEF = 12'h020;
+    localparam ADDR_MEM_SELECT = 12'h040;
+    localparam ADDR_MEM_ADDRESS = 12'h044;
+    localparam ADDR_MEM_WDATA_LO = 12'h048;
+    localparam ADDR_MEM_WDATA_HI = 12'h04C;
+    localparam ADDR_MEM_RDATA_LO = 12'h050;
+    localparam ADDR_MEM_RDATA_HI = 12'h054;
+    localparam ADDR_MEM_COMMAND = 12'h058;
+    localparam ADDR_UNMAPPED = 12'h3F0;
+
+    localparam OP_READ = 0;
+    localparam OP_WRITE = 1;
+    localparam OP_EXPECT = 2;
+    localparam OP_COMMAND = 3;
+    localparam OP_WAIT_STATUS = 4;
+    localparam OP_CLEAR = 5;
+    localparam OP_REFUSED = 6;
+    localparam OP_MEM_WRITE = 7;
+    localparam OP_MEM_READ = 8;
+
+    localparam BIT_OVERFLOW = 0;
+    localparam BIT_UNDERFLOW = 1;
+    localparam BIT_CMD_ERROR = 2;
+    localparam BIT_SNAP_DONE = 3;
+    localparam BIT_SNAP_ABORTED = 4;
+    localparam BIT_SNAP_BUSY = 5;
+    localparam BIT_MEM_BUSY = 6;
+    localparam BIT_APPLY_PENDING = 7;
+    localparam BIT_CORE_RESET = 8;
+    localparam BIT_PHASE_FALLING = 20;
+    localparam BIT_STREAMING = 21;
+
+    // ports
+    reg clk_core;
+    reg clk_adc;
+    reg pclk;
+    reg rst_core_n;
+    reg rst_adc_n;
+    reg apb_presetn;
+    reg [9:0] adc_d0;
+    reg [9:0] adc_d1;
+    wire [11:0] out_d0;
+    wire [11:0] out_d1;
+    wire out_vld;
+    reg run;
+    reg apb_psel;
+    reg apb_penable;
+    reg apb_pwrite;
+    reg [11:0] apb_paddr;
+    reg [31:0] apb_pwdata;
+    wire [31:0] apb_prdata;
+    wire apb_pready;
+    wire apb_pslverr;
+    reg scan_en;
+    reg test_mode;
+    reg [15:0] scan_in;
+    wire [15:0] scan_out;
+
+    auckland_tic dut (
+        .clk_core(clk_core),
+        .clk_adc(clk_adc),
+        .pclk(pclk),
+        .rst_core_n(rst_core_n),
+        .rst_adc_n(rst_adc_n),
+        .apb_presetn(apb_presetn),
+        .adc_d0(adc_d0),
+        .adc_d1(adc_d1),
+        .out_d0(out_d0),
+        .out_d1(out_d1),
+        .out_vld(out_vld),
+        .run(run),
+        .apb_psel(apb_psel),
+        .apb_penable(apb_penable),
+        .apb_pwrite(apb_pwrite),
+        .apb_paddr(apb_paddr),
+        .apb_pwdata(apb_pwdata),
+        .apb_prdata(apb_prdata),
+        .apb_pready(apb_pready),
+        .apb_pslverr(apb_pslverr),
+        .scan_en(scan_en),
+        .test_mode(test_mode),
+        .scan_in(scan_in),
+        .scan_out(scan_out)
+    );
+
+    // case data
+    reg [23:0] adc_mem [0:DEPTH-1];
+    reg [15:0] even_mem [0:DEPTH-1];
+    reg [15:0] ideal_mem [0:DEPTH-1];
+    reg [15:0] odd_mem [0:FILE_SETS*DEPTH-1];
+    reg [67:0] set_mem [0:FILE_SETS*128-1];
+    reg [15:0] eq_mem [0:7];
+    reg [15:0] offset_mem [0:1];
+    integer case_pairs;
+    integer file_sets;
+    integer taps;
+    integer coefs;
+
+    // run settings
+    reg [8*32-1:0] test_name;
+    reg [8*200-1:0] file_name;
+    reg [8*160-1:0] case_root;
+    real period;
+    real pclk_period;
+    integer max_errors;
+    integer errors;
+    integer checked_pairs;
+    integer unchecked_pairs;
+
+    // clk_adc control
+    real adc_phase;
+    real adc_next;
+    real adc_drift;
+    integer adc_drift_edges;
+    integer adc_jitter_ps;
+    reg adc_phase_request;
+    real adc_phase_new;
+    integer adc_seed;
+    integer adc_edges;
+
+    // stimulus and sample bookkeeping
+    integer core_cycle;
+    integer adc_pair;
+    integer adc_high;
+    reg adc_accepting;
+    reg adc_start_pending;
+    reg first_start_pending;
+    reg adc_assert_request;
+    reg adc_release_request;
+    reg adc_rewind_request;
+    integer adc_rewind_target;
+    integer adc_release_cycle;
+    reg core_up;
+    reg epoch_started;
+    reg drift_active;
+    integer ring_tag [0:RING-1];
+    integer ring_pair [0:RING-1];
+    integer ring_epoch [0:RING-1];
+    reg ring_acc [0:RING-1];
+    reg hist_vld [0:RING-1];
+    reg [11:0] hist_d0 [0:RING-1];
+    reg [11:0] hist_d1 [0:RING-1];
+
+    // framing epochs
+    integer epoch_cur;
+    integer epoch_origin [0:EPOCHS-1];
+    reg epoch_known [0:EPOCHS-1];
+    reg epoch_exact [0:EPOCHS-1];
+    integer epoch_n96 [0:EPOCHS-1];
+
+    // latency
+    integer lat;
+    reg lat_known;
+    integer lat_phase;
+    integer lat_figure;
+    reg measure_pending;
+    integer measure_after;
+    reg lock_pending;
+    reg relock;
+    integer lock_ready;
+    integer lock_lo;
+    integer lock_hi;
+    reg check_suspend;
+    integer clean_even_from;
+    integer clean_odd_from;
+
+    // output monitor state
+    integer run_low;
+    integer core_low;
+    reg vld_forbidden;
+    reg vld_required;
+    reg prev_vld;
+    integer stretch_start;
+    integer last_pair;
+    integer last_epoch;
+    integer valid_total;
+    integer tp_state;
+    integer tp_cycles;
+    integer tp_valid;
+    integer pclk_low;
+    integer pclk_high;
+
+    // coefficient set sequence
+    integer seq_set [0:SEQ-1];
+    integer seq_file [0:SEQ-1];
+    integer seq_done [0:SEQ-1];
+    integer seq_n;
+    integer seq_cur;
+    integer blk_cur;
+    reg [SEQ-1:0] blk_mask;
+    integer hw_file [0:7];
+
+    // apb master state
+    reg apb_req;
+    reg apb_req_write;
+    reg [11:0] apb_req_address;
+    reg [31:0] apb_req_wdata;
+    reg [31:0] apb_rsp_data;
+    reg apb_rsp_error;
+    real apb_done_time;
+    reg op_req;
+    integer op_code;
+    reg [31:0] op_address;
+    reg [63:0] op_data;
+    reg [31:0] op_mask;
+    integer op_argument;
+    reg [63:0] op_result;
+    reg op_flag;
+    reg apb_aborted;
+    integer apb_waits;
+    reg [31:0] ctrl_set;
+    reg [63:0] mem_shadow;
+
+    // error reporting
+    task note_error;
+        begin
+            errors = errors + 1;
+            if (errors >= max_errors) begin
+                $display("stopping after %0d errors", errors);
+                $display("BENCH FAIL");
+                $finish;
+            end
+        end
+    endtask
+
+    function integer signed12;
+        input [11:0] value;
+        begin
+            signed12 = value[11] ? value - 4096 : value;
+        end
+    endfunction
+
+    function integer frame_offset;
+        input integer p;
+        input integer origin;
+        begin
+            frame_offset = (p - origin) % 128;
+            if (frame_offset < 0) frame_offset = frame_offset + 128;
+        end
+    endfunction
+
+    // clocks
+    initial begin : core_clock
+        real rise;
+        clk_core = 1'b0;
+        if (!$value$plusargs("period_ns=%f", period)) period = 1.0;
+        #0.01;
+        forever begin
+            rise = (core_cycle + 0.5) * period;
+            #(rise - $realtime);
+            clk_core = 1'b1;
+            core_cycle = core_cycle + 1;
+            #(period * 0.25);
+            core_monitor;
+            #(period * 0.25);
+            clk_core = 1'b0;
+        end
+    end
+
+    initial begin : apb_clock
+        pclk = 1'b0;
+        #3.3;
+        forever begin
+            #(pclk_period * 0.5);
+            pclk = 1'b1;
+            apb_monitor;
+            #(pclk_period * 0.5);
+            pclk = 1'b0;
+        end
+    end
+
+    initial begin : adc_clock
+        real rise;
+        integer jitter;
+        clk_adc = 1'b0;
+        #0.02;
+        adc_next = (0.5 + adc_phase) * period;
+        forever begin
+            jitter = 0;
+            if (adc_jitter_ps > 0) jitter = $random(adc_seed) % (adc_jitter_ps + 1);
+            rise = adc_next + jitter / 1000.0;
+            #(rise - $realtime);
+            clk_adc = 1'b1;
+            adc_rise;
+            #(period * 0.5);
+            clk_adc = 1'b0;
+            adc_fall;
+            adc_next = adc_next + period - adc_drift;
+            if (adc_drift_edges > 0) begin
+                adc_drift_edges = adc_drift_edges - 1;
+                if (adc_drift_edges == 0) begin
+                    adc_drift = 0.0;
+                    adc_next = ($rtoi(adc_next / period - 0.5 - adc_phase + 0.5) + 0.5 + adc_phase) * period;
+                end
+            end
+            if (adc_phase_request) begin
+                adc_phase_request = 1'b0;
+                adc_phase = adc_phase_new;
+                adc_next = ($rtoi($realtime / period + 1.0) + 0.5 + adc_phase) * period;
+            end
+        end
+    end
+
+    // converter side
+    task adc_rise;
+        integer n;
+        integer slot;
+        begin
+            adc_edges = adc_edges + 1;
+            n = $rtoi(adc_next / period + 0.5 + 0.000001);
+            if (rst_adc_n) adc_high = adc_high + 1;
+            else adc_high = 0;
+            if (!rst_adc_n) adc_accepting = 1'b0;
+            if (adc_start_pending && adc_high == 3) begin
+                adc_start_pending = 1'b0;
+                adc_accepting = 1'b1;
+                if (epoch_started) epoch_cur = epoch_cur + 1;
+                epoch_started = 1'b1;
+                epoch_origin[epoch_cur] = adc_pair;
+                epoch_known[epoch_cur] = 1'b1;
+                epoch_exact[epoch_cur] = (epoch_cur == 0);
+                epoch_n96[epoch_cur] = -1;
+            end
+            if (adc_accepting && epoch_known[epoch_cur] && adc_pair - epoch_origin[epoch_cur] == 96 && epoch_n96[epoch_cur] < 0)
+                epoch_n96[epoch_cur] = n;
+            slot = n % RING;
+            ring_tag[slot] = n;
+            ring_pair[slot] = adc_pair;
+            ring_epoch[slot] = epoch_cur;
+            ring_acc[slot] = adc_accepting && core_up;
+        end
+    endtask
+
+    task adc_fall;
+        reg [23:0] word;
+        begin
+            if (adc_assert_request) begin
+                adc_assert_request = 1'b0;
+                rst_adc_n = 1'b0;
+            end
+            if (adc_rewind_request) begin
+                adc_rewind_request = 1'b0;
+                adc_pair = adc_rewind_target - 1;
+            end
+            if (adc_release_request) begin
+                adc_release_request = 1'b0;
+                rst_adc_n = 1'b1;
+                adc_release_cycle = core_cycle;
+                adc_start_pending = 1'b1;
+                if (first_start_pending) begin
+                    first_start_pending = 1'b0;
+                    adc_pair = -3;
+                end
+            end
+            adc_pair = adc_pair + 1;
+            if (adc_pair >= 0 && adc_pair < case_pairs) word = adc_mem[adc_pair];
+            else if (adc_pair >= case_pairs) word = 24'd0;
+            else word = $random(adc_seed);
+            adc_d0 = word[9:0];
+            adc_d1 = word[19:10];
+        end
+    endtask
+
+    // apb side checks
+    task apb_monitor;
+        begin
+            if (!apb_presetn) begin
+                pclk_low = pclk_low + 1;
+                pclk_high = 0;
+            end else begin
+                pclk_high = pclk_high + 1;
+                pclk_low = 0;
+            end
+            if (pclk_low >= 3 && apb_pready !== 1'b0) begin
+                $display("ERROR %0.1f ns: apb_pready is %b while apb_presetn is low", $realtime, apb_pready);
+                note_error;
+            end
+            if (pclk_high >= 3 && (^{apb_pready, apb_pslverr}) === 1'bx) begin
+                $display("ERROR %0.1f ns: apb_pready or apb_pslverr unknown after reset", $realtime);
+                note_error;
+            end
+        end
+    endtask
+
+    // output side checks
+    task core_monitor;
+        integer c;
+        begin
+            c = core_cycle;
+            if (run === 1'b1) run_low = 0;
+            else run_low = run_low + 1;
+            if (rst_core_n === 1'b0) core_low = core_low + 1;
+            else core_low = 0;
+            hist_vld[c % RING] = (out_vld === 1'b1);
+            hist_d0[c % RING] = out_d0;
+            hist_d1[c % RING] = out_d1;
+            if (c >= 8) begin
+                if (out_vld === 1'bx || out_vld === 1'bz) begin
+                    $display("ERROR %0.1f ns: out_vld unknown after reset", $realtime);
+                    note_error;
+                end
+                if (run_low > 2 && out_vld === 1'b1) begin
+                    $display("ERROR %0.1f ns: out_vld high with run low for %0d cycles", $realtime, run_low);
+                    note_error;
+                end
+                if (core_low >= 3 && out_vld === 1'b1) begin
+                    $display("ERROR %0.1f ns: out_vld high during core reset", $realtime);
+                    note_error;
+                end
+                if (vld_forbidden && out_vld === 1'b1) begin
+                    $display("ERROR %0.1f ns: out_vld high while no coefficient set is loaded", $realtime);
+                    note_error;
+                end
+                if (vld_required && out_vld !== 1'b1) begin
+                    $display("ERROR %0.1f ns: gap in out_vld during steady streaming", $realtime);
+                    note_error;
+                end
+                if (tp_state == 1 && out_vld === 1'b1) tp_state = 2;
+                if (tp_state == 2) begin
+                    tp_cycles = tp_cycles + 1;
+                    if (out_vld === 1'b1) tp_valid = tp_valid + 1;
+                end
+                if (out_vld === 1'b1) begin
+                    if (!prev_vld) stretch_start = c;
+                    valid_total = valid_total + 1;
+                    valid_output(c);
+                end
+                prev_vld = (out_vld === 1'b1);
+            end
+        end
+    endtask
+
+    task valid_output;
+        input integer c;
+        integer n96;
+        integer measured;
+        begin
+            if (measure_pending && c >= measure_after) begin
+                measure_pending = 1'b0;
+                n96 = epoch_n96[epoch_cur];
+                if (n96 < 0 || n96 >= c) begin
+                    $display("ERROR %0.1f ns: valid pair at cycle %0d before pair 96 of the stream started at pair %0d was sampled",
+                             $realtime, c, epoch_origin[epoch_cur]);
+                    note_error;
+                end else begin
+                    measured = c - n96;
+                    $display("%0.1f ns: first valid pair after the start at pair %0d, latency %0d cycles (clk_adc phase %0.3f ns)",
+                             $realtime, epoch_origin[epoch_cur], measured, adc_phase * period);
+                    if (lat_phase < 0) begin
+                        lat_phase = measured;
+                        if (lat_figure < 0) lat_figure = measured;
+                    end else if (measured != lat_phase) begin
+                        $display("ERROR %0.1f ns: latency %0d cycles differs from %0d cycles measured before at this phase",
+                                 $realtime, measured, lat_phase);
+                        note_error;
+                    end
+                    lat = measured;
+                    lat_known = 1'b1;
+                end
+            end
+            if (lock_pending) try_lock(c);
+            if (lat_known && !check_suspend) check_pair(c);
+            else unchecked_pairs = unchecked_pairs + 1;
+        end
+    endtask
+
+    task try_lock;
+        input integer c;
+        integer i;
+        integer candidate;
+        integer hits;
+        integer chosen;
+        integer n;
+        integer p;
+        integer slot;
+        reg ok;
+        reg ready;
+        begin
+            ready = (c >= lock_ready);
+            for (i = 0; i < LOCK_PAIRS; i = i + 1)
+                if (!hist_vld[(c - i) % RING]) ready = 1'b0;
+            if (ready) begin
+                hits = 0;
+                chosen = -1;
+                for (candidate = lock_lo; candidate <= lock_hi; candidate = candidate + 1) begin
+                    ok = 1'b1;
+                    for (i = 0; i < LOCK_PAIRS && ok; i = i + 1) begin
+                        n = c - i - candidate;
+                        slot = (n < 0) ? 0 : n % RING;
+                        if (n < 0 || n < clean_even_from || ring_tag[slot] != n) ok = 1'b0;
+                        else begin
+                            p = ring_pair[slot];
+                            if (p < 0 || p >= case_pairs) ok = 1'b0;
+                            else if (even_mem[p][11:0] != hist_d0[(c - i) % RING]) ok = 1'b0;
+                        end
+                    end
+                    if (ok) begin
+                        hits = hits + 1;
+                        if (chosen < 0 || candidate == lat_phase) chosen = candidate;
+                    end
+                end
+                if (hits == 0) begin
+                    if (c > lock_ready + 2000) begin
+                        $display("ERROR %0.1f ns: out_d0 matches the driven stream at no latency from %0d to %0d cycles",
+                                 $realtime, lock_lo, lock_hi);
+                        note_error;
+                        lock_pending = 1'b0;
+                        check_suspend = 1'b0;
+                    end
+                end else if (hits > 1 && chosen != lat_phase) begin
+                    $display("ERROR %0.1f ns: out_d0 matches the stream at %0d latencies", $realtime, hits);
+                    note_error;
+                    lock_pending = 1'b0;
+                    check_suspend = 1'b0;
+                end else begin
+                    lock_pending = 1'b0;
+                    check_suspend = 1'b0;
+                    lat = chosen;
+                    lat_known = 1'b1;
+                    if (lat_phase < 0 || relock) begin
+                        if (lat_figure == lat_phase) lat_figure = chosen;
+                        lat_phase = chosen;
+                    end
+                    relock = 1'b0;
+                    $display("%0.1f ns: out_d0 follows the stream at a latency of %0d cycles", $realtime, chosen);
+                    n = stretch_start - lat;
+                    slot = (n < 0) ? 0 : n % RING;
+                    if (n >= 0 && ring_tag[slot] == n) begin
+                        p = ring_pair[slot];
+                        if (epoch_known[ring_epoch[slot]] && p - epoch_origin[ring_epoch[slot]] >= 96 + 128
+                            && epoch_n96[ring_epoch[slot]] >= 0 && stretch_start - epoch_n96[ring_epoch[slot]] < 2 * 520) begin
+                            $display("ERROR %0.1f ns: the first valid pair after the start at pair %0d is pair %0d, not pair %0d",
+                                     $realtime, epoch_origin[ring_epoch[slot]], p, epoch_origin[ring_epoch[slot]] + 96);
+                            note_error;
+                        end
+                        align_check(p, ring_epoch[slot]);
+                    end
+                end
+            end
+        end
+    endtask
+
+    task align_check;
+        input integer p;
+        input integer e;
+        begin
+            if (!epoch_known[e]) begin
+                epoch_origin[e] = p - 96;
+                epoch_known[e] = 1'b1;
+            end else if (frame_offset(p, epoch_origin[e]) != 96) begin
+                $display("ERROR %0.1f ns: valid pairs resume at pair %0d, which is not the first centre pair of a frame (frames start at pair %0d)",
+                         $realtime, p, epoch_origin[e]);
+                note_error;
+            end
+        end
+    endtask
+
+    task check_pair;
+        input integer c;
+        integer n;
+        integer slot;
+        integer p;
+        integer e;
+        integer diff;
+        begin
+            n = c - lat;
+            slot = (n < 0) ? 0 : n % RING;
+            if (n < 0 || ring_tag[slot] != n) begin
+                $display("ERROR %0.1f ns: valid output at cycle %0d maps to cycle %0d, where no pair was sampled", $realtime, c, n);
+                note_error;
+            end else begin
+                p = ring_pair[slot];
+                e = ring_epoch[slot];
+                if (!ring_acc[slot]) begin
+                    $display("ERROR %0.1f ns: valid output of pair %0d, sampled while the stream was held in reset", $realtime, p);
+                    note_error;
+                end
+                if (c == stretch_start) align_check(p, e);
+                if (e == last_epoch && p <= last_pair) begin
+                    $display("ERROR %0.1f ns: pair %0d repeated or out of order", $realtime, p);
+                    note_error;
+                end
+                last_pair = p;
+                last_epoch = e;
+                if (p < 0 || p >= case_pairs - 32) unchecked_pairs = unchecked_pairs + 1;
+                else begin
+                    checked_pairs = checked_pairs + 1;
+                    if (n >= clean_even_from && out_d0 !== even_mem[p][11:0]) begin
+                        $display("ERROR %0.1f ns: pair %0d out_d0 %h, expected %h", $realtime, p, out_d0, even_mem[p][11:0]);
+                        note_error;
+                        if (!lock_pending) begin
+                            relock = 1'b1;
+                            lock_pending = 1'b1;
+                            lock_lo = lat - 400;
+                            lock_hi = lat + 400;
+                            lock_ready = c + LOCK_PAIRS;
+                            check_suspend = 1'b1;
+                        end
+                    end
+                    if (n >= clean_odd_from && p < case_pairs - 160) begin
+                        if (epoch_exact[e]) check_set(p, n);
+                        else begin
+                            diff = signed12(out_d1) - signed12(ideal_mem[p][11:0]);
+                            if (diff > 2 || diff < -2) begin
+                                $display("ERROR %0.1f ns: pair %0d out_d1 %h, ideal %h, off by %0d", $realtime, p, out_d1,
+                                         ideal_mem[p][11:0], diff);
+                                note_error;
+                            end
+                        end
+                    end
+                end
+            end
+        end
+    endtask
+
+    task check_set;
+        input integer p;
+        input integer n;
+        integer b;
+        integer i;
+        integer first;
+        integer minimum;
+        begin
+            if (p < 96) begin
+                $display("ERROR %0.1f ns: valid pair %0d in the first frame after the start", $realtime, p);
+                note_error;
+            end else begin
+                b = (p - 96) / 128;
+                if (b != blk_cur) begin
+                    for (i = SEQ - 1; i >= 0; i = i - 1)
+                        if (blk_mask[i]) seq_cur = i;
+                    blk_cur = b;
+                    first = n - (p - 96) % 128;
+                    minimum = seq_cur;
+                    for (i = seq_cur + 1; i < seq_n; i = i + 1)
+                        if (seq_done[i] <= first - 256) minimum = i;
+                    blk_mask = 0;
+                    for (i = minimum; i < seq_n; i = i + 1) blk_mask[i] = 1'b1;
+                end
+                for (i = 0; i < seq_n; i = i + 1)
+                    if (blk_mask[i] && odd_mem[seq_file[i] * DEPTH + p][11:0] != out_d1) blk_mask[i] = 1'b0;
+                if (blk_mask == 0) begin
+                    $display("ERROR %0.1f ns: pair %0d out_d1 %h matches no allowed set; with set %0d in use it is %h", $realtime, p,
+                             out_d1, seq_set[seq_cur], odd_mem[seq_file[seq_cur] * DEPTH + p][11:0]);
+                    if (minimum > seq_cur)
+                        $display("  set %0d, applied at cycle %0d, should be in use for the frame whose first pair was sampled at cycle %0d",
+                                 seq_set[minimum], seq_done[minimum], first);
+                    note_error;
+                    for (i = seq_cur; i < seq_n; i = i + 1) blk_mask[i] = 1'b1;
+                end
+            end
+        end
+    endtask
+
+    // apb master, a single process serving every task below
+    task apb_access;
+        input write;
+        input [11:0] address;
+        input [31:0] wdata;
+        output [31:0] rdata;
+        output error;
+        begin
+            apb_req_write = write;
+            apb_req_address = address;
+            apb_req_wdata = wdata;
+            apb_req = 1'b1;
+            wait (!apb_req);
+            rdata = apb_rsp_data;
+            error = apb_rsp_error;
+        end
+    endtask
+
+    initial begin : apb_master
+        #0.005;
+        forever begin
+            wait (apb_req);
+            if ($realtime != apb_done_time) @(posedge pclk);
+            apb_psel <= 1'b1;
+            apb_penable <= 1'b0;
+            apb_pwrite <= apb_req_write;
+            apb_paddr <= apb_req_address;
+            apb_pwdata <= apb_req_wdata;
+            @(posedge pclk);
+            apb_penable <= 1'b1;
+            @(negedge pclk);
+            apb_waits = 0;
+            apb_aborted = 1'b0;
+            while (apb_pready !== 1'b1 && !apb_aborted) begin
+                if (!apb_presetn) apb_aborted = 1'b1;
+                else begin
+                    apb_waits = apb_waits + 1;
+                    if (apb_waits == 2000) begin
+                        $display("ERROR %0.1f ns: apb transfer to %h never completes", $realtime, apb_req_address);
+                        $display("BENCH FAIL");
+                        $finish;
+                    end
+                    @(negedge pclk);
+                end
+            end
+            apb_rsp_data = apb_prdata;
+            apb_rsp_error = (apb_pslverr === 1'b1) || apb_aborted;
+            if (!apb_aborted && (^{apb_prdata, apb_pslverr}) === 1'bx) begin
+                $display("ERROR %0.1f ns: unknown apb_prdata or apb_pslverr", $realtime);
+                note_error;
+            end
+            @(posedge pclk);
+            apb_psel <= 1'b0;
+            apb_penable <= 1'b0;
+            apb_done_time = $realtime;
+            apb_req = 1'b0;
+        end
+    end
+
+    task do_write_reg;
+        input [11:0] address;
+        input [31:0] data;
+        reg [31:0] rdata;
+        reg error;
+        begin
+            apb_access(1'b1, address, data, rdata, error);
+            if (error) begin
+                $display("ERROR %0.1f ns: register write to %h refused", $realtime, address);
+                note_error;
+            end
+        end
+    endtask
+
+    task do_read_reg;
+        input [11:0] address;
+        output [31:0] data;
+        reg error;
+        begin
+            apb_access(1'b0, address, 32'd0, data, error);
+            if (error) begin
+                $display("ERROR %0.1f ns: register read of %h refused", $realtime, address);
+                note_error;
+            end
+        end
+    endtask
+
+    task do_expect_reg;
+        input [11:0] address;
+        input [31:0] mask;
+        input [31:0] expected;
+        reg [31:0] data;
+        begin
+            do_read_reg(address, data);
+            if ((data & mask) !== (expected & mask)) begin
+                $display("ERROR %0.1f ns: register %h reads %h, expected %h", $realtime, address, data & mask, expected & mask);
+                note_error;
+            end
+        end
+    endtask
+
+    // outcome 0 accepted, 1 refused, 2 either
+    task do_command;
+        input [11:0] address;
+        input [31:0] data;
+        input integer outcome;
+        output refused;
+        reg [31:0] rdata;
+        begin
+            apb_access(1'b1, address, data, rdata, refused);
+            if (outcome == 0 && refused) begin
+                $display("ERROR %0.1f ns: do_command to %h (data %h) refused", $realtime, address, data);
+                note_error;
+            end
+            if (outcome == 1 && !refused) begin
+                $display("ERROR %0.1f ns: do_command to %h (data %h) accepted, expected a refusal", $realtime, address, data);
+                note_error;
+            end
+        end
+    endtask
+
+    task do_wait_status;
+        input integer bit_index;
+        input value;
+        input integer reads;
+        reg [31:0] status;
+        integer i;
+        reg done;
+        begin
+            done = 1'b0;
+            for (i = 0; i < reads && !done; i = i + 1) begin
+                do_read_reg(ADDR_STATUS, status);
+                if (status[bit_index] === value) done = 1'b1;
+            end
+            if (!done) begin
+                $display("ERROR %0.1f ns: STATUS bit %0d did not read %b within %0d reads (STATUS %h)", $realtime, bit_index,
+                         value, reads, status);
+                note_error;
+            end
+        end
+    endtask
+
+    task do_clear_sticky;
+        input integer bit_index;
+        reg refused;
+        begin
+            do_wait_status(bit_index, 1'b1, 10);
+            do_command(ADDR_STATUS, 32'd1 << bit_index, 0, refused);
+            do_wait_status(bit_index, 1'b0, 10);
+        end
+    endtask
+
+    task do_refused_command;
+        input [11:0] address;
+        input [31:0] data;
+        reg refused;
+        begin
+            do_command(address, data, 1, refused);
+            do_clear_sticky(BIT_CMD_ERROR);
+        end
+    endtask
+
+    // coefficient and snapshot memories
+    task do_mem_write;
+        input integer select;
+        input integer address;
+        input [63:0] word;
+        input integer outcome;
+        reg refused;
+        begin
+            do_write_reg(ADDR_MEM_SELECT, select);
+            do_write_reg(ADDR_MEM_ADDRESS, address);
+            do_write_reg(ADDR_MEM_WDATA_LO, word[31:0]);
+            do_write_reg(ADDR_MEM_WDATA_HI, word[63:32]);
+            do_wait_status(BIT_MEM_BUSY, 1'b0, 50);
+            do_command(ADDR_MEM_COMMAND, 32'd1, outcome, refused);
+            if (refused) do_clear_sticky(BIT_CMD_ERROR);
+        end
+    endtask
+
+    task do_mem_read;
+        input integer select;
+        input integer address;
+        output [63:0] word;
+        reg refused;
+        begin
+            do_write_reg(ADDR_MEM_SELECT, select);
+            do_write_reg(ADDR_MEM_ADDRESS, address);
+            do_wait_status(BIT_MEM_BUSY, 1'b0, 50);
+            do_command(ADDR_MEM_COMMAND, 32'd0, 0, refused);
+            do_wait_status(BIT_MEM_BUSY, 1'b0, 50);
+            do_read_reg(ADDR_MEM_RDATA_LO, word[31:0]);
+            do_read_reg(ADDR_MEM_RDATA_HI, word[63:32]);
+        end
+    endtask
+
+    // register operations, served one at a time by the process below
+    task operation;
+        input integer code;
+        input [31:0] address;
+        input [63:0] data;
+        input [31:0] mask;
+        input integer argument;
+        begin
+            op_code = code;
+            op_address = address;
+            op_data = data;
+            op_mask = mask;
+            op_argument = argument;
+            op_req = 1'b1;
+            wait (!op_req);
+        end
+    endtask
+
+    initial begin : operation_server
+        reg [31:0] word;
+        reg [63:0] long_word;
+        reg flag;
+        #0.005;
+        forever begin
+            wait (op_req);
+            case (op_code)
+                OP_READ: begin
+                    do_read_reg(op_address, word);
+                    op_result = {32'd0, word};
+                end
+                OP_WRITE: do_write_reg(op_address, op_data[31:0]);
+                OP_EXPECT: do_expect_reg(op_address, op_mask, op_data[31:0]);
+                OP_COMMAND: begin
+                    do_command(op_address, op_data[31:0], op_argument, flag);
+                    op_flag = flag;
+                end
+                OP_WAIT_STATUS: do_wait_status(op_address, op_data[0], op_argument);
+                OP_CLEAR: do_clear_sticky(op_address);
+                OP_REFUSED: do_refused_command(op_address, op_data[31:0]);
+                OP_MEM_WRITE: do_mem_write(op_mask, op_address, op_data, op_argument);
+                OP_MEM_READ: begin
+                    do_mem_read(op_mask, op_address, long_word);
+                    op_result = long_word;
+                end
+                default: ;
+            endcase
+            op_req = 1'b0;
+        end
+    end
+
+    task write_reg;
+        input [11:0] address;
+        input [31:0] data;
+        operation(OP_WRITE, address, data, 0, 0);
+    endtask
+
+    task read_reg;
+        input [11:0] address;
+        output [31:0] data;
+        begin
+            operation(OP_READ, address, 0, 0, 0);
+            data = op_result[31:0];
+        end
+    endtask
+
+    task expect_reg;
+        input [11:0] address;
+        input [31:0] mask;
+        input [31:0] expected;
+        operation(OP_EXPECT, address, expected, mask, 0);
+    endtask
+
+    task command;
+        input [11:0] address;
+        input [31:0] data;
+        input integer outcome;
+        output refused;
+        begin
+            operation(OP_COMMAND, address, data, 0, outcome);
+            refused = op_flag;
+        end
+    endtask
+
+    task wait_status;
+        input integer bit_index;
+        input value;
+        input integer reads;
+        operation(OP_WAIT_STATUS, bit_index, value, 0, reads);
+    endtask
+
+    task clear_sticky;
+        input integer bit_index;
+        operation(OP_CLEAR, bit_index, 0, 0, 0);
+    endtask
+
+    task refused_command;
+        input [11:0] address;
+        input [31:0] data;
+        operation(OP_REFUSED, address, data, 0, 0);
+    endtask
+
+    task mem_write;
+        input integer select;
+        input integer address;
+        input [63:0] word;
+        input integer outcome;
+        operation(OP_MEM_WRITE, address, word, select, outcome);
+    endtask
+
+    task mem_read;
+        input integer select;
+        input integer address;
+        output [63:0] word;
+        begin
+            operation(OP_MEM_READ, address, 0, select, 0);
+            word = op_result;
+        end
+    endtask
+
+    task load_set;
+        input integer hardware_set;
+        input integer file_set;
+        integer k;
+        reg [63:0] word;
+        reg refused;
+        begin
+            write_reg(ADDR_MEM_SELECT, hardware_set);
+            for (k = 0; k < 128; k = k + 1) begin
+                word = set_mem[file_set * 128 + k][63:0];
+                write_reg(ADDR_MEM_ADDRESS, k);
+                write_reg(ADDR_MEM_WDATA_LO, word[31:0]);
+                write_reg(ADDR_MEM_WDATA_HI, word[63:32]);
+                wait_status(BIT_MEM_BUSY, 1'b0, 50);
+                command(ADDR_MEM_COMMAND, 32'd1, 0, refused);
+            end
+            wait_status(BIT_MEM_BUSY, 1'b0, 50);
+            hw_file[hardware_set] = file_set;
+        end
+    endtask
+
+    task verify_words;
+        input integer hardware_set;
+        input integer file_set;
+        integer i;
+        integer k;
+        reg [63:0] word;
+        begin
+            for (i = 0; i < 4; i = i + 1) begin
+                k = (i == 0) ? 0 : (i == 1) ? 1 : (i == 2) ? 64 : 127;
+                mem_read(hardware_set, k, word);
+                if (word !== set_mem[file_set * 128 + k][63:0]) begin
+                    $display("ERROR %0.1f ns: set %0d word %0d reads %h, written %h", $realtime, hardware_set, k, word,
+                             set_mem[file_set * 128 + k][63:0]);
+                    note_error;
+                end
+            end
+        end
+    endtask
+
+    task write_config;
+        input integer hardware_set;
+        integer j;
+        begin
+            write_reg(ADDR_OFFSET0, {{20{offset_mem[0][11]}}, offset_mem[0][11:0]});
+            write_reg(ADDR_OFFSET1, {{20{offset_mem[1][11]}}, offset_mem[1][11:0]});
+            for (j = 0; j < coefs; j = j + 1)
+                write_reg(ADDR_EQ_COEF + 4 * j, {{16{eq_mem[j][15]}}, eq_mem[j]});
+            write_reg(ADDR_CONTROL, hardware_set);
+            ctrl_set = hardware_set;
+            expect_reg(ADDR_OFFSET0, 32'h0000_0FFF, {20'd0, offset_mem[0][11:0]});
+            expect_reg(ADDR_OFFSET1, 32'h0000_0FFF, {20'd0, offset_mem[1][11:0]});
+            for (j = 0; j < coefs; j = j + 1)
+                expect_reg(ADDR_EQ_COEF + 4 * j, 32'h0000_FFFF, {16'd0, eq_mem[j]});
+            expect_reg(ADDR_CONTROL, 32'h0000_0007, hardware_set);
+        end
+    endtask
+
+    task select_set;
+        input integer hardware_set;
+        begin
+            write_reg(ADDR_CONTROL, hardware_set);
+            ctrl_set = hardware_set;
+        end
+    endtask
+
+    // apply with the set in CONTROL; outcome as for command
+    task apply;
+        input integer outcome;
+        output refused;
+        begin
+            command(ADDR_APPLY, 32'd0, outcome, refused);
+            if (!refused) begin
+                seq_set[seq_n] = ctrl_set;
+                seq_file[seq_n] = hw_file[ctrl_set];
+                seq_done[seq_n] = core_cycle;
+                seq_n = seq_n + 1;
+            end
+        end
+    endtask
+
+    // resets and stream control
+    task boot_core;
+        integer j;
+        reg [31:0] data;
+        begin
+            repeat (3) @(posedge pclk);
+            @(negedge pclk);
+            apb_presetn = 1'b1;
+            repeat (2) @(posedge pclk);
+            @(negedge clk_core);
+            rst_core_n = 1'b1;
+            wait_status(BIT_CORE_RESET, 1'b0, 20);
+            core_up = 1'b1;
+            read_reg(ADDR_ID, data);
+            taps = data[15:8];
+            coefs = (taps + 1) / 2;
+            $display("ID %h, %0d equalizer taps", data, taps);
+            if (data[31:16] !== 16'h5449 || data[7:0] !== 8'h01 || taps < 7 || taps > 15 || taps % 2 == 0) begin
+                $display("ERROR %0.1f ns: ID reads %h", $realtime, data);
+                note_error;
+            end
+            expect_reg(ADDR_STATUS, ~(32'd1 << BIT_PHASE_FALLING), 32'd0);
+            expect_reg(ADDR_CONTROL, 32'hFFFF_FFFF, 32'd0);
+            expect_reg(ADDR_OFFSET0, 32'hFFFF_FFFF, 32'd0);
+            expect_reg(ADDR_OFFSET1, 32'hFFFF_FFFF, 32'd0);
+            for (j = 0; j < coefs; j = j + 1)
+                expect_reg(ADDR_EQ_COEF + 4 * j, 32'h0000_FFFF, (j == coefs - 1) ? 32'h4000 : 32'h0);
+            for (j = coefs; j < 8; j = j + 1)
+                if (eq_mem[j] != 16'd0) begin
+                    $display("ERROR: the case has coefficient %0d for more than %0d taps", j, taps);
+                    note_error;
+                end
+            expect_reg(ADDR_MEM_SELECT, 32'hFFFF_FFFF, 32'd0);
+            expect_reg(ADDR_MEM_ADDRESS, 32'hFFFF_FFFF, 32'd0);
+            expect_reg(ADDR_MEM_RDATA_LO, 32'hFFFF_FFFF, 32'd0);
+            expect_reg(ADDR_MEM_RDATA_HI, 32'hFFFF_FFFF, 32'd0);
+            write_reg(ADDR_UNMAPPED, 32'hFFFF_FFFF);
+            expect_reg(ADDR_UNMAPPED, 32'hFFFF_FFFF, 32'd0);
+        end
+    endtask
+
+    task start_stream;
+        begin
+            adc_release_request = 1'b1;
+            wait (!adc_release_request);
+        end
+    endtask
+
+    task wait_cycles;
+        input integer cycles;
+        begin
+            repeat (cycles) @(negedge clk_core);
+        end
+    endtask
+
+    task wait_pair_out;
+        input integer p;
+        integer limit;
+        begin
+            limit = core_cycle + 30000;
+            while (!(lat_known && last_pair >= p && last_epoch == epoch_cur) && core_cycle < limit) @(negedge clk_core);
+            if (core_cycle >= limit) begin
+                $display("ERROR %0.1f ns: pair %0d of the current stream never reached the output", $realtime, p);
+                note_error;
+                $display("BENCH FAIL");
+                $finish;
+            end
+        end
+    endtask
+
+    // first transfer in the pclk cycle after a release
+    task first_access;
+        reg [31:0] data;
+        begin
+            apb_done_time = -1.0;
+            read_reg(ADDR_ID, data);
+            if (data !== {16'h5449, taps[7:0], 8'h01}) begin
+                $display("ERROR %0.1f ns: ID reads %h in the first transfer after a release", $realtime, data);
+                note_error;
+            end
+        end
+    endtask
+
+    task adc_reset;
+        input integer hold;
+        input integer rewind;
+        input integer command_write;
+        reg refused;
+        reg [63:0] word;
+        begin
+            measure_after = core_cycle + 16;
+            if (command_write) begin
+                write_reg(ADDR_MEM_SELECT, 5);
+                write_reg(ADDR_MEM_ADDRESS, 17);
+                write_reg(ADDR_MEM_WDATA_LO, 32'h1357_2468);
+                write_reg(ADDR_MEM_WDATA_HI, 32'h0ace_bdf0);
+                fork
+                    command(ADDR_MEM_COMMAND, 32'd1, 0, refused);
+                    begin
+                        wait (apb_psel && apb_penable);
+                        adc_assert_request = 1'b1;
+                    end
+                join
+            end else adc_assert_request = 1'b1;
+            wait (!adc_assert_request);
+            measure_after = core_cycle + 16;
+            measure_pending = 1'b1;
+            adc_rewind_target = rewind;
+            adc_rewind_request = 1'b1;
+            wait_status(BIT_STREAMING, 1'b0, 20);
+            while (core_cycle < measure_after + hold) @(negedge clk_core);
+            adc_release_request = 1'b1;
+            wait (!adc_release_request);
+            @(negedge pclk);
+            first_access;
+            if (command_write) begin
+                mem_read(5, 17, word);
+                if (word !== 64'h0ace_bdf0_1357_2468) begin
+                    $display("ERROR %0.1f ns: set 5 word 17 reads %h after a command during converter reset", $realtime, word);
+                    note_error;
+                end
+            end
+        end
+    endtask
+
+    task core_reset;
+        input integer hold;
+        input integer rewind;
+        input integer command_write;
+        reg refused;
+        reg [63:0] word;
+        integer released;
+        begin
+            if (command_write) begin
+                mem_read(6, 33, word);
+                mem_shadow = word;
+                write_reg(ADDR_MEM_SELECT, 6);
+                write_reg(ADDR_MEM_ADDRESS, 33);
+                write_reg(ADDR_MEM_WDATA_LO, ~word[31:0]);
+                write_reg(ADDR_MEM_WDATA_HI, ~word[63:32]);
+                fork
+                    command(ADDR_MEM_COMMAND, 32'd1, 1, refused);
+                    begin
+                        wait (apb_psel && apb_penable);
+                        @(negedge clk_core);
+                        rst_core_n = 1'b0;
+                    end
+                join
+            end else begin
+                @(negedge clk_core);
+                rst_core_n = 1'b0;
+            end
+            core_up = 1'b0;
+            lat_known = 1'b0;
+            adc_rewind_target = rewind;
+            adc_rewind_request = 1'b1;
+            wait_cycles(2);
+            vld_forbidden = 1'b1;
+            command(ADDR_APPLY, 32'd0, 1, refused);
+            if (apb_waits > 2) begin
+                $display("ERROR %0.1f ns: a command during core reset waited %0d cycles for its refusal", $realtime, apb_waits);
+                note_error;
+            end
+            expect_reg(ADDR_STATUS, 32'd1 << BIT_CORE_RESET, 32'd1 << BIT_CORE_RESET);
+            write_reg(ADDR_OFFSET0, {{20{offset_mem[0][11]}}, offset_mem[0][11:0]});
+            expect_reg(ADDR_OFFSET0, 32'h0000_0FFF, {20'd0, offset_mem[0][11:0]});
+            wait_cycles(hold);
+            @(negedge clk_core);
+            rst_core_n = 1'b1;
+            released = core_cycle;
+            fork
+                begin
+                    @(negedge pclk);
+                    first_access;
+                end
+                begin
+                    wait (core_cycle >= released + 3);
+                    epoch_cur = epoch_cur + 1;
+                    epoch_known[epoch_cur] = 1'b0;
+                    epoch_exact[epoch_cur] = 1'b0;
+                    epoch_n96[epoch_cur] = -1;
+                    core_up = 1'b1;
+                    lat_known = 1'b1;
+                end
+            join
+            wait_status(BIT_CORE_RESET, 1'b0, 20);
+            expect_reg(ADDR_STATUS, 32'h000F_FFFF, 32'd0);
+            if (command_write) begin
+                mem_read(6, 33, word);
+                if (word !== mem_shadow) begin
+                    $display("ERROR %0.1f ns: set 6 word 33 reads %h after a command dropped by core reset, held %h", $realtime,
+                             word, mem_shadow);
+                    note_error;
+                end
+            end
+            wait_cycles(300);
+            vld_forbidden = 1'b0;
+            apply(0, refused);
+            clean_even_from = core_cycle + 200;
+            clean_odd_from = core_cycle + 360;
+        end
+    endtask
+
+
+    task apb_reset;
+        input integer hold;
+        input integer command_write;
+        reg refused;
+        reg [63:0] word;
+        begin
+            if (command_write) begin
+                write_reg(ADDR_MEM_SELECT, 6);
+                write_reg(ADDR_MEM_ADDRESS, 77);
+                write_reg(ADDR_MEM_WDATA_LO, 32'h8badf00d);
+                write_reg(ADDR_MEM_WDATA_HI, 32'h0dec0de5);
+                fork
+                    command(ADDR_MEM_COMMAND, 32'd1, 1, refused);
+                    begin
+                        wait (apb_psel && apb_penable);
+                        @(negedge pclk);
+                        @(negedge pclk);
+                        if (apb_pready) begin
+                            $display("ERROR %0.1f ns: command completed before apb_presetn could be asserted", $realtime);
+                            note_error;
+                        end
+                        apb_presetn = 1'b0;
+                    end
+                join
+                if (!apb_aborted) begin
+                    $display("ERROR %0.1f ns: command transfer completed although apb_presetn fell during it", $realtime);
+                    note_error;
+                end
+            end else begin
+                @(negedge pclk);
+                apb_presetn = 1'b0;
+            end
+            repeat (hold) @(negedge pclk);
+            apb_presetn = 1'b1;
+            first_access;
+            expect_reg(ADDR_OFFSET0, 32'hFFFF_FFFF, 32'd0);
+            expect_reg(ADDR_CONTROL, 32'hFFFF_FFFF, 32'd0);
+            expect_reg(ADDR_EQ_COEF + 4 * (coefs - 1), 32'h0000_FFFF, 32'h4000);
+            wait_status(BIT_MEM_BUSY, 1'b0, 20);
+            expect_reg(ADDR_STATUS, 32'd1 << BIT_CMD_ERROR, 32'd0);
+            if (command_write) begin
+                mem_read(6, 77, word);
+                if (word !== 64'h0dec0de5_8badf00d) begin
+                    $display("ERROR %0.1f ns: set 6 word 77 reads %h, the command in flight at apb reset was not carried out",
+                             $realtime, word);
+                    note_error;
+                end
+            end
+        end
+    endtask
+
+    task stop_run;
+        input integer cycles;
+        begin
+            @(negedge clk_core);
+            tp_state = 0;
+            run = 1'b0;
+            wait_cycles(cycles);
+            @(negedge clk_core);
+            run = 1'b1;
+        end
+    endtask
+
+    task change_phase;
+        input real phase;
+        input integer jitter_ps;
+        begin
+            adc_assert_request = 1'b1;
+            wait (!adc_assert_request);
+            lat_known = 1'b0;
+            adc_jitter_ps = jitter_ps;
+            adc_phase_new = phase;
+            adc_phase_request = 1'b1;
+            wait (!adc_phase_request);
+            adc_rewind_target = 200;
+            adc_rewind_request = 1'b1;
+            wait_cycles(20);
+            adc_release_request = 1'b1;
+            wait (!adc_release_request);
+            @(negedge pclk);
+            apb_presetn = 1'b0;
+            repeat (3) @(negedge pclk);
+            apb_presetn = 1'b1;
+            wait_cycles(400);
+            lat_phase = -1;
+        end
+    endtask
+
+    task drift;
+        input real step;
+        input integer edges;
+        input integer low;
+        input integer high;
+        integer ended;
+        begin
+            check_suspend = 1'b1;
+            drift_active = 1'b1;
+            epoch_cur = epoch_cur + 1;
+            epoch_known[epoch_cur] = 1'b0;
+            epoch_exact[epoch_cur] = 1'b0;
+            epoch_n96[epoch_cur] = -1;
+            adc_drift = step * period;
+            adc_drift_edges = edges;
+            wait (adc_drift_edges == 0);
+            ended = core_cycle;
+            drift_active = 1'b0;
+            lat_known = 1'b0;
+            lock_lo = low;
+            lock_hi = high;
+            lock_ready = ended + high + LOCK_PAIRS + 16;
+            clean_even_from = ended + 8;
+            lock_pending = 1'b1;
+            wait (!lock_pending);
+        end
+    endtask
+
+    // runs
+    task run_workload;
+        reg refused;
+        begin
+            boot_core;
+            load_set(1, 0);
+            write_config(1);
+            apply(0, refused);
+            measure_pending = 1'b1;
+            tp_state = 1;
+            start_stream;
+            expect_reg(ADDR_STATUS, 32'd1 << (12 + 1), 32'd1 << (12 + 1));
+            wait_pair_out(2400);
+            vld_required = 1'b0;
+            stop_run(150);
+            tp_state = 1;
+            wait_pair_out(case_pairs - 40);
+            tp_state = 0;
+            $display("FIGURE out_samples_per_cycle %0.4f", 2.0 * tp_valid / tp_cycles);
+            if (tp_valid != tp_cycles) begin
+                $display("ERROR %0.1f ns: %0d valid pairs in %0d cycles of the streaming windows", $realtime, tp_valid, tp_cycles);
+                note_error;
+            end
+        end
+    endtask
+
+    task run_reset_core;
+        reg refused;
+        begin
+            boot_core;
+            load_set(2, 0);
+            write_config(2);
+            apply(0, refused);
+            measure_pending = 1'b1;
+            start_stream;
+            wait_pair_out(600);
+            core_reset(40, 300, 1);
+            wait_pair_out(1300);
+            core_reset(20, 300, 0);
+            wait_pair_out(1300);
+        end
+    endtask
+
+    task run_reset_adc;
+        reg refused;
+        reg [63:0] word;
+        begin
+            boot_core;
+            load_set(3, 0);
+            write_config(3);
+            apply(0, refused);
+            measure_pending = 1'b1;
+            start_stream;
+            wait_pair_out(600);
+            adc_reset(120, 300, 1);
+            wait_pair_out(1000);
+            adc_reset(30, 371, 0);
+            wait_pair_out(1100);
+            expect_reg(ADDR_STATUS, 32'h0000_00FF, 32'd0);
+        end
+    endtask
+
+    task run_reset_apb;
+        reg refused;
+        begin
+            boot_core;
+            load_set(4, 0);
+            write_config(4);
+            apply(0, refused);
+            measure_pending = 1'b1;
+            start_stream;
+            wait_pair_out(600);
+            vld_required = 1'b1;
+            apb_reset(4, 1);
+            wait_pair_out(1200);
+            apb_reset(2, 0);
+            wait_pair_out(2000);
+            vld_required = 1'b0;
+            write_config(4);
+            wait_pair_out(2400);
+        end
+    endtask
+
+    task run_coef_switch;
+        reg refused;
+        reg [63:0] word;
+        integer attempt;
+        integer refusals;
+        integer trial;
+        integer held;
+        integer accepted;
+        integer rejected;
+        reg [31:0] status;
+        begin
+            boot_core;
+            load_set(1, 0);
+            load_set(3, 2);
+            verify_words(1, 0);
+            verify_words(3, 2);
+
+            // refused commands
+            write_config(1);
+            mem_write(10, 0, 64'd0, 1);
+            mem_write(15, 0, 64'd0, 1);
+            mem_write(3, 128, 64'd0, 1);
+            mem_write(0, 5, 64'd0, 1);
+            mem_read(9, 255, word);
+
+            // commands meeting a fall of run
+            accepted = 0;
+            rejected = 0;
+            held = 0;
+            for (trial = 0; trial < 20; trial = trial + 1) begin
+                mem_read(7, 9, word);
+                write_reg(ADDR_MEM_WDATA_LO, 32'hc0de0000 + trial);
+                write_reg(ADDR_MEM_WDATA_HI, 32'h5eed0000 + trial);
+                fork
+                    command(ADDR_MEM_COMMAND, 32'd1, 2, refused);
+                    begin
+                        wait (apb_psel && !apb_penable);
+                        #(trial * 2.0);
+                        @(negedge clk_core);
+                        run = 1'b0;
+                    end
+                join
+                wait_cycles(30);
+                read_reg(ADDR_STATUS, status);
+                if (status[BIT_MEM_BUSY]) held = held + 1;
+                @(negedge clk_core);
+                run = 1'b1;
+                wait_status(BIT_MEM_BUSY, 1'b0, 20);
+                if (refused) begin
+                    rejected = rejected + 1;
+                    clear_sticky(BIT_CMD_ERROR);
+                end else accepted = accepted + 1;
+                mem_shadow = word;
+                mem_read(7, 9, word);
+                if (refused && word !== mem_shadow) begin
+                    $display("ERROR %0.1f ns: a refused command changed set 7 word 9 to %h", $realtime, word);
+                    note_error;
+                end
+                if (!refused && word !== {32'h5eed0000 + trial, 32'hc0de0000 + trial}) begin
+                    $display("ERROR %0.1f ns: an accepted command left set 7 word 9 at %h", $realtime, word);
+                    note_error;
+                end
+            end
+            $display("commands meeting a fall of run: %0d refused, %0d accepted, %0d of them held over the stop",
+                     rejected, accepted, held);
+            if (rejected == 0 || accepted == 0) begin
+                $display("ERROR %0.1f ns: the sweep saw no refused or no accepted command", $realtime);
+                note_error;
+            end
+
+            // stream with set 1
+            apply(0, refused);
+            measure_pending = 1'b1;
+            start_stream;
+            wait_pair_out(300);
+
+            // applies while run is low, the last one wins
+            @(negedge clk_core);
+            run = 1'b0;
+            wait_cycles(20);
+            select_set(3);
+            apply(0, refused);
+            select_set(1);
+            apply(0, refused);
+            @(negedge clk_core);
+            run = 1'b1;
+            wait_status(BIT_APPLY_PENDING, 1'b0, 40);
+            expect_reg(ADDR_STATUS, 32'h0000_0E00, 32'd1 << 9);
+
+            // switches with a second apply at once
+            refusals = 0;
+            for (attempt = 0; attempt < 3; attempt = attempt + 1) begin
+                wait_status(BIT_APPLY_PENDING, 1'b0, 40);
+                select_set(attempt % 2 == 0 ? 3 : 1);
+                apply(0, refused);
+                select_set(attempt % 2 == 0 ? 1 : 3);
+                apply(2, refused);
+                if (refused) begin
+                    refusals = refusals + 1;
+                    clear_sticky(BIT_CMD_ERROR);
+                end
+                mem_write(attempt % 2 == 0 ? 3 : 1, 3, 64'd0, 1);
+                wait_cycles(100 + 37 * attempt);
+            end
+            $display("second apply at once: %0d of 3 refused", refusals);
+            if (refusals == 0) begin
+                $display("ERROR %0.1f ns: no apply during a pending switch was refused", $realtime);
+                note_error;
+            end
+
+            // idle set rewrite and read-back while streaming
+            for (trial = 0; trial < 3; trial = trial + 1)
+                mem_write(5, trial * 60 + 3, {32'hfeed0000 + trial, 32'hbeef0000 + trial}, 0);
+            for (trial = 0; trial < 3; trial = trial + 1) begin
+                mem_read(5, trial * 60 + 3, word);
+                if (word !== {32'hfeed0000 + trial, 32'hbeef0000 + trial}) begin
+                    $display("ERROR %0.1f ns: set 5 word %0d reads %h", $realtime, trial * 60 + 3, word);
+                    note_error;
+                end
+            end
+            wait_status(BIT_APPLY_PENDING, 1'b0, 40);
+            read_reg(ADDR_STATUS, status);
+            wait_pair_out(case_pairs - 40);
+            expect_reg(ADDR_STATUS, 32'h0000_0E00 | 32'd1 << BIT_CMD_ERROR, {20'd0, status[11:9], 9'd0});
+        end
+    endtask
+
+    task run_boot;
+        reg refused;
+        begin
+            boot_core;
+            load_set(5, 0);
+            vld_forbidden = 1'b1;
+            start_stream;
+            wait_cycles(200);
+            expect_reg(ADDR_STATUS, 32'h000F_F000 | 32'd1 << BIT_STREAMING | 32'd1 << BIT_APPLY_PENDING,
+                       32'd1 << BIT_STREAMING);
+            wait_cycles(700);
+            write_config(5);
+            vld_forbidden = 1'b0;
+            lock_lo = 300;
+            lock_hi = 700;
+            apply(0, refused);
+            clean_even_from = core_cycle + 200;
+            clean_odd_from = core_cycle + 360;
+            lock_ready = clean_even_from + lock_hi + LOCK_PAIRS;
+            lock_pending = 1'b1;
+            expect_reg(ADDR_STATUS, 32'd1 << (12 + 5), 32'd1 << (12 + 5));
+            wait (!lock_pending);
+            wait_pair_out(case_pairs - 40);
+        end
+    endtask
+
+    function integer snapshot_word;
+        input integer k;
+        begin
+            case (k)
+                0: snapshot_word = 0;
+                1: snapshot_word = 255;
+                2: snapshot_word = 1;
+                3: snapshot_word = 128;
+                4: snapshot_word = 2;
+                5: snapshot_word = 3;
+                6: snapshot_word = 4;
+                7: snapshot_word = 5;
+                8: snapshot_word = 7;
+                9: snapshot_word = 8;
+                10: snapshot_word = 15;
+                11: snapshot_word = 16;
+                12: snapshot_word = 31;
+                13: snapshot_word = 32;
+                14: snapshot_word = 63;
+                15: snapshot_word = 64;
+                16: snapshot_word = 127;
+                17: snapshot_word = 129;
+                18: snapshot_word = 170;
+                19: snapshot_word = 191;
+                20: snapshot_word = 223;
+                21: snapshot_word = 240;
+                22: snapshot_word = 254;
+                default: snapshot_word = 85;
+            endcase
+        end
+    endfunction
+
+    task snapshot_check;
+        input integer earliest;
+        input integer latest;
+        input integer words;
+        integer start;
+        integer candidate;
+        integer w;
+        integer i;
+        integer k;
+        reg [63:0] word0;
+        reg [63:0] word1;
+        reg [63:0] expect0;
+        reg [63:0] expect1;
+        begin
+            mem_read(8, 0, word0);
+            start = -1;
+            for (candidate = earliest - frame_offset(earliest, epoch_origin[epoch_cur]); candidate <= latest;
+                 candidate = candidate + 128) begin
+                for (i = 0; i < 6; i = i + 1) expect0[10 * i +: 10] = adc_mem[candidate + i][9:0];
+                expect0[63:60] = 4'd0;
+                if (expect0 === word0 && start < 0) start = candidate;
+            end
+            if (start < 0) begin
+                $display("ERROR %0.1f ns: snapshot word 0 %h matches no frame start from pair %0d to %0d", $realtime, word0,
+                         earliest, latest);
+                note_error;
+            end else begin
+                $display("%0.1f ns: snapshot holds pairs %0d to %0d", $realtime, start, start + 1535);
+                for (k = 0; k < words; k = k + 1) begin
+                    w = snapshot_word(k);
+                    mem_read(8, w, word0);
+                    mem_read(9, w, word1);
+                    for (i = 0; i < 6; i = i + 1) begin
+                        expect0[10 * i +: 10] = adc_mem[start + 6 * w + i][9:0];
+                        expect1[10 * i +: 10] = adc_mem[start + 6 * w + i][19:10];
+                    end
+                    expect0[63:60] = 4'd0;
+                    expect1[63:60] = 4'd0;
+                    if (word0 !== expect0 || word1 !== expect1) begin
+                        $display("ERROR %0.1f ns: snapshot word %0d reads %h %h, driven %h %h", $realtime, w, word0, word1,
+                                 expect0, expect1);
+                        note_error;
+                    end
+                end
+            end
+        end
+    endtask
+
+    task run_snapshot;
+        reg refused;
+        reg [63:0] word;
+        integer armed;
+        begin
+            boot_core;
+            load_set(6, 0);
+            write_config(6);
+            apply(0, refused);
+            measure_pending = 1'b1;
+            start_stream;
+            wait_pair_out(200);
+
+            // capture with a second arm and a memory command during it
+            armed = adc_pair;
+            command(ADDR_SNAP_ARM, 32'd1, 0, refused);
+            wait_status(BIT_SNAP_BUSY, 1'b1, 10);
+            refused_command(ADDR_SNAP_ARM, 32'd1);
+            write_reg(ADDR_MEM_SELECT, 9);
+            refused_command(ADDR_MEM_COMMAND, 32'd0);
+            wait_status(BIT_SNAP_DONE, 1'b1, 400);
+            expect_reg(ADDR_STATUS, 32'd1 << BIT_SNAP_BUSY | 32'd1 << BIT_SNAP_ABORTED, 32'd0);
+            wait_pair_out(2400);
+
+            // read back with the converter side held in reset
+            adc_assert_request = 1'b1;
+            wait (!adc_assert_request);
+            measure_pending = 1'b1;
+            measure_after = core_cycle + 16;
+            snapshot_check(armed - 128, armed + 512, 24);
+            clear_sticky(BIT_SNAP_DONE);
+            adc_rewind_target = 200;
+            adc_rewind_request = 1'b1;
+            adc_release_request = 1'b1;
+            wait (!adc_release_request);
+            wait_pair_out(400);
+
+            // a stop during a capture
+            command(ADDR_SNAP_ARM, 32'd1, 0, refused);
+            wait_cycles(600);
+            expect_reg(ADDR_STATUS, 32'd1 << BIT_SNAP_BUSY, 32'd1 << BIT_SNAP_BUSY);
+            @(negedge clk_core);
+            run = 1'b0;
+            wait_status(BIT_SNAP_ABORTED, 1'b1, 10);
+            expect_reg(ADDR_STATUS, 32'd1 << BIT_SNAP_BUSY | 32'd1 << BIT_SNAP_DONE, 32'd0);
+            refused_command(ADDR_SNAP_ARM, 32'd1);
+            @(negedge clk_core);
+            run = 1'b1;
+            clear_sticky(BIT_SNAP_ABORTED);
+
+            // capture again
+            armed = adc_pair;
+            command(ADDR_SNAP_ARM, 32'd1, 0, refused);
+            wait_status(BIT_SNAP_DONE, 1'b1, 400);
+            adc_assert_request = 1'b1;
+            wait (!adc_assert_request);
+            snapshot_check(armed - 128, armed + 512, 4);
+            expect_reg(ADDR_STATUS, 32'h0000_00FF, 32'd1 << BIT_SNAP_DONE);
+        end
+    endtask
+
+    task run_fifo;
+        reg refused;
+        begin
+            boot_core;
+            load_set(7, 0);
+            write_config(7);
+            apply(0, refused);
+            measure_pending = 1'b1;
+            start_stream;
+            wait_pair_out(300);
+            expect_reg(ADDR_STATUS, 32'h0000_0003, 32'd0);
+
+            // base phase
+            change_phase(0.30, 0);
+            expect_reg(ADDR_STATUS, 32'd1 << BIT_PHASE_FALLING, 32'd0);
+            adc_reset(20, 200, 0);
+            wait_pair_out(500);
+            if (lat_phase != lat_figure) begin
+                $display("ERROR %0.1f ns: latency %0d differs from %0d at the start of the run at the same phase", $realtime,
+                         lat_phase, lat_figure);
+                note_error;
+            end
+
+            // late phase
+            change_phase(0.80, 0);
+            expect_reg(ADDR_STATUS, 32'd1 << BIT_PHASE_FALLING, 32'd0);
+            adc_reset(20, 233, 0);
+            wait_pair_out(500);
+            adc_reset(20, 261, 0);
+            wait_pair_out(500);
+
+            // jitter around the clk_core edge
+            change_phase(0.0, 20);
+            expect_reg(ADDR_STATUS, 32'd1 << BIT_PHASE_FALLING, 32'd1 << BIT_PHASE_FALLING);
+            adc_reset(20, 287, 0);
+            wait_pair_out(500);
+            adc_reset(20, 301, 0);
+            wait_pair_out(500);
+
+            // back to the base phase
+            change_phase(0.30, 0);
+            adc_reset(20, 200, 0);
+            wait_pair_out(500);
+            if (lat_phase != lat_figure) begin
+                $display("ERROR %0.1f ns: latency %0d differs from %0d at the start of the run at the same phase", $realtime,
+                         lat_phase, lat_figure);
+                note_error;
+            end
+
+            // drift to overflow, then to underflow
+            drift(0.05, 280, lat_figure - 8, lat_figure + 24);
+            wait_cycles(300);
+            wait_status(BIT_OVERFLOW, 1'b1, 5);
+            clear_sticky(BIT_OVERFLOW);
+            adc_reset(20, 200, 0);
+            wait_pair_out(500);
+            drift(-0.05, 160, lat_figure - 16, lat_figure + 16);
+            wait_cycles(300);
+            wait_status(BIT_UNDERFLOW, 1'b1, 5);
+            clear_sticky(BIT_UNDERFLOW);
+            adc_reset(20, 200, 0);
+            wait_pair_out(500);
+            expect_reg(ADDR_STATUS, 32'h0000_0003, 32'd0);
+        end
+    endtask
+
+    task run_full_scale;
+        reg refused;
+        begin
+            boot_core;
+            load_set(1, 0);
+            load_set(2, 1);
+            write_config(1);
+            apply(0, refused);
+            measure_pending = 1'b1;
+            start_stream;
+            wait_pair_out(1400);
+            select_set(2);
+            apply(0, refused);
+            wait_pair_out(2200);
+            stop_run(60);
+            wait_pair_out(case_pairs - 40);
+            expect_reg(ADDR_STATUS, 32'h0000_0E00, 32'd2 << 9);
+        end
+    endtask
+
+    // case files
+    task load_case;
+        integer i;
+        integer s;
+        begin
+            for (i = 0; i < DEPTH; i = i + 1) begin
+                adc_mem[i] = 24'hFFFFFF;
+                even_mem[i] = 16'hFFFF;
+                ideal_mem[i] = 16'hFFFF;
+            end
+            for (i = 0; i < FILE_SETS * DEPTH; i = i + 1) odd_mem[i] = 16'hFFFF;
+            for (i = 0; i < FILE_SETS * 128; i = i + 1) set_mem[i] = {4'hF, 64'd0};
+            for (i = 0; i < 8; i = i + 1) eq_mem[i] = 16'hFFFF;
+            $sformat(file_name, "%0s/%0s/adc.hex", case_root, test_name);
+            $readmemh(file_name, adc_mem);
+            $sformat(file_name, "%0s/%0s/even.hex", case_root, test_name);
+            $readmemh(file_name, even_mem);
+            $sformat(file_name, "%0s/%0s/odd_ideal.hex", case_root, test_name);
+            $readmemh(file_name, ideal_mem);
+            $sformat(file_name, "%0s/%0s/eq.hex", case_root, test_name);
+            $readmemh(file_name, eq_mem);
+            $sformat(file_name, "%0s/%0s/offset.hex", case_root, test_name);
+            $readmemh(file_name, offset_mem);
+            for (s = 0; s < file_sets; s = s + 1) begin
+                $sformat(file_name, "%0s/%0s/set%0d.hex", case_root, test_name, s);
+                $readmemh(file_name, set_mem, s * 128);
+                $sformat(file_name, "%0s/%0s/odd_set%0d.hex", case_root, test_name, s);
+                $readmemh(file_name, odd_mem, s * DEPTH);
+            end
+            case_pairs = 0;
+            while (case_pairs < DEPTH && adc_mem[case_pairs] != 24'hFFFFFF) case_pairs = case_pairs + 1;
+            if (case_pairs < 1024 || even_mem[case_pairs - 1] == 16'hFFFF || ideal_mem[case_pairs - 1] == 16'hFFFF
+                || eq_mem[7] == 16'hFFFF) begin
+                $display("ERROR: case %0s is missing or incomplete (%0d pairs)", test_name, case_pairs);
+                note_error;
+            end
+            for (s = 0; s < file_sets; s = s + 1)
+                if (set_mem[s * 128 + 127][67:64] != 4'd0 || odd_mem[s * DEPTH + case_pairs - 1] == 16'hFFFF) begin
+                    $display("ERROR: set %0d of case %0s is missing", s, test_name);
+                    note_error;
+                end
+        end
+    endtask
+
+    initial begin : bench_state
+        integer i;
+        // bench state
+        errors = 0;
+        taps = 7;
+        coefs = 4;
+        if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 1;
+        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+        if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
+        if (!$value$plusargs("period_ns=%f", period)) period = 1.0;
+        pclk_period = 10.0;
+        core_cycle = 0;
+        adc_edges = 0;
+        adc_seed = 7;
+        adc_drift = 0.0;
+        adc_drift_edges = 0;
+        adc_jitter_ps = 0;
+        adc_phase_request = 1'b0;
+        adc_phase_new = 0.0;
+        adc_pair = -1000;
+        adc_high = 0;
+        adc_accepting = 1'b0;
+        adc_start_pending = 1'b0;
+        first_start_pending = 1'b1;
+        adc_assert_request = 1'b0;
+        adc_release_request = 1'b0;
+        adc_rewind_request = 1'b0;
+        adc_rewind_target = 0;
+        adc_release_cycle = -1;
+        core_up = 1'b0;
+        epoch_started = 1'b0;
+        drift_active = 1'b0;
+        for (i = 0; i < RING; i = i + 1) begin
+            ring_tag[i] = -1;
+            ring_pair[i] = 0;
+            ring_epoch[i] = 0;
+            ring_acc[i] = 1'b0;
+            hist_vld[i] = 1'b0;
+            hist_d0[i] = 12'd0;
+            hist_d1[i] = 12'd0;
+        end
+        epoch_cur = 0;
+        for (i = 0; i < EPOCHS; i = i + 1) begin
+            epoch_origin[i] = 0;
+            epoch_known[i] = 1'b0;
+            epoch_exact[i] = 1'b0;
+            epoch_n96[i] = -1;
+        end
+        lat = 0;
+        lat_known = 1'b0;
+        lat_phase = -1;
+        lat_figure = -1;
+        measure_pending = 1'b0;
+        measure_after = 0;
+        lock_pending = 1'b0;
+        relock = 1'b0;
+        lock_ready = 0;
+        lock_lo = 0;
+        lock_hi = 0;
+        check_suspend = 1'b0;
+        clean_even_from = 0;
+        clean_odd_from = 0;
+        run_low = 0;
+        core_low = 0;
+        vld_forbidden = 1'b0;
+        vld_required = 1'b0;
+        prev_vld = 1'b0;
+        stretch_start = -1;
+        last_pair = -1000000;
+        last_epoch = -1;
+        valid_total = 0;
+        tp_state = 0;
+        tp_cycles = 0;
+        tp_valid = 0;
+        pclk_low = 0;
+        pclk_high = 0;
+        seq_n = 0;
+        seq_cur = 0;
+        blk_cur = -1;
+        blk_mask = 0;
+        for (i = 0; i < 8; i = i + 1) hw_file[i] = 0;
+        apb_done_time = -1.0;
+        apb_req = 1'b0;
+        op_req = 1'b0;
+        op_code = 0;
+        op_address = 32'd0;
+        op_data = 64'd0;
+        op_mask = 32'd0;
+        op_argument = 0;
+        op_result = 64'd0;
+        op_flag = 1'b0;
+        apb_req_write = 1'b0;
+        apb_req_address = 12'd0;
+        apb_req_wdata = 32'd0;
+        apb_rsp_data = 32'd0;
+        apb_rsp_error = 1'b0;
+        apb_aborted = 1'b0;
+        apb_waits = 0;
+        ctrl_set = 0;
+        checked_pairs = 0;
+        unchecked_pairs = 0;
+        mem_shadow = 64'd0;
+
+        // ports
+        rst_core_n = 1'b0;
+        rst_adc_n = 1'b0;
+        apb_presetn = 1'b0;
+        run = 1'b1;
+        adc_d0 = 10'd0;
+        adc_d1 = 10'd0;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_paddr = 12'd0;
+        apb_pwdata = 32'd0;
+        scan_en = 1'b0;
+        test_mode = 1'b0;
+        scan_in = 16'd0;
+    end
+
+    initial begin : main
+        #0.001;
+
+        // phase of clk_adc after clk_core for each run
+        if (test_name == "workload") adc_phase = 0.30;
+        else if (test_name == "reset_core") adc_phase = 0.40;
+        else if (test_name == "reset_adc") adc_phase = 0.15;
+        else if (test_name == "reset_apb") adc_phase = 0.35;
+        else if (test_name == "coef_switch") adc_phase = 0.10;
+        else if (test_name == "boot") adc_phase = 0.45;
+        else if (test_name == "snapshot") adc_phase = 0.20;
+        else if (test_name == "fifo") adc_phase = 0.30;
+        else adc_phase = 0.25;
+        file_sets = (test_name == "coef_switch") ? 3 : (test_name == "full_scale") ? 2 : 1;
+        load_case;
+        $display("run %0s: %0d pairs, clk_adc %0.3f ns after clk_core", test_name, case_pairs, adc_phase * period);
+
+        if (test_name == "workload") run_workload;
+        else if (test_name == "reset_core") run_reset_core;
+        else if (test_name == "reset_adc") run_reset_adc;
+        else if (test_name == "reset_apb") run_reset_apb;
+        else if (test_name == "coef_switch") run_coef_switch;
+        else if (test_name == "boot") run_boot;
+        else if (test_name == "snapshot") run_snapshot;
+        else if (test_name == "fifo") run_fifo;
+        else if (test_name == "full_scale") run_full_scale;
+        else begin
+            $display("ERROR: unknown test %0s", test_name);
+            note_error;
+        end
+
+        // summary
+        if (lat_figure >= 0) $display("FIGURE latency_cycles %0d", lat_figure);
+        else begin
+            $display("ERROR: no latency measured");
+            note_error;
+        end
+        if (checked_pairs < 500) begin
+            $display("ERROR: only %0d pairs checked", checked_pairs);
+            note_error;
+        end
+        $display("%0d valid pairs, %0d checked, %0d cycles", valid_total, checked_pairs, core_cycle);
+        if (errors == 0) $display("BENCH PASS");
+        else $display("BENCH FAIL");
+        $finish;
+    end
+
+    initial begin : watchdog
+        #200000;
+        $display("ERROR %0.1f ns: watchdog, the run did not finish", $realtime);
+        $display("BENCH FAIL");
+        $finish;
+    end
+
+endmodule
