@@ -198,8 +198,14 @@ module tic_core_ctrl #(
     always @(posedge clk) begin
         if (!rst_n)
             frame_config <= 20'd0;
-        else if (frame_start)
-            frame_config[5*frame_number+:5] <= entry;
+        else if (frame_start) begin
+            case (frame_number)
+                2'd0: frame_config[4:0] <= entry;
+                2'd1: frame_config[9:5] <= entry;
+                2'd2: frame_config[14:10] <= entry;
+                default: frame_config[19:15] <= entry;
+            endcase
+        end
     end
 
     // memory access fields

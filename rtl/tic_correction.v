@@ -58,11 +58,31 @@ module tic_correction (
     assign even_tag_out = even_tag_q;
 
     // frame configuration entry, {apply taken, loaded, set}, by frame number
-    wire [1:0] frame_number    = fft_tag[1:0];
-    wire [1:0] previous_number = fft_tag[1:0] - 2'd1;
-    wire [4:0] frame_entry     = frame_config[5*frame_number+:5];
-    wire [4:0] previous_entry  = frame_config[5*previous_number+:5];
-    wire [2:0] cfg_set         = frame_entry[2:0];
+    reg  [4:0] frame_entry;
+    reg  [4:0] previous_entry;
+
+    always @(*) begin
+        case (fft_tag[1:0])
+            2'd0: begin
+                frame_entry = frame_config[4:0];
+                previous_entry = frame_config[19:15];
+            end
+            2'd1: begin
+                frame_entry = frame_config[9:5];
+                previous_entry = frame_config[4:0];
+            end
+            2'd2: begin
+                frame_entry = frame_config[14:10];
+                previous_entry = frame_config[9:5];
+            end
+            default: begin
+                frame_entry = frame_config[19:15];
+                previous_entry = frame_config[14:10];
+            end
+        endcase
+    end
+
+    wire [2:0] cfg_set = frame_entry[2:0];
 
     // a frame also holds samples of the frame before, so an apply at either one leaves it invalid
     wire frame_ok = frame_entry[3] & ~frame_entry[4] & ~previous_entry[4];
