@@ -78,9 +78,49 @@ def equalize(d, coefficients):
     return sat(rnd(acc, 10), 16)
 
 
+# twiddles
+
+COS_EXACT = np.cos(2 * np.pi * np.arange(128) / 256)
+SIN_EXACT = np.sin(2 * np.pi * np.arange(128) / 256)
+
+
+def table_entry(m, exact):
+    # cos and sin of 2 pi m/256 for m = 0 to 255, the upper half by negating the table
+    cos, sin = (COS_EXACT, SIN_EXACT) if exact else (COS, SIN)
+    sign = np.where(m >= 128, -1, 1)
+    return sign * cos[m % 128], sign * sin[m % 128]
+
+
+def halve(value, exact):
+    return value / 2 if exact else rnd(value, 1)
+
+
+def clip(value, width, exact):
+    return value if exact else sat(value, width)
+
+
+def multiply(x_re, x_im, w_re, w_im, width, exact):
+    product_re = x_re * w_re - x_im * w_im
+    product_im = x_re * w_im + x_im * w_re
+    if exact:
+        return product_re, product_im
+    return sat(rnd(product_re, 14), width), sat(rnd(product_im, 14), width)
+
+
+def quadrants(own, moved, both):
+    # rows by the odd stage's half, columns by the even stage's half
+    return np.stack([np.stack([0 * own, own]), np.stack([moved, both])])
+
+
 # forward transform
 
-def forward_transform(re, im):
+def forward_index(stage):
+    half = 256 >> stage
+    b = np.arange(half)
+    return quadrants(b << (stage - 1), b << (stage - 2), (3 * b) << (stage - 2))
+
+
+def forward_transform(re, im, exact=False):
     re = re.copy()
     im = im.copy()
     frames = re.shape[0]
@@ -89,19 +129,25 @@ def forward_transform(re, im):
         shape = (frames, 256 // (2 * half), 2, half)
         r = re.reshape(shape)
         i = im.reshape(shape)
-        upper_re = rnd(r[:, :, 0, :] + r[:, :, 1, :], 1)
-        upper_im = rnd(i[:, :, 0, :] + i[:, :, 1, :], 1)
-        diff_re = sat(rnd(r[:, :, 0, :] - r[:, :, 1, :], 1), 18)
-        diff_im = sat(rnd(i[:, :, 0, :] - i[:, :, 1, :], 1), 18)
+        upper_re = halve(r[:, :, 0, :] + r[:, :, 1, :], exact)
+        upper_im = halve(i[:, :, 0, :] + i[:, :, 1, :], exact)
+        lower_re = clip(halve(r[:, :, 0, :] - r[:, :, 1, :], exact), 18, exact)
+        lower_im = clip(halve(i[:, :, 0, :] - i[:, :, 1, :], exact), 18, exact)
 
-        index = np.arange(half) << (stage - 1)
-        w_re = COS[index]
-        w_im = -SIN[index]
-        lower_re = sat(rnd(diff_re * w_re - diff_im * w_im, 14), 18)
-        lower_im = sat(rnd(diff_re * w_im + diff_im * w_re, 14), 18)
+        if stage % 2 == 1 and stage < 8:
+            rotate = 2 * np.arange(half) >= half
+            lower_re, lower_im = (np.where(rotate, lower_im, lower_re),
+                                  np.where(rotate, clip(-lower_re, 18, exact), lower_im))
 
         re = np.stack([upper_re, lower_re], axis=2).reshape(frames, 256)
         im = np.stack([upper_im, lower_im], axis=2).reshape(frames, 256)
+
+        if stage in (2, 4, 6):
+            shape = (frames, 256 // (4 * half), 2, 2, half)
+            cos, sin = table_entry(forward_index(stage), exact)
+            re, im = multiply(re.reshape(shape), im.reshape(shape), cos, -sin, 18, exact)
+            re = re.reshape(frames, 256)
+            im = im.reshape(frames, 256)
     return re, im
 
 
@@ -123,32 +169,46 @@ def fold(spectrum_re, spectrum_im, weights):
 
 # inverse transform
 
-def inverse_transform(re, im):
+def inverse_index(stage):
+    half = 1 << (stage - 1)
+    b = np.arange(half)
+    return quadrants(b * 64 // half, b * 32 // half, 3 * b * 32 // half)
+
+
+def inverse_transform(re, im, exact=False):
     re = re.copy()
     im = im.copy()
     frames = re.shape[0]
     for stage in range(1, 8):
         half = 1 << (stage - 1)
         width = INVERSE_WIDTHS[stage - 1]
+
+        if stage in (2, 4, 6):
+            # W'(m) is the conjugate of W(2m)
+            shape = (frames, 128 // (4 * half), 2, 2, half)
+            cos, sin = table_entry(2 * inverse_index(stage), exact)
+            re, im = multiply(re.reshape(shape), im.reshape(shape), cos, sin, width, exact)
+            re = re.reshape(frames, 128)
+            im = im.reshape(frames, 128)
+
         shape = (frames, 128 // (2 * half), 2, half)
         r = re.reshape(shape)
         i = im.reshape(shape)
-
-        index = 2 * (np.arange(half) * 64 // half)
-        w_re = COS[index]
-        w_im = SIN[index]
-        t_re = sat(rnd(r[:, :, 1, :] * w_re - i[:, :, 1, :] * w_im, 14), width)
-        t_im = sat(rnd(r[:, :, 1, :] * w_im + i[:, :, 1, :] * w_re, 14), width)
+        t_re = r[:, :, 1, :]
+        t_im = i[:, :, 1, :]
+        if stage in (3, 5, 7):
+            rotate = 2 * np.arange(half) >= half
+            t_re, t_im = np.where(rotate, clip(-t_im, width, exact), t_re), np.where(rotate, t_re, t_im)
 
         upper_re = r[:, :, 0, :] + t_re
         upper_im = i[:, :, 0, :] + t_im
         lower_re = r[:, :, 0, :] - t_re
         lower_im = i[:, :, 0, :] - t_im
         if stage == 6:
-            upper_re = sat(rnd(upper_re, 1), 23)
-            upper_im = sat(rnd(upper_im, 1), 23)
-            lower_re = sat(rnd(lower_re, 1), 23)
-            lower_im = sat(rnd(lower_im, 1), 23)
+            upper_re = clip(halve(upper_re, exact), 23, exact)
+            upper_im = clip(halve(upper_im, exact), 23, exact)
+            lower_re = clip(halve(lower_re, exact), 23, exact)
+            lower_im = clip(halve(lower_im, exact), 23, exact)
 
         re = np.stack([upper_re, lower_re], axis=2).reshape(frames, 128)
         im = np.stack([upper_im, lower_im], axis=2).reshape(frames, 128)
@@ -279,7 +339,28 @@ def odd_ideal(y, g):
 
 # checks
 
+def check_structure():
+    # the transforms in exact arithmetic must equal the DFT, which tests the twiddle placement alone
+    rng = np.random.default_rng(5)
+    z = rng.standard_normal((4, 256)) + 1j * rng.standard_normal((4, 256))
+    spectrum_re, spectrum_im = forward_transform(z.real, z.imag, exact=True)
+    exact = np.fft.fft(z, axis=1)[:, BITREV8] / 256
+    error = np.max(np.abs(spectrum_re + 1j * spectrum_im - exact))
+    if error > 1e-9:
+        raise ModelError("forward transform structure differs from the DFT by %.3g" % error)
+
+    folded = z[:, :128]
+    c_re, c_im = inverse_transform(folded.real, folded.imag, exact=True)
+    natural = np.zeros(folded.shape, dtype=complex)
+    natural[:, BITREV7] = folded
+    exact = np.fft.ifft(natural, axis=1) * 64
+    error = np.max(np.abs(c_re + 1j * c_im - exact))
+    if error > 1e-9:
+        raise ModelError("inverse transform structure differs from the DFT by %.3g" % error)
+
+
 def check_transforms(y):
+    check_structure()
     frames = min(8, len(y) // 256 - 1)
     z_re, z_im = transform_frames(y, 0, frames + 1)
     spectrum_re, spectrum_im = forward_transform(z_re, z_im)

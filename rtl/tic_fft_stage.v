@@ -21,7 +21,7 @@ module tic_fft_stage #(
 );
 
     localparam DELAY   = 64 >> (STAGE - 1);
-    localparam LATENCY = (STAGE == 7) ? 2 : (STAGE == 6) ? 5 : 6;
+    localparam LATENCY = (STAGE % 2 == 1) ? 2 : 6;
 
     // position in the lane, framed from a sof to the next wrap
     reg  [6:0] count;
@@ -56,7 +56,7 @@ module tic_fft_stage #(
         end
     end
 
-    // sof and tag through the twiddle pipeline
+    // sof and tag through the rotation or the multiplier
     reg [LATENCY:1] sof_pipe;
     reg [2:0]       tag_pipe [1:LATENCY];
     integer k;
@@ -118,12 +118,21 @@ module tic_fft_stage #(
     );
 
     generate
-        if (STAGE == 7) begin : g_rotate
-            // the lane 1 differences take W(64) = -j, every other output W(0) = 1
-            reg rotate;
+        if (STAGE % 2 == 1) begin : g_rotate
+            // -j on the last quarter of each block
+            reg rotate0;
+            reg rotate1;
 
-            always @(posedge clk) begin
-                rotate <= ~half;
+            if (STAGE == 7) begin : g_last
+                always @(posedge clk) begin
+                    rotate0 <= 1'b0;
+                    rotate1 <= ~half;
+                end
+            end else begin : g_quarter
+                always @(posedge clk) begin
+                    rotate0 <= ~half & count[6-STAGE];
+                    rotate1 <= ~half & count[6-STAGE];
+                end
             end
 
             tic_dsp_rotate #(
@@ -131,7 +140,7 @@ module tic_fft_stage #(
                 .INVERSE (0)
             ) u_rotate0 (
                 .clk    (clk),
-                .rotate (1'b0),
+                .rotate (rotate0),
                 .in_re  (bf0_re),
                 .in_im  (bf0_im),
                 .out_re (out0_re),
@@ -143,78 +152,80 @@ module tic_fft_stage #(
                 .INVERSE (0)
             ) u_rotate1 (
                 .clk    (clk),
-                .rotate (rotate),
-                .in_re  (bf1_re),
-                .in_im  (bf1_im),
-                .out_re (out1_re),
-                .out_im (out1_im)
-            );
-        end else if (STAGE == 6) begin : g_octant
-            // twiddles W(0), W(32), W(64) and W(96) only
-            reg [1:0] turn0;
-            reg [1:0] turn1;
-
-            always @(posedge clk) begin
-                turn0 <= half ? 2'd0 : {count[0], 1'b0};
-                turn1 <= half ? 2'd0 : {count[0], 1'b1};
-            end
-
-            tic_dsp_octant #(
-                .WIDTH   (18),
-                .INVERSE (0)
-            ) u_octant0 (
-                .clk    (clk),
-                .turn   (turn0),
-                .in_re  (bf0_re),
-                .in_im  (bf0_im),
-                .out_re (out0_re),
-                .out_im (out0_im)
-            );
-
-            tic_dsp_octant #(
-                .WIDTH   (18),
-                .INVERSE (0)
-            ) u_octant1 (
-                .clk    (clk),
-                .turn   (turn1),
+                .rotate (rotate1),
                 .in_re  (bf1_re),
                 .in_im  (bf1_im),
                 .out_re (out1_re),
                 .out_im (out1_im)
             );
         end else begin : g_twiddle
-            // twiddle W(((2*count + lane) << (STAGE-1)) mod 128) on the differences
-            wire [6:0] position0 = {count[5:0], 1'b0};
-            wire [6:0] position1 = {count[5:0], 1'b1};
-            wire [6:0] index0 = half ? 7'd0 : position0 << (STAGE - 1);
-            wire [6:0] index1 = half ? 7'd0 : position1 << (STAGE - 1);
-            wire [15:0] cos0;
-            wire [15:0] sin0;
-            wire [15:0] cos1;
-            wire [15:0] sin1;
-            reg  [15:0] twiddle0_re;
-            reg  [15:0] twiddle0_im;
-            reg  [15:0] twiddle1_re;
-            reg  [15:0] twiddle1_im;
-
-            tic_twiddle_rom u_rom0 (
-                .index   (index0),
-                .cos_q14 (cos0),
-                .sin_q14 (sin0)
-            );
-
-            tic_twiddle_rom u_rom1 (
-                .index   (index1),
-                .cos_q14 (cos1),
-                .sin_q14 (sin1)
-            );
+            // the twiddle pipeline runs two cycles ahead of the butterfly output. A frame start
+            // moves the position before the frame's first element leaves the butterfly, so the
+            // twiddles in flight need no clear.
+            localparam [6:0] AHEAD = 7'd2 - DELAY[6:0];
+            reg  [6:0] position;
 
             always @(posedge clk) begin
-                twiddle0_re <= cos0;
-                twiddle0_im <= sin0;
-                twiddle1_re <= cos1;
-                twiddle1_im <= sin1;
+                if (!rst_n) begin
+                    position <= AHEAD - 7'd1;
+                end else if (in_sof_next) begin
+                    position <= AHEAD;
+                end else begin
+                    position <= position + 7'd1;
+                end
             end
+
+            // W(0), W(b 2^(s-1)), W(b 2^(s-2)) or W(3b 2^(s-2)) by the quarter of the 2L block
+            wire       outer  = position[8-STAGE];
+            wire       inner  = position[7-STAGE];
+            wire [7:0] fine0  = {{STAGE{1'b0}}, position[6-STAGE:0], 1'b0};
+            wire [7:0] fine1  = {{STAGE{1'b0}}, position[6-STAGE:0], 1'b1};
+            wire [7:0] triple0 = fine0 + {fine0[6:0], 1'b0};
+            wire [7:0] triple1 = fine1 + {fine1[6:0], 1'b0};
+            reg  [7:0] index0;
+            reg  [7:0] index1;
+
+            always @(posedge clk) begin
+                case ({outer, inner})
+                    2'b00: begin
+                        index0 <= 8'd0;
+                        index1 <= 8'd0;
+                    end
+                    2'b01: begin
+                        index0 <= fine0 << (STAGE - 1);
+                        index1 <= fine1 << (STAGE - 1);
+                    end
+                    2'b10: begin
+                        index0 <= fine0 << (STAGE - 2);
+                        index1 <= fine1 << (STAGE - 2);
+                    end
+                    default: begin
+                        index0 <= triple0 << (STAGE - 2);
+                        index1 <= triple1 << (STAGE - 2);
+                    end
+                endcase
+            end
+
+            wire [15:0] twiddle0_re;
+            wire [15:0] twiddle0_im;
+            wire [15:0] twiddle1_re;
+            wire [15:0] twiddle1_im;
+
+            tic_dsp_twiddle u_twiddle0 (
+                .clk     (clk),
+                .clear   (1'b0),
+                .index   (index0),
+                .coef_re (twiddle0_re),
+                .coef_im (twiddle0_im)
+            );
+
+            tic_dsp_twiddle u_twiddle1 (
+                .clk     (clk),
+                .clear   (1'b0),
+                .index   (index1),
+                .coef_re (twiddle1_re),
+                .coef_im (twiddle1_im)
+            );
 
             tic_cmul #(
                 .IN_WIDTH  (18),

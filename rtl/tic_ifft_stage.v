@@ -22,7 +22,7 @@ module tic_ifft_stage #(
     localparam MODE  = (STAGE == 6) ? 2 : 1;
 
     // cycles from the stage input to the butterfly
-    localparam LEAD = (STAGE == 1) ? 0 : (STAGE == 2) ? 1 : (STAGE == 3) ? 5 : 6;
+    localparam LEAD = (STAGE == 1) ? 0 : (STAGE % 2 == 1) ? 1 : (STAGE == 2) ? 4 : 5;
 
     // input position
     reg [6:0] count;
@@ -37,7 +37,7 @@ module tic_ifft_stage #(
         end
     end
 
-    // twiddle W'(p * 64 / DELAY) on the second half of each block
+    // +j or a twiddle on the input
     wire signed [IN_WIDTH-1:0] turn_re;
     wire signed [IN_WIDTH-1:0] turn_im;
     wire                       lead_sof_next;
@@ -82,13 +82,13 @@ module tic_ifft_stage #(
         end
 
         if (LEAD == 1) begin : g_rotate
-            // stage 2 needs only W'(0) = 1 and W'(32) = +j
+            // +j on the last quarter of each block of 2H
             tic_dsp_rotate #(
                 .WIDTH   (IN_WIDTH),
                 .INVERSE (1)
             ) u_rotate (
                 .clk    (clk),
-                .rotate (count[1] & count[0]),
+                .rotate (count[STAGE-1] & count[STAGE-2]),
                 .in_re  (in_re),
                 .in_im  (in_im),
                 .out_re (turn_re),
@@ -96,16 +96,28 @@ module tic_ifft_stage #(
             );
         end
 
-        if (STAGE == 3) begin : g_octant
-            // twiddles W'(0), W'(16), W'(32) and W'(48) only
+        if (STAGE == 2) begin : g_octant
+            // W'(0), W'(16), W'(32) and W'(48) only, chosen one cycle ahead
+            reg [2:0] position;
             reg [1:0] turn;
-            reg signed [IN_WIDTH-1:0] data_re;
-            reg signed [IN_WIDTH-1:0] data_im;
 
             always @(posedge clk) begin
-                turn    <= count[2] ? count[1:0] : 2'd0;
-                data_re <= in_re;
-                data_im <= in_im;
+                if (!rst_n) begin
+                    position <= 3'd0;
+                end else if (in_sof_next) begin
+                    position <= 3'd1;
+                end else begin
+                    position <= position + 3'd1;
+                end
+            end
+
+            // a frame start can move the position, so the first element takes W'(0) outright
+            always @(posedge clk) begin
+                if (in_sof_next) begin
+                    turn <= 2'd0;
+                end else begin
+                    turn <= position[0] ? {position[1], position[2]} : 2'd0;
+                end
             end
 
             tic_dsp_octant #(
@@ -114,34 +126,67 @@ module tic_ifft_stage #(
             ) u_octant (
                 .clk    (clk),
                 .turn   (turn),
-                .in_re  (data_re),
-                .in_im  (data_im),
+                .in_re  (in_re),
+                .in_im  (in_im),
                 .out_re (turn_re),
                 .out_im (turn_im)
             );
         end
 
-        if (STAGE > 3) begin : g_twiddle
-            wire [6:0] index = count[STAGE-1] ? {count[STAGE-2:0], {(8-STAGE){1'b0}}} : 7'd0;
-            wire [15:0] cos_q14;
-            wire [15:0] sin_q14;
-            reg  [15:0] twiddle_re;
-            reg  [15:0] twiddle_im;
-            reg  signed [IN_WIDTH-1:0] data_re;
-            reg  signed [IN_WIDTH-1:0] data_im;
-
-            tic_twiddle_rom u_rom (
-                .index   (index),
-                .cos_q14 (cos_q14),
-                .sin_q14 (sin_q14)
-            );
+        if (STAGE == 4 || STAGE == 6) begin : g_twiddle
+            // the twiddle pipeline runs three cycles ahead of the input
+            reg [6:0] position;
 
             always @(posedge clk) begin
-                twiddle_re <= cos_q14;
-                twiddle_im <= sin_q14;
-                data_re    <= in_re;
-                data_im    <= in_im;
+                if (!rst_n) begin
+                    position <= 7'd2;
+                end else if (in_sof_next) begin
+                    position <= 7'd3;
+                end else begin
+                    position <= position + 7'd1;
+                end
             end
+
+            // W'(0), W'(64b/H), W'(32b/H) or W'(96b/H) by the quarter of the 4H block, as W(2m)
+            wire       outer  = position[STAGE];
+            wire       inner  = position[STAGE-1];
+            wire [7:0] fine   = {{(9-STAGE){1'b0}}, position[STAGE-2:0]};
+            wire [7:0] triple = fine + {fine[6:0], 1'b0};
+            reg  [7:0] index;
+
+            // a frame start can move the position, so the twiddles already in the pipeline are
+            // replaced by W'(0), which is right for the first H elements of every frame
+            always @(posedge clk) begin
+                if (in_sof_next) begin
+                    index <= 8'd0;
+                end else begin
+                    case ({outer, inner})
+                        2'b00: begin
+                            index <= 8'd0;
+                        end
+                        2'b01: begin
+                            index <= fine << (8 - STAGE);
+                        end
+                        2'b10: begin
+                            index <= fine << (7 - STAGE);
+                        end
+                        default: begin
+                            index <= triple << (7 - STAGE);
+                        end
+                    endcase
+                end
+            end
+
+            wire [15:0] twiddle_re;
+            wire [15:0] twiddle_im;
+
+            tic_dsp_twiddle u_twiddle (
+                .clk     (clk),
+                .clear   (in_sof_next),
+                .index   (index),
+                .coef_re (twiddle_re),
+                .coef_im (twiddle_im)
+            );
 
             tic_cmul #(
                 .IN_WIDTH  (IN_WIDTH),
@@ -149,8 +194,8 @@ module tic_ifft_stage #(
                 .CONJUGATE (0)
             ) u_cmul (
                 .clk     (clk),
-                .in_re   (data_re),
-                .in_im   (data_im),
+                .in_re   (in_re),
+                .in_im   (in_im),
                 .coef_re (twiddle_re),
                 .coef_im (twiddle_im),
                 .out_re  (turn_re),
