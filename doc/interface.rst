@@ -135,7 +135,7 @@ The converter side presents a pair at every ``clk_adc`` rising edge, with no val
 APB transfers
 -------------
 
-The APB is APB3. A transfer completes in its access phase unless stated below. Unmapped addresses read 0 and ignore writes without an error. While ``apb_presetn`` is low ``apb_pready`` is low and no transfer is taken.
+The APB is APB3. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are registered, so every transfer has one wait state and completes in the second cycle of its access phase, unless stated below. Unmapped addresses read 0 and ignore writes without an error. While ``apb_presetn`` is low ``apb_pready`` is low and no transfer is taken.
 
 Commands (a write to APPLY, SNAP_ARM, MEM_COMMAND, or a write to STATUS) cross into the core by a four-phase handshake. Such a transfer waits with ``apb_pready`` low until the core has accepted or refused the command, which takes a few ``pclk`` cycles, and completes with ``apb_pslverr`` high if the core refused it. A command transfer that starts while the previous handshake is still returning to idle also waits for it. The command then goes on in the core without holding the APB, and STATUS shows its progress. While the core is in reset every command completes at once with ``apb_pslverr``. Register writes that are not commands never wait and never fail.
 

@@ -10,7 +10,7 @@ module tic_regs #(
     input apb_pwrite,
     input [11:0] apb_paddr,
     input [31:0] apb_pwdata,
-    output reg [31:0] apb_prdata,
+    output [31:0] apb_prdata,
     output apb_pready,
     output apb_pslverr,
 
@@ -105,8 +105,33 @@ module tic_regs #(
     wire command_start = command & ~core_reset_seen & handshake_idle;
     wire command_done = command & (core_reset_seen | (cmd_req & ack_sync));
 
-    assign apb_pready = access & (~command | command_done);
-    assign apb_pslverr = command_done & (core_reset_seen | cmd_refused);
+    // registered response, one wait state on every transfer, so that no apb
+    // input or core flop reaches an apb output in the same cycle
+    reg response_q;
+    reg error_q;
+    reg [31:0] prdata_q;
+    reg [31:0] read_value;
+
+    wire respond = access & ~response_q & (~command | command_done);
+
+    always @(posedge pclk) begin
+        if (!rst_n) begin
+            response_q <= 1'b0;
+            error_q <= 1'b0;
+        end else begin
+            response_q <= respond;
+            error_q <= respond & command & (core_reset_seen | cmd_refused);
+        end
+    end
+
+    always @(posedge pclk) begin
+        if (respond)
+            prdata_q <= read_value;
+    end
+
+    assign apb_pready = response_q;
+    assign apb_pslverr = error_q;
+    assign apb_prdata = prdata_q;
 
     always @(posedge pclk) begin
         if (!rst_n)
@@ -211,24 +236,24 @@ module tic_regs #(
     integer index;
 
     always @(*) begin
-        apb_prdata = 32'd0;
+        read_value = 32'd0;
         case (apb_paddr)
-            ADDR_ID: apb_prdata = ID;
-            ADDR_CONTROL: apb_prdata = {29'd0, cmd_set};
-            ADDR_STATUS: apb_prdata = {10'd0, status_sync};
-            ADDR_OFFSET0: apb_prdata = {20'd0, cmd_offset0};
-            ADDR_OFFSET1: apb_prdata = {20'd0, cmd_offset1};
-            ADDR_MEM_SELECT: apb_prdata = {28'd0, cmd_mem_select};
-            ADDR_MEM_ADDRESS: apb_prdata = {24'd0, cmd_mem_address};
-            ADDR_MEM_WDATA_LO: apb_prdata = cmd_mem_wdata[31:0];
-            ADDR_MEM_WDATA_HI: apb_prdata = cmd_mem_wdata[63:32];
-            ADDR_MEM_RDATA_LO: apb_prdata = mem_rdata_q[31:0];
-            ADDR_MEM_RDATA_HI: apb_prdata = mem_rdata_q[63:32];
+            ADDR_ID: read_value = ID;
+            ADDR_CONTROL: read_value = {29'd0, cmd_set};
+            ADDR_STATUS: read_value = {10'd0, status_sync};
+            ADDR_OFFSET0: read_value = {20'd0, cmd_offset0};
+            ADDR_OFFSET1: read_value = {20'd0, cmd_offset1};
+            ADDR_MEM_SELECT: read_value = {28'd0, cmd_mem_select};
+            ADDR_MEM_ADDRESS: read_value = {24'd0, cmd_mem_address};
+            ADDR_MEM_WDATA_LO: read_value = cmd_mem_wdata[31:0];
+            ADDR_MEM_WDATA_HI: read_value = cmd_mem_wdata[63:32];
+            ADDR_MEM_RDATA_LO: read_value = mem_rdata_q[31:0];
+            ADDR_MEM_RDATA_HI: read_value = mem_rdata_q[63:32];
             default: ;
         endcase
         for (index = 0; index < COEFS; index = index + 1)
             if (coef_hit[index])
-                apb_prdata = {16'd0, cmd_coef[16*index +: 16]};
+                read_value = {16'd0, cmd_coef[16*index +: 16]};
     end
 
 endmodule
