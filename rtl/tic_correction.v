@@ -29,7 +29,7 @@ module tic_correction (
     output [2:0]  even_tag_out
 );
 
-    localparam STAGES = 8;
+    localparam STAGES = 9;
 
     integer k;
     genvar s;

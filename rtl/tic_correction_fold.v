@@ -8,72 +8,89 @@ module tic_correction_fold (
 
     genvar j;
 
-    wire signed [17:0] lo_re = bin_pair[17:0];
-    wire signed [17:0] lo_im = bin_pair[35:18];
-    wire signed [17:0] hi_re = bin_pair[53:36];
-    wire signed [17:0] hi_im = bin_pair[71:54];
-
-    // operand order per product: v0.re, v0.im, v1.re, v1.im
-    wire [18*4-1:0] data_re = {hi_im, hi_re, lo_im, lo_re};
-    wire [18*4-1:0] data_im = {hi_re, hi_im, lo_re, lo_im};
-
-    // byte products, weights split into a signed high byte and an unsigned low byte
-    reg [27*4-1:0] high_re;
-    reg [27*4-1:0] high_im;
-    reg [27*4-1:0] low_re;
-    reg [27*4-1:0] low_im;
+    // three products per weight, re = c(a+b) - b(c+d) and im = c(a+b) + a(d-c), with bin
+    // a + jb and weight c + jd
+    reg [27*2-1:0] first_high;
+    reg [27*2-1:0] first_low;
+    reg [27*2-1:0] second_high;
+    reg [27*2-1:0] second_low;
+    reg [27*2-1:0] third_high;
+    reg [27*2-1:0] third_low;
 
     generate
-        for (j = 0; j < 4; j = j + 1) begin : g_product
-            wire signed [8:0]  weight_low  = {1'b0, weight[16*j+:8]};
-            wire signed [7:0]  weight_high = weight[16*j+8+:8];
-            wire signed [17:0] a_re = data_re[18*j+:18];
-            wire signed [17:0] a_im = data_im[18*j+:18];
+        for (j = 0; j < 2; j = j + 1) begin : g_product
+            wire signed [17:0] bin_re = bin_pair[36*j+:18];
+            wire signed [17:0] bin_im = bin_pair[36*j+18+:18];
+            wire signed [15:0] weight_re = weight[32*j+:16];
+            wire signed [15:0] weight_im = weight[32*j+16+:16];
+
+            // pre-adds
+            reg signed [18:0] data_sum;
+            reg signed [17:0] data_re;
+            reg signed [17:0] data_im;
+            reg signed [15:0] coef_re;
+            reg signed [16:0] coef_diff;
+            reg signed [16:0] coef_sum;
 
             always @(posedge clk) begin
-                high_re[27*j+:27] <= a_re * weight_high;
-                high_im[27*j+:27] <= a_im * weight_high;
-                low_re[27*j+:27] <= a_re * weight_low;
-                low_im[27*j+:27] <= a_im * weight_low;
+                data_sum  <= bin_re + bin_im;
+                data_re   <= bin_re;
+                data_im   <= bin_im;
+                coef_re   <= weight_re;
+                coef_diff <= weight_im - weight_re;
+                coef_sum  <= weight_re + weight_im;
+            end
+
+            // byte products, weights split into a signed high part and an unsigned low byte
+            wire signed [7:0] re_high   = coef_re[15:8];
+            wire signed [8:0] re_low    = {1'b0, coef_re[7:0]};
+            wire signed [8:0] diff_high = coef_diff[16:8];
+            wire signed [8:0] diff_low  = {1'b0, coef_diff[7:0]};
+            wire signed [8:0] sum_high  = coef_sum[16:8];
+            wire signed [8:0] sum_low   = {1'b0, coef_sum[7:0]};
+
+            always @(posedge clk) begin
+                first_high[27*j+:27]  <= data_sum * re_high;
+                first_low[27*j+:27]   <= data_sum * re_low;
+                second_high[27*j+:27] <= data_re * diff_high;
+                second_low[27*j+:27]  <= data_re * diff_low;
+                third_high[27*j+:27]  <= data_im * sum_high;
+                third_low[27*j+:27]   <= data_im * sum_low;
             end
         end
     endgenerate
 
-    // first adds, the real part subtracts the imaginary weight products
-    reg signed [27:0] high_re_v0;
-    reg signed [27:0] high_re_v1;
-    reg signed [27:0] high_im_v0;
-    reg signed [27:0] high_im_v1;
-    reg signed [27:0] low_re_v0;
-    reg signed [27:0] low_re_v1;
-    reg signed [27:0] low_im_v0;
-    reg signed [27:0] low_im_v1;
+    // sums over both weights
+    reg signed [27:0] first_high_sum;
+    reg signed [27:0] second_high_sum;
+    reg signed [27:0] third_high_sum;
+    reg signed [27:0] first_low_sum;
+    reg signed [27:0] second_low_sum;
+    reg signed [27:0] third_low_sum;
 
     always @(posedge clk) begin
-        high_re_v0 <= $signed(high_re[26:0]) - $signed(high_re[53:27]);
-        high_re_v1 <= $signed(high_re[80:54]) - $signed(high_re[107:81]);
-        high_im_v0 <= $signed(high_im[26:0]) + $signed(high_im[53:27]);
-        high_im_v1 <= $signed(high_im[80:54]) + $signed(high_im[107:81]);
-        low_re_v0 <= $signed(low_re[26:0]) - $signed(low_re[53:27]);
-        low_re_v1 <= $signed(low_re[80:54]) - $signed(low_re[107:81]);
-        low_im_v0 <= $signed(low_im[26:0]) + $signed(low_im[53:27]);
-        low_im_v1 <= $signed(low_im[80:54]) + $signed(low_im[107:81]);
+        first_high_sum  <= $signed(first_high[26:0]) + $signed(first_high[53:27]);
+        second_high_sum <= $signed(second_high[26:0]) + $signed(second_high[53:27]);
+        third_high_sum  <= $signed(third_high[26:0]) + $signed(third_high[53:27]);
+        first_low_sum   <= $signed(first_low[26:0]) + $signed(first_low[53:27]);
+        second_low_sum  <= $signed(second_low[26:0]) + $signed(second_low[53:27]);
+        third_low_sum   <= $signed(third_low[26:0]) + $signed(third_low[53:27]);
     end
 
-    // second adds, the low sum carries the rounding half
+    // real and imaginary parts, the low sums carry the rounding half
     reg signed [28:0] high_re_sum;
     reg signed [28:0] high_im_sum;
-    // the low byte sums' bits 7:0 cannot reach the result
+    // the low sums' bits 7:0 cannot reach the result
     // verilator lint_off UNUSEDSIGNAL
     reg signed [28:0] low_re_sum;
     reg signed [28:0] low_im_sum;
     // verilator lint_on UNUSEDSIGNAL
 
     always @(posedge clk) begin
-        high_re_sum <= high_re_v0 + high_re_v1;
-        high_im_sum <= high_im_v0 + high_im_v1;
-        low_re_sum <= low_re_v0 + low_re_v1 + 29'sd8192;
-        low_im_sum <= low_im_v0 + low_im_v1 + 29'sd8192;
+        high_re_sum <= first_high_sum - third_high_sum;
+        high_im_sum <= first_high_sum + second_high_sum;
+        low_re_sum  <= first_low_sum - third_low_sum + 29'sd8192;
+        low_im_sum  <= first_low_sum + second_low_sum + 29'sd8192;
     end
 
     // combine

@@ -182,8 +182,11 @@ module tic_fft_stage #(
             wire [7:0] fine1  = {{STAGE{1'b0}}, position[6-STAGE:0], 1'b1};
             wire [7:0] triple0 = fine0 + {fine0[6:0], 1'b0};
             wire [7:0] triple1 = fine1 + {fine1[6:0], 1'b0};
+            // stage 6 takes only the sixteenth-turn bits
+            // verilator lint_off UNUSEDSIGNAL
             reg  [7:0] index0;
             reg  [7:0] index1;
+            // verilator lint_on UNUSEDSIGNAL
 
             always @(posedge clk) begin
                 case ({outer, inner})
@@ -206,54 +209,91 @@ module tic_fft_stage #(
                 endcase
             end
 
-            wire [15:0] twiddle0_re;
-            wire [15:0] twiddle0_im;
-            wire [15:0] twiddle1_re;
-            wire [15:0] twiddle1_im;
+            if (STAGE == 6) begin : g_sixteenth
+                // the index is a multiple of 16 here, and its turn waits two cycles for the data
+                reg [3:0] turn0_wait;
+                reg [3:0] turn1_wait;
+                reg [3:0] turn0;
+                reg [3:0] turn1;
 
-            tic_dsp_twiddle u_twiddle0 (
-                .clk     (clk),
-                .clear   (1'b0),
-                .index   (index0),
-                .coef_re (twiddle0_re),
-                .coef_im (twiddle0_im)
-            );
+                always @(posedge clk) begin
+                    turn0_wait <= index0[7:4];
+                    turn1_wait <= index1[7:4];
+                    turn0      <= turn0_wait;
+                    turn1      <= turn1_wait;
+                end
 
-            tic_dsp_twiddle u_twiddle1 (
-                .clk     (clk),
-                .clear   (1'b0),
-                .index   (index1),
-                .coef_re (twiddle1_re),
-                .coef_im (twiddle1_im)
-            );
+                tic_dsp_sixteenth #(
+                    .WIDTH (18)
+                ) u_sixteenth0 (
+                    .clk    (clk),
+                    .turn   (turn0),
+                    .in_re  (bf0_re),
+                    .in_im  (bf0_im),
+                    .out_re (out0_re),
+                    .out_im (out0_im)
+                );
 
-            tic_cmul #(
-                .IN_WIDTH  (18),
-                .OUT_WIDTH (18),
-                .CONJUGATE (1)
-            ) u_cmul0 (
-                .clk     (clk),
-                .in_re   (bf0_re),
-                .in_im   (bf0_im),
-                .coef_re (twiddle0_re),
-                .coef_im (twiddle0_im),
-                .out_re  (out0_re),
-                .out_im  (out0_im)
-            );
+                tic_dsp_sixteenth #(
+                    .WIDTH (18)
+                ) u_sixteenth1 (
+                    .clk    (clk),
+                    .turn   (turn1),
+                    .in_re  (bf1_re),
+                    .in_im  (bf1_im),
+                    .out_re (out1_re),
+                    .out_im (out1_im)
+                );
+            end else begin : g_general
+                wire [15:0] twiddle0_re;
+                wire [15:0] twiddle0_im;
+                wire [15:0] twiddle1_re;
+                wire [15:0] twiddle1_im;
 
-            tic_cmul #(
-                .IN_WIDTH  (18),
-                .OUT_WIDTH (18),
-                .CONJUGATE (1)
-            ) u_cmul1 (
-                .clk     (clk),
-                .in_re   (bf1_re),
-                .in_im   (bf1_im),
-                .coef_re (twiddle1_re),
-                .coef_im (twiddle1_im),
-                .out_re  (out1_re),
-                .out_im  (out1_im)
-            );
+                tic_dsp_twiddle u_twiddle0 (
+                    .clk     (clk),
+                    .clear   (1'b0),
+                    .index   (index0),
+                    .coef_re (twiddle0_re),
+                    .coef_im (twiddle0_im)
+                );
+
+                tic_dsp_twiddle u_twiddle1 (
+                    .clk     (clk),
+                    .clear   (1'b0),
+                    .index   (index1),
+                    .coef_re (twiddle1_re),
+                    .coef_im (twiddle1_im)
+                );
+
+                tic_cmul #(
+                    .IN_WIDTH  (18),
+                    .OUT_WIDTH (18),
+                    .CONJUGATE (1)
+                ) u_cmul0 (
+                    .clk     (clk),
+                    .in_re   (bf0_re),
+                    .in_im   (bf0_im),
+                    .coef_re (twiddle0_re),
+                    .coef_im (twiddle0_im),
+                    .out_re  (out0_re),
+                    .out_im  (out0_im)
+                );
+
+                tic_cmul #(
+                    .IN_WIDTH  (18),
+                    .OUT_WIDTH (18),
+                    .CONJUGATE (1)
+                ) u_cmul1 (
+                    .clk     (clk),
+                    .in_re   (bf1_re),
+                    .in_im   (bf1_im),
+                    .coef_re (twiddle1_re),
+                    .coef_im (twiddle1_im),
+                    .out_re  (out1_re),
+                    .out_im  (out1_im)
+                );
+            end
         end
     endgenerate
 

@@ -8,6 +8,7 @@ module auckland_tic_tb;
     localparam EPOCHS = 64;
     localparam SEQ = 64;
     localparam LOCK_PAIRS = 48;
+    localparam RESUME = 900;
 
     localparam ADDR_ID = 12'h000;
     localparam ADDR_CONTROL = 12'h004;
@@ -45,6 +46,8 @@ module auckland_tic_tb;
     localparam BIT_MEM_BUSY = 6;
     localparam BIT_APPLY_PENDING = 7;
     localparam BIT_CORE_RESET = 8;
+    localparam BIT_ACTIVE_SET = 9;
+    localparam BIT_LOADED = 12;
     localparam BIT_PHASE_FALLING = 20;
     localparam BIT_STREAMING = 21;
 
@@ -186,7 +189,19 @@ module auckland_tic_tb;
     integer run_low;
     integer core_low;
     reg vld_forbidden;
-    reg vld_required;
+    reg stream_loaded;
+    integer quiet_from;
+    integer last_quiet;
+    integer resume_worst;
+    integer steady_cycles;
+    integer event_last;
+    integer gap_start;
+    integer apply_ring [0:7];
+    integer apply_count;
+    integer apply_gaps;
+    integer gap_due;
+    integer first_apply;
+    integer first_lead;
     reg prev_vld;
     integer stretch_start;
     integer last_pair;
@@ -228,6 +243,8 @@ module auckland_tic_tb;
     integer apb_waits;
     reg [31:0] ctrl_set;
     reg [63:0] mem_shadow;
+    reg [7:0] loaded_sets;
+    integer snap_start;
 
     // error reporting
     task note_error;
@@ -409,6 +426,10 @@ module auckland_tic_tb;
             else run_low = run_low + 1;
             if (rst_core_n === 1'b0) core_low = core_low + 1;
             else core_low = 0;
+            if (run !== 1'b1 || rst_core_n !== 1'b1 || rst_adc_n !== 1'b1 || drift_active) begin
+                hold_output(c);
+                event_last = c;
+            end
             hist_vld[c % RING] = (out_vld === 1'b1);
             hist_d0[c % RING] = out_d0;
             hist_d1[c % RING] = out_d1;
@@ -429,9 +450,28 @@ module auckland_tic_tb;
                     $display("ERROR %0.1f ns: out_vld high while no coefficient set is loaded", $realtime);
                     note_error;
                 end
-                if (vld_required && out_vld !== 1'b1) begin
-                    $display("ERROR %0.1f ns: gap in out_vld during steady streaming", $realtime);
+                if (stream_loaded && c >= quiet_from) steady_cycles = steady_cycles + 1;
+                if (stream_loaded && c >= quiet_from && out_vld !== 1'b1) begin
+                    $display("ERROR %0.1f ns: out_vld low at cycle %0d, %0d cycles after the last stop, reset or apply",
+                             $realtime, c, c - last_quiet);
                     note_error;
+                end
+                if (out_vld === 1'b1 && !prev_vld && c - last_quiet > resume_worst) resume_worst = c - last_quiet;
+                if (out_vld !== 1'b1 && prev_vld) begin
+                    gap_start = c;
+                    gap_due = -1;
+                end
+                if (gap_due >= 0 && event_last >= apply_ring[(apply_count - 1) % 8]) gap_due = -1;
+                if (gap_due >= 0 && c > gap_due) begin
+                    $display("ERROR %0.1f ns: no invalid frames in the %0d cycles after an apply", $realtime,
+                             c - apply_ring[(apply_count - 1) % 8]);
+                    note_error;
+                    gap_due = -1;
+                end
+                if (out_vld === 1'b1 && !prev_vld && gap_start >= 0) gap_check(c);
+                if (out_vld === 1'b1 && !prev_vld && first_apply >= 0) begin
+                    if (event_last < first_apply && (first_lead < 0 || c - first_apply < first_lead)) first_lead = c - first_apply;
+                    first_apply = -1;
                 end
                 if (tp_state == 1 && out_vld === 1'b1) tp_state = 2;
                 if (tp_state == 2) begin
@@ -445,6 +485,38 @@ module auckland_tic_tb;
                 end
                 prev_vld = (out_vld === 1'b1);
             end
+        end
+    endtask
+
+    // out_vld may stay low for RESUME cycles after a stop, a reset, an apply or a fifo error
+    task hold_output;
+        input integer c;
+        begin
+            last_quiet = c;
+            quiet_from = c + RESUME;
+        end
+    endtask
+
+    // a gap with no stop, reset or fifo error nearby is two frames for each apply
+    task gap_check;
+        input integer c;
+        integer i;
+        integer applies;
+        integer gap;
+        begin
+            gap = c - gap_start;
+            applies = 0;
+            for (i = 0; i < 8; i = i + 1)
+                if (apply_ring[i] >= gap_start - RESUME && apply_ring[i] <= c) applies = applies + 1;
+            if (event_last < gap_start - RESUME) begin
+                apply_gaps = apply_gaps + 1;
+                if (applies == 0 || gap % 256 != 0 || gap > 256 * applies) begin
+                    $display("ERROR %0.1f ns: out_vld low for %0d cycles, with no stop or reset and %0d applies", $realtime, gap,
+                             applies);
+                    note_error;
+                end
+            end
+            gap_start = -1;
         end
     endtask
 
@@ -1057,11 +1129,29 @@ module auckland_tic_tb;
         begin
             command(ADDR_APPLY, 32'd0, outcome, refused);
             if (!refused) begin
+                if (out_vld === 1'b1 && run === 1'b1 && event_last < core_cycle - RESUME && gap_due < 0)
+                    gap_due = core_cycle + 128 + ((lat_figure >= 0) ? lat_figure : 520);
+                if (!stream_loaded && adc_accepting && core_up) first_apply = core_cycle;
+                hold_output(core_cycle);
+                apply_ring[apply_count % 8] = core_cycle;
+                apply_count = apply_count + 1;
+                stream_loaded = 1'b1;
+                loaded_sets[ctrl_set] = 1'b1;
                 seq_set[seq_n] = ctrl_set;
                 seq_file[seq_n] = hw_file[ctrl_set];
                 seq_done[seq_n] = core_cycle;
                 seq_n = seq_n + 1;
             end
+        end
+    endtask
+
+    // status after the last accepted apply has reached the correction unit
+    task expect_switched;
+        reg [2:0] last;
+        begin
+            last = seq_set[seq_n - 1];
+            wait_status(BIT_APPLY_PENDING, 1'b0, 60);
+            expect_reg(ADDR_STATUS, 32'h000F_FE00, {12'd0, loaded_sets, last, 9'd0});
         end
     endtask
 
@@ -1103,6 +1193,69 @@ module auckland_tic_tb;
             expect_reg(ADDR_MEM_RDATA_HI, 32'hFFFF_FFFF, 32'd0);
             write_reg(ADDR_UNMAPPED, 32'hFFFF_FFFF);
             expect_reg(ADDR_UNMAPPED, 32'hFFFF_FFFF, 32'd0);
+            write_reg(12'h01C, 32'hFFFF_FFFF);
+            expect_reg(12'h01C, 32'hFFFF_FFFF, 32'd0);
+            write_reg(12'h05C, 32'hFFFF_FFFF);
+            expect_reg(12'h05C, 32'hFFFF_FFFF, 32'd0);
+            write_reg(ADDR_ID, 32'd0);
+            expect_reg(ADDR_ID, 32'hFFFF_FFFF, data);
+            write_reg(ADDR_MEM_RDATA_LO, 32'hFFFF_FFFF);
+            write_reg(ADDR_MEM_RDATA_HI, 32'hFFFF_FFFF);
+            expect_reg(ADDR_MEM_RDATA_LO, 32'hFFFF_FFFF, 32'd0);
+            expect_reg(ADDR_MEM_RDATA_HI, 32'hFFFF_FFFF, 32'd0);
+            register_fields(32'h9E37_79B9);
+            register_fields(32'h61C8_8646);
+            for (j = 0; j < 7 + coefs; j = j + 1) write_reg(field_address(j), (j == 6 + coefs) ? 32'h4000 : 32'd0);
+        end
+    endtask
+
+    function [11:0] field_address;
+        input integer j;
+        begin
+            case (j)
+                0: field_address = ADDR_CONTROL;
+                1: field_address = ADDR_OFFSET0;
+                2: field_address = ADDR_OFFSET1;
+                3: field_address = ADDR_MEM_SELECT;
+                4: field_address = ADDR_MEM_ADDRESS;
+                5: field_address = ADDR_MEM_WDATA_LO;
+                6: field_address = ADDR_MEM_WDATA_HI;
+                default: field_address = ADDR_EQ_COEF + 4 * (j - 7);
+            endcase
+        end
+    endfunction
+
+    function [31:0] field_mask;
+        input integer j;
+        begin
+            case (j)
+                0: field_mask = 32'h0000_0007;
+                1: field_mask = 32'h0000_0FFF;
+                2: field_mask = 32'h0000_0FFF;
+                3: field_mask = 32'h0000_000F;
+                4: field_mask = 32'h0000_00FF;
+                5: field_mask = 32'hFFFF_FFFF;
+                6: field_mask = 32'hFFFF_FFFF;
+                default: field_mask = 32'h0000_FFFF;
+            endcase
+        end
+    endfunction
+
+    task register_fields;
+        input [31:0] seed;
+        integer j;
+        reg [31:0] pattern;
+        begin
+            pattern = seed;
+            for (j = 0; j < 7 + coefs; j = j + 1) begin
+                write_reg(field_address(j), pattern);
+                pattern = {pattern[30:0], pattern[31] ^ pattern[21] ^ pattern[1] ^ pattern[0]} ^ 32'h0001_0203;
+            end
+            pattern = seed;
+            for (j = 0; j < 7 + coefs; j = j + 1) begin
+                expect_reg(field_address(j), field_mask(j), pattern);
+                pattern = {pattern[30:0], pattern[31] ^ pattern[21] ^ pattern[1] ^ pattern[0]} ^ 32'h0001_0203;
+            end
         end
     endtask
 
@@ -1218,6 +1371,8 @@ module auckland_tic_tb;
                 rst_core_n = 1'b0;
             end
             core_up = 1'b0;
+            stream_loaded = 1'b0;
+            loaded_sets = 8'd0;
             lat_known = 1'b0;
             adc_rewind_target = rewind;
             adc_rewind_request = 1'b1;
@@ -1228,7 +1383,7 @@ module auckland_tic_tb;
                 $display("ERROR %0.1f ns: a command during core reset waited %0d cycles for its refusal", $realtime, apb_waits);
                 note_error;
             end
-            expect_reg(ADDR_STATUS, 32'd1 << BIT_CORE_RESET, 32'd1 << BIT_CORE_RESET);
+            expect_reg(ADDR_STATUS, 32'd1 << BIT_CORE_RESET | 32'd1 << BIT_CMD_ERROR, 32'd1 << BIT_CORE_RESET);
             write_reg(ADDR_OFFSET0, {{20{offset_mem[0][11]}}, offset_mem[0][11:0]});
             expect_reg(ADDR_OFFSET0, 32'h0000_0FFF, {20'd0, offset_mem[0][11:0]});
             wait_cycles(hold);
@@ -1398,13 +1553,14 @@ module auckland_tic_tb;
             start_stream;
             expect_reg(ADDR_STATUS, 32'd1 << (12 + 1), 32'd1 << (12 + 1));
             wait_pair_out(2400);
-            vld_required = 1'b0;
+            expect_switched;
             stop_run(150);
             tp_state = 1;
             wait_pair_out(case_pairs - 40);
             tp_state = 0;
+            expect_switched;
             $display("FIGURE out_samples_per_cycle %0.4f", 2.0 * tp_valid / tp_cycles);
-            if (tp_valid != tp_cycles) begin
+            if (tp_valid != tp_cycles || tp_cycles < case_pairs / 2) begin
                 $display("ERROR %0.1f ns: %0d valid pairs in %0d cycles of the streaming windows", $realtime, tp_valid, tp_cycles);
                 note_error;
             end
@@ -1421,10 +1577,13 @@ module auckland_tic_tb;
             measure_pending = 1'b1;
             start_stream;
             wait_pair_out(600);
+            expect_switched;
             core_reset(40, 300, 1);
             wait_pair_out(1300);
+            expect_switched;
             core_reset(20, 300, 0);
-            wait_pair_out(1300);
+            wait_pair_out(case_pairs - 40);
+            expect_switched;
         end
     endtask
 
@@ -1442,8 +1601,9 @@ module auckland_tic_tb;
             adc_reset(120, 300, 1);
             wait_pair_out(1000);
             adc_reset(30, 371, 0);
-            wait_pair_out(1100);
+            wait_pair_out(case_pairs - 40);
             expect_reg(ADDR_STATUS, 32'h0000_00FF, 32'd0);
+            expect_switched;
         end
     endtask
 
@@ -1457,12 +1617,11 @@ module auckland_tic_tb;
             measure_pending = 1'b1;
             start_stream;
             wait_pair_out(600);
-            vld_required = 1'b1;
             apb_reset(4, 1);
             wait_pair_out(1200);
+            expect_switched;
             apb_reset(2, 0);
             wait_pair_out(2000);
-            vld_required = 1'b0;
             write_config(4);
             wait_pair_out(2400);
         end
@@ -1512,7 +1671,11 @@ module auckland_tic_tb;
                 join
                 wait_cycles(30);
                 read_reg(ADDR_STATUS, status);
-                if (status[BIT_MEM_BUSY]) held = held + 1;
+                if (status[BIT_MEM_BUSY]) begin
+                    held = held + 1;
+                    refused_command(ADDR_APPLY, 32'd0);
+                    expect_reg(ADDR_STATUS, 32'h000F_F000, 32'd0);
+                end
                 @(negedge clk_core);
                 run = 1'b1;
                 wait_status(BIT_MEM_BUSY, 1'b0, 20);
@@ -1540,6 +1703,7 @@ module auckland_tic_tb;
 
             // stream with set 1
             apply(0, refused);
+            expect_reg(ADDR_STATUS, 32'h000F_F000, 32'd1 << (BIT_LOADED + 1));
             measure_pending = 1'b1;
             start_stream;
             wait_pair_out(300);
@@ -1554,8 +1718,7 @@ module auckland_tic_tb;
             apply(0, refused);
             @(negedge clk_core);
             run = 1'b1;
-            wait_status(BIT_APPLY_PENDING, 1'b0, 40);
-            expect_reg(ADDR_STATUS, 32'h0000_0E00, 32'd1 << 9);
+            expect_switched;
 
             // switches with a second apply at once
             refusals = 0;
@@ -1588,7 +1751,7 @@ module auckland_tic_tb;
                     note_error;
                 end
             end
-            wait_status(BIT_APPLY_PENDING, 1'b0, 40);
+            expect_switched;
             read_reg(ADDR_STATUS, status);
             wait_pair_out(case_pairs - 40);
             expect_reg(ADDR_STATUS, 32'h0000_0E00 | 32'd1 << BIT_CMD_ERROR, {20'd0, status[11:9], 9'd0});
@@ -1617,6 +1780,7 @@ module auckland_tic_tb;
             lock_pending = 1'b1;
             expect_reg(ADDR_STATUS, 32'd1 << (12 + 5), 32'd1 << (12 + 5));
             wait (!lock_pending);
+            expect_switched;
             wait_pair_out(case_pairs - 40);
         end
     endtask
@@ -1680,6 +1844,7 @@ module auckland_tic_tb;
                          earliest, latest);
                 note_error;
             end else begin
+                snap_start = start;
                 $display("%0.1f ns: snapshot holds pairs %0d to %0d", $realtime, start, start + 1535);
                 for (k = 0; k < words; k = k + 1) begin
                     w = snapshot_word(k);
@@ -1697,6 +1862,35 @@ module auckland_tic_tb;
                         note_error;
                     end
                 end
+            end
+        end
+    endtask
+
+    task snapshot_write;
+        input integer select;
+        input integer w;
+        input [63:0] word;
+        integer i;
+        integer other;
+        reg [63:0] data;
+        reg [63:0] captured;
+        begin
+            other = (select == 8) ? 9 : 8;
+            for (i = 0; i < 6; i = i + 1)
+                captured[10 * i +: 10] = (other == 8) ? adc_mem[snap_start + 6 * w + i][9:0] : adc_mem[snap_start + 6 * w + i][19:10];
+            captured[63:60] = 4'd0;
+            mem_write(select, w, word, 0);
+            mem_read(select, w, data);
+            if (data !== word) begin
+                $display("ERROR %0.1f ns: snapshot memory %0d word %0d reads %h after a host write of %h", $realtime, select, w,
+                         data, word);
+                note_error;
+            end
+            mem_read(other, w, data);
+            if (data !== captured) begin
+                $display("ERROR %0.1f ns: snapshot memory %0d word %0d reads %h after a host write to memory %0d, captured %h",
+                         $realtime, other, w, data, select, captured);
+                note_error;
             end
         end
     endtask
@@ -1731,6 +1925,17 @@ module auckland_tic_tb;
             measure_pending = 1'b1;
             measure_after = core_cycle + 16;
             snapshot_check(armed - 128, armed + 512, 24);
+            expect_switched;
+
+            // a refusal and status writes leave SNAP_DONE alone
+            write_reg(ADDR_MEM_SELECT, 10);
+            refused_command(ADDR_MEM_COMMAND, 32'd0);
+            command(ADDR_STATUS, 32'd0, 0, refused);
+            expect_reg(ADDR_STATUS, 32'h0000_001F, 32'd1 << BIT_SNAP_DONE);
+
+            // a host write to one snapshot memory leaves the other's capture
+            snapshot_write(8, 100, 64'h9a5c_3e71_d24b_806f);
+            snapshot_write(9, 200, 64'h1f0e_2d3c_4b5a_6978);
             clear_sticky(BIT_SNAP_DONE);
             adc_rewind_target = 200;
             adc_rewind_request = 1'b1;
@@ -1747,6 +1952,8 @@ module auckland_tic_tb;
             wait_status(BIT_SNAP_ABORTED, 1'b1, 10);
             expect_reg(ADDR_STATUS, 32'd1 << BIT_SNAP_BUSY | 32'd1 << BIT_SNAP_DONE, 32'd0);
             refused_command(ADDR_SNAP_ARM, 32'd1);
+            write_reg(ADDR_MEM_SELECT, 8);
+            refused_command(ADDR_MEM_COMMAND, 32'd0);
             @(negedge clk_core);
             run = 1'b1;
             clear_sticky(BIT_SNAP_ABORTED);
@@ -1776,7 +1983,7 @@ module auckland_tic_tb;
 
             // base phase
             change_phase(0.30, 0);
-            expect_reg(ADDR_STATUS, 32'd1 << BIT_PHASE_FALLING, 32'd0);
+            expect_reg(ADDR_STATUS, 32'd1 << BIT_PHASE_FALLING | 32'h0000_0003, 32'd0);
             adc_reset(20, 200, 0);
             wait_pair_out(500);
             if (lat_phase != lat_figure) begin
@@ -1787,7 +1994,7 @@ module auckland_tic_tb;
 
             // late phase
             change_phase(0.80, 0);
-            expect_reg(ADDR_STATUS, 32'd1 << BIT_PHASE_FALLING, 32'd0);
+            expect_reg(ADDR_STATUS, 32'd1 << BIT_PHASE_FALLING | 32'h0000_0003, 32'd0);
             adc_reset(20, 233, 0);
             wait_pair_out(500);
             adc_reset(20, 261, 0);
@@ -1795,7 +2002,7 @@ module auckland_tic_tb;
 
             // jitter around the clk_core edge
             change_phase(0.0, 20);
-            expect_reg(ADDR_STATUS, 32'd1 << BIT_PHASE_FALLING, 32'd1 << BIT_PHASE_FALLING);
+            expect_reg(ADDR_STATUS, 32'd1 << BIT_PHASE_FALLING | 32'h0000_0003, 32'd1 << BIT_PHASE_FALLING);
             adc_reset(20, 287, 0);
             wait_pair_out(500);
             adc_reset(20, 301, 0);
@@ -1812,19 +2019,26 @@ module auckland_tic_tb;
             end
 
             // drift to overflow, then to underflow
+            command(ADDR_STATUS, 32'h0000_0003, 0, refused);
+            expect_reg(ADDR_STATUS, 32'h0000_0003, 32'd0);
             drift(0.05, 280, lat_figure - 8, lat_figure + 24);
             wait_cycles(300);
             wait_status(BIT_OVERFLOW, 1'b1, 5);
+            expect_reg(ADDR_STATUS, 32'h0000_0003, 32'd1 << BIT_OVERFLOW);
             clear_sticky(BIT_OVERFLOW);
             adc_reset(20, 200, 0);
             wait_pair_out(500);
+            command(ADDR_STATUS, 32'h0000_0003, 0, refused);
+            expect_reg(ADDR_STATUS, 32'h0000_0003, 32'd0);
             drift(-0.05, 160, lat_figure - 16, lat_figure + 16);
             wait_cycles(300);
             wait_status(BIT_UNDERFLOW, 1'b1, 5);
+            expect_reg(ADDR_STATUS, 32'h0000_0003, 32'd1 << BIT_UNDERFLOW);
             clear_sticky(BIT_UNDERFLOW);
             adc_reset(20, 200, 0);
-            wait_pair_out(500);
+            wait_pair_out(1600);
             expect_reg(ADDR_STATUS, 32'h0000_0003, 32'd0);
+            expect_switched;
         end
     endtask
 
@@ -1839,9 +2053,12 @@ module auckland_tic_tb;
             measure_pending = 1'b1;
             start_stream;
             wait_pair_out(1400);
+            expect_switched;
             select_set(2);
             apply(0, refused);
+            expect_reg(ADDR_STATUS, 32'h000F_FE80, 32'd1 << BIT_APPLY_PENDING | 32'h6 << BIT_LOADED | 32'd1 << BIT_ACTIVE_SET);
             wait_pair_out(2200);
+            expect_switched;
             stop_run(60);
             wait_pair_out(case_pairs - 40);
             expect_reg(ADDR_STATUS, 32'h0000_0E00, 32'd2 << 9);
@@ -1957,7 +2174,20 @@ module auckland_tic_tb;
         run_low = 0;
         core_low = 0;
         vld_forbidden = 1'b0;
-        vld_required = 1'b0;
+        stream_loaded = 1'b0;
+        quiet_from = 0;
+        last_quiet = 0;
+        resume_worst = 0;
+        steady_cycles = 0;
+        event_last = 0;
+        gap_start = -1;
+        for (i = 0; i < 8; i = i + 1) apply_ring[i] = -100000;
+        apply_count = 0;
+        apply_gaps = 0;
+        gap_due = -1;
+        first_apply = -1;
+        first_lead = -1;
+        loaded_sets = 8'd0;
         prev_vld = 1'b0;
         stretch_start = -1;
         last_pair = -1000000;
@@ -1994,6 +2224,7 @@ module auckland_tic_tb;
         checked_pairs = 0;
         unchecked_pairs = 0;
         mem_shadow = 64'd0;
+        snap_start = -1;
 
         // ports
         rst_core_n = 1'b0;
@@ -2053,7 +2284,20 @@ module auckland_tic_tb;
             $display("ERROR: only %0d pairs checked", checked_pairs);
             note_error;
         end
-        $display("%0d valid pairs, %0d checked, %0d cycles", valid_total, checked_pairs, core_cycle);
+        if (first_lead >= 0 && lat_figure >= 0) begin
+            $display("first valid pair %0d cycles after the first apply", first_lead);
+            if (first_lead < 224 + lat_figure - 64) begin
+                $display("ERROR: a valid pair %0d cycles after the first apply, before its third frame could reach the output",
+                         first_lead);
+                note_error;
+            end
+        end
+        if (steady_cycles < 4 * 128) begin
+            $display("ERROR: only %0d cycles of steady streaming", steady_cycles);
+            note_error;
+        end
+        $display("%0d valid pairs, %0d checked, %0d cycles, %0d of them steady, out_vld back at most %0d cycles after a stop, reset or apply, %0d gaps of an apply",
+                 valid_total, checked_pairs, core_cycle, steady_cycles, resume_worst, apply_gaps);
         if (errors == 0) $display("BENCH PASS");
         else $display("BENCH FAIL");
         $finish;
