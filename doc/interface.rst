@@ -135,7 +135,7 @@ The converter side presents a pair at every ``clk_adc`` rising edge, with no val
 APB transfers
 -------------
 
-The APB is APB3. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are registered, so every transfer has one wait state and completes in the second cycle of its access phase, unless stated below. Unmapped addresses read 0 and ignore writes without an error. While ``apb_presetn`` is low ``apb_pready`` is low and no transfer is taken.
+The APB is APB3. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are registered, so every transfer has one wait state and completes in the second cycle of its access phase, unless stated below. Unmapped addresses, including EQ_COEF entries above (``EQ_TAPS``-1)/2, read 0 and ignore writes without an error. Writes to read-only registers are ignored without an error, and unused bits read 0. While ``apb_presetn`` is low ``apb_pready`` is low and no transfer is taken.
 
 Commands (a write to APPLY, SNAP_ARM, MEM_COMMAND, or a write to STATUS) cross into the core by a four-phase handshake. Such a transfer waits with ``apb_pready`` low until the core has accepted or refused the command, which takes a few ``pclk`` cycles, and completes with ``apb_pslverr`` high if the core refused it. A command transfer that starts while the previous handshake is still returning to idle also waits for it. The command then goes on in the core without holding the APB, and STATUS shows its progress. While the core is in reset every command completes at once with ``apb_pslverr``. Register writes that are not commands never wait and never fail.
 
@@ -304,13 +304,13 @@ The core decides each command when it sees the request, in this order. The first
      -
    * - APPLY
      - ``run_q`` is 1 and APPLY_PENDING is 1; or MEM_BUSY is 1
-     - LOADED[SET] is set at once. Offsets, equalizer coefficients and set take effect from the intake's next frame start, within 128 cycles, and the two transform frames that follow are not valid. While ``run`` is low it is never refused for a pending switch, and the last apply wins.
+     - LOADED[SET] is set at once. While the intake streams, offsets, equalizer coefficients and set take effect from its next frame start, within 128 cycles, and exactly the two transform frames that begin there and after it are not valid. While the intake does not stream they take effect at once and no frame is lost. While ``run`` is low an apply is never refused for a pending switch, and the last apply wins.
    * - SNAP_ARM
      - ``run_q`` is 0, SNAP_BUSY is 1, or a snapshot memory command is busy
      - SNAP_BUSY is set. The capture starts at the intake's next frame start.
    * - MEM_COMMAND
      - ``run_q`` is 0; MEM_BUSY is 1; MEM_SELECT above 9; an address above 127 for a set; a set equal to ACTIVE_SET, to the applied set, or to a set that a frame in flight will use; a snapshot while SNAP_BUSY
-     - MEM_BUSY is set until the access completes. A read's word appears in MEM_RDATA_LO and MEM_RDATA_HI when MEM_BUSY falls.
+     - MEM_BUSY is set until the access completes. A read's word appears in MEM_RDATA_LO and MEM_RDATA_HI when MEM_BUSY falls. A write stores all 64 bits, also in a snapshot memory.
    * - write to STATUS
      - never, outside reset
      - the sticky bits written with 1 are cleared
