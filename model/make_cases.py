@@ -139,8 +139,12 @@ def generate(name, taps, calibration, raw0, raw1, sets, offsets=None):
     for index, (label, g, weights) in enumerate(sets):
         stats = {}
         odd, valid = tic_model.odd_output(y, weights, 0, stats)
-        deviation = tic_model.check_ideal(y, weights, g)
-        info.append("set%d_ideal_deviation_lsb = %d" % (index, deviation))
+        # a set of random weights has no correction response, so it is held to the bit-exact output alone
+        if g is None:
+            info.append("set%d_ideal_deviation_lsb = not checked, the weights have no response" % index)
+        else:
+            deviation = tic_model.check_ideal(y, weights, g)
+            info.append("set%d_ideal_deviation_lsb = %d" % (index, deviation))
         info.append("set%d = %s, fold saturations %d" % (index, label, stats["fold_saturated"]))
         odd[~valid] = 0
         outputs.append((odd, stats))
@@ -232,7 +236,10 @@ def main():
     gain = 1.9
     gain_set = ("flat gain %.1f on odd samples" % gain, flat_response(gain),
                 tic_model.weights_from_response(flat_response(gain)))
-    generate("full_scale", taps, calibration, raw0, raw1, [host_set, gain_set], offsets=(1024, -1024))
+    # random weights up to 1.0 in every field reach every bit of the fold and its saturation
+    random_weights = rng.integers(-16384, 16385, size=(128, 4))
+    random_set = ("random weights up to 1.0", None, random_weights)
+    generate("full_scale", taps, calibration, raw0, raw1, [host_set, gain_set, random_set], offsets=(1024, -1024))
 
     print("cases written to %s for EQ_TAPS %d" % (CASES, taps))
 

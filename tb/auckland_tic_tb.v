@@ -2048,20 +2048,25 @@ module auckland_tic_tb;
             boot_core;
             load_set(1, 0);
             load_set(2, 1);
+            load_set(3, 2);
             write_config(1);
             apply(0, refused);
             measure_pending = 1'b1;
             start_stream;
-            wait_pair_out(1400);
+            wait_pair_out(1200);
             expect_switched;
             select_set(2);
             apply(0, refused);
             expect_reg(ADDR_STATUS, 32'h000F_FE80, 32'd1 << BIT_APPLY_PENDING | 32'h6 << BIT_LOADED | 32'd1 << BIT_ACTIVE_SET);
-            wait_pair_out(2200);
+            wait_pair_out(1900);
+            expect_switched;
+            select_set(3);
+            apply(0, refused);
+            wait_pair_out(2600);
             expect_switched;
             stop_run(60);
             wait_pair_out(case_pairs - 40);
-            expect_reg(ADDR_STATUS, 32'h0000_0E00, 32'd2 << 9);
+            expect_reg(ADDR_STATUS, 32'h0000_0E00, 32'd3 << 9);
         end
     endtask
 
@@ -2256,7 +2261,7 @@ module auckland_tic_tb;
         else if (test_name == "snapshot") adc_phase = 0.20;
         else if (test_name == "fifo") adc_phase = 0.30;
         else adc_phase = 0.25;
-        file_sets = (test_name == "coef_switch") ? 3 : (test_name == "full_scale") ? 2 : 1;
+        file_sets = (test_name == "coef_switch" || test_name == "full_scale") ? 3 : 1;
         load_case;
         $display("run %0s: %0d pairs, clk_adc %0.3f ns after clk_core", test_name, case_pairs, adc_phase * period);
 
