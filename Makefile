@@ -1,0 +1,91 @@
+# auckland_tic build
+SHELL := /bin/bash
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+CONFIG := signoff/auckland_tic.toml
+WORK := $(CURDIR)/build/flow
+RESULTS := $(WORK)/results/asap7/auckland_tic/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
+FLOW_INPUTS := $(sort $(wildcard rtl/*.v flow/*.tcl flow/*.mk flow/*.sdc constraints/*.sdc))
+
+.PHONY: all test ci cases lint bench function reset-x stamp synth floorplan place cts route finish early check-floorplan signoff clean
+
+all: test
+
+test: ci
+
+# reference model and test cases
+cases:
+	$(PYTHON) model/twiddle.py rtl/tic_twiddle_rom.v
+	$(PYTHON) model/make_cases.py
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
+	  --top-module auckland_tic rtl/*.v tb/macros/*.v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# function checks: bench, coverage, mutants and the goals on the bench's figures
+bench:
+	signoff run $(CONFIG) --only lock,design,bench,goals --out build/signoff/bench -j $(NUM_CORES)
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,goals --out build/signoff/function -j $(NUM_CORES)
+
+# four-state simulation: no control output unknown after each reset, with run low
+reset-x:
+	mkdir -p build/reset_x
+	iverilog -g2012 -o build/reset_x/sim -s reset_x_tb tests/reset_x_tb.v rtl/*.v tb/macros/*.v \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	vvp -n build/reset_x/sim | tee build/reset_x/reset_x.log
+	grep -q '^reset_x: all passed' build/reset_x/reset_x.log
+
+# the flow's results are kept only while their inputs' content is unchanged, since a new checkout gives every file a new date
+stamp:
+	@mkdir -p $(WORK)
+	@sum=$$(cat $(FLOW_INPUTS) | sha1sum | cut -d' ' -f1); \
+	if [ -f $(WORK)/inputs.sha1 ] && [ "$$(cat $(WORK)/inputs.sha1)" = "$$sum" ]; then \
+	  find $(WORK)/objects $(WORK)/results $(WORK)/logs $(WORK)/reports -type f 2>/dev/null | sort -t/ -k1 | xargs -r touch; \
+	else \
+	  rm -rf $(WORK)/objects $(WORK)/results $(WORK)/logs $(WORK)/reports; \
+	  echo $$sum > $(WORK)/inputs.sha1; \
+	fi
+
+synth: stamp
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+# constraints and taps on the placed database
+early: place
+	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early -j $(NUM_CORES)
+
+# floorplan and scan targets on the placed database
+check-floorplan: place
+	CHECK_RESULTS=$(RESULTS) openroad -no_init -exit -threads $(NUM_CORES) flow/check_floorplan.tcl
+
+ci:
+	$(MAKE) --no-print-directory reset-x
+	$(MAKE) --no-print-directory function & \
+	function_job=$$!; \
+	$(MAKE) --no-print-directory early check-floorplan; flow_status=$$?; \
+	wait $$function_job; function_status=$$?; \
+	test $$flow_status -eq 0 -a $$function_status -eq 0
+
+signoff: finish
+	signoff run $(CONFIG) --out build/signoff/auckland_tic -j $(NUM_CORES)
+
+clean:
+	rm -rf build/flow build/signoff
