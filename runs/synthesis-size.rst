@@ -10,7 +10,7 @@ The first full synthesis, with the flow's settings in ``flow/config.mk`` (flat, 
      - RTL
      - EQ_TAPS
      - Cells
-     - Cell area (µm²)
+     - Area with macros (µm²)
    * - first synthesis
      - radix-2 transforms
      - 9
