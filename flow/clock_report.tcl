@@ -1,0 +1,162 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set odb $env(REPORT_ODB)
+set corner [expr {[info exists env(REPORT_CORNER)] ? $env(REPORT_CORNER) : "SS"}]
+set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set failures 0
+
+proc fail {message} {
+    global failures
+    puts "FAIL $message"
+    incr failures
+}
+
+proc check {name value limit unit} {
+    if {$value > $limit} {
+        fail [format "%s %.1f %s, limit %s" $name $value $unit $limit]
+    } else {
+        puts [format "pass %s %.1f %s, limit %s" $name $value $unit $limit]
+    }
+}
+
+# libraries of one corner, every flavour in use
+foreach group {AO INVBUF OA SIMPLE} {
+    foreach vt {LVT RVT SLVT} {
+        read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
+    }
+}
+foreach vt {LVT RVT SLVT} {
+    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib] 0]
+}
+foreach memory {fakeram7_128x64 fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46 fakeregfile_128x64} {
+    read_liberty $lib_dir/$memory.lib
+}
+
+read_db $odb
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+set ::clock_tree_built 1
+read_sdc $flow_dir/../constraints/auckland_tic_func.sdc
+if {[info exists env(REPORT_SPEF)]} {
+    read_spef $env(REPORT_SPEF)
+} else {
+    source $env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -placement
+}
+
+# registers and memories clocked by each fast clock, each with its regional gate or none
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    set gate ""
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [list [$bterm getName] $gate]
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver $term }
+        }
+        if {$driver eq ""} { return [list "" $gate] }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]] && $gate eq ""} { set gate [$inst getName] }
+        set next "NULL"
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal] && [[$term getMTerm] getName] in {CLK A}} { set next [$term getNet] }
+        }
+        set net $next
+    }
+    return [list "" $gate]
+}
+
+set sinks {}
+set largest_fanout 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [[$iterm getMTerm] getName]
+        if {$pin ni {CLK clk rclk wclk}} continue
+        lassign [clock_source $iterm] port gate
+        if {$port ni {clk_core clk_adc}} continue
+        dict lappend sinks $port [list [$inst getName]/$pin $gate]
+        set fanout [llength [[$iterm getNet] getITerms]]
+        if {$fanout > $largest_fanout} { set largest_fanout $fanout }
+    }
+}
+
+# a net that still drives hundreds of sinks has no tree below it
+if {$largest_fanout > 200} {
+    fail "no clock tree: a clock net drives $largest_fanout pins"
+}
+
+# insertion delay and skew, for each clock and each region of clk_core
+foreach port {clk_core clk_adc} {
+    set latest 0.0
+    set earliest 1e9
+    set regions {}
+    foreach sink [dict get $sinks $port] {
+        lassign $sink pin gate
+        set arrival [get_property [get_pins $pin] arrival_max_rise]
+        set early [get_property [get_pins $pin] arrival_min_rise]
+        if {$arrival eq "" || $early eq ""} {
+            fail "no clock arrival at $pin"
+            continue
+        }
+        set latest [expr {max($latest, $arrival)}]
+        set earliest [expr {min($earliest, $early)}]
+        set region [expr {$gate eq "" ? "ungated" : [regsub {.*u_gate_([a-z]+).*} $gate {\1}]}]
+        dict lappend regions $region $arrival
+    }
+    check "$port insertion at $corner" $latest 350 ps
+    check "$port skew at $corner" [expr {$latest - $earliest}] 80 ps
+    foreach region [lsort [dict keys $regions]] {
+        set values [dict get $regions $region]
+        puts [format "  %s %s: %d sinks, insertion %.1f to %.1f ps" $port $region [llength $values] \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+}
+
+# share of clk_core registers behind a regional gate
+set gated 0
+set total 0
+foreach sink [dict get $sinks clk_core] {
+    lassign $sink pin gate
+    incr total
+    if {$gate ne ""} { incr gated }
+}
+set share [expr {100.0 * $gated / $total}]
+if {$share < 90.0} {
+    fail [format "gated share of clk_core sinks %.1f%%, at least 90%%" $share]
+} else {
+    puts [format "pass gated share of clk_core sinks %.1f%% (%d of %d), at least 90%%" $share $gated $total]
+}
+
+# slvt share of placed cells, and utilization
+set cells 0
+set slvt 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $micron / $micron}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match *_SL [$master getName]]} { incr slvt }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / $micron / $micron}]
+check "slvt share" [expr {100.0 * $slvt / $cells}] 32 %
+puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2, %d cells)" \
+    [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area $cells]
+
+if {$failures} {
+    puts "clock_report: $failures failures"
+    exit 1
+}
+puts "clock_report: all passed"
