@@ -9,7 +9,7 @@ RESULTS := $(WORK)/results/asap7/auckland_tic/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 FLOW_INPUTS := $(sort $(wildcard rtl/*.v flow/*.tcl flow/*.mk flow/*.sdc constraints/*.sdc))
 
-.PHONY: all test ci cases lint bench function reset-x stamp synth floorplan place cts route finish early check-floorplan signoff clean
+.PHONY: all test ci cases lint bench function reset-x scan-flush clock-report stamp synth floorplan place cts route finish early check-floorplan signoff clean
 
 all: test
 
@@ -38,6 +38,29 @@ reset-x:
 	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 	vvp -n build/reset_x/sim | tee build/reset_x/reset_x.log
 	grep -q '^reset_x: all passed' build/reset_x/reset_x.log
+
+SCAN_FLUSH := build/scan_flush
+SCAN_FLUSH_LIBS := $(foreach family,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_TT_nldm_*.lib*)))
+
+# scan shift through every chain of the placed netlist
+# the memory models' same-address check fires on shifted data, so their errors do not stop the run
+scan-flush: place
+	mkdir -p $(SCAN_FLUSH)
+	SCAN_FLUSH_ODB=$(RESULTS)/3_place.odb SCAN_FLUSH_DIR=$(SCAN_FLUSH) openroad -no_init -exit tests/scan_flush.tcl
+	yosys -q -p "read_liberty -ignore_miss_func $(SCAN_FLUSH_LIBS); write_verilog -noattr $(SCAN_FLUSH)/cells.v"
+	verilator --binary -j $(NUM_CORES) -O1 --top-module scan_flush_tb -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --Mdir $(SCAN_FLUSH)/obj -o scan_flush_sim tests/scan_flush_tb.v $(SCAN_FLUSH)/auckland_tic.v $(SCAN_FLUSH)/models.v \
+	  $(SCAN_FLUSH)/cells.v tb/macros/*.v
+	$(SCAN_FLUSH)/obj/scan_flush_sim +verilator+error+limit+1000000000 +table=$(SCAN_FLUSH)/scan_chains.hex \
+	  | grep -v 'in the same cycle' | tee $(SCAN_FLUSH)/scan_flush.log
+	grep -q '^scan_flush: all passed' $(SCAN_FLUSH)/scan_flush.log
+
+# clock insertion, skew, gated share, slvt share and utilization of the routed database, at each corner
+clock-report: finish
+	for corner in SS TT FF; do \
+	  REPORT_ODB=$(RESULTS)/6_final.odb REPORT_CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) flow/clock_report.tcl \
+	    | tee build/flow/clock_report_$$corner.log || exit 1; \
+	done
 
 # the flow's results are kept only while their inputs' content is unchanged, since a new checkout gives every file a new date
 stamp:
