@@ -57,7 +57,7 @@ scan-flush: place
 
 # clock insertion, skew, gated share, slvt share and utilization of the routed database, at each corner
 clock-report: finish
-	for corner in SS TT FF; do \
+	set -o pipefail; for corner in SS TT FF; do \
 	  REPORT_ODB=$(RESULTS)/6_final.odb REPORT_CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) flow/clock_report.tcl \
 	    | tee build/flow/clock_report_$$corner.log || exit 1; \
 	done
@@ -107,7 +107,7 @@ ci:
 	wait $$function_job; function_status=$$?; \
 	test $$flow_status -eq 0 -a $$function_status -eq 0
 
-signoff: finish
+signoff: finish reset-x scan-flush clock-report
 	signoff run $(CONFIG) --out build/signoff/auckland_tic -j $(NUM_CORES)
 
 clean:
