@@ -7,7 +7,6 @@ CONFIG := signoff/auckland_tic.toml
 WORK := $(CURDIR)/build/flow
 RESULTS := $(WORK)/results/asap7/auckland_tic/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
-FLOW_INPUTS := $(sort $(wildcard rtl/*.v flow/*.tcl flow/*.mk flow/*.sdc constraints/*.sdc))
 
 .PHONY: all test ci cases lint bench function reset-x scan-flush clock-report stamp synth floorplan place cts route finish early check-floorplan signoff clean
 
@@ -63,15 +62,26 @@ clock-report: finish
 	done
 
 # the flow's results are kept only while their inputs' content is unchanged, since a new checkout gives every file a new date
+# synthesis depends on the RTL, the constraints and the settings, the later stages on the hooks as well
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.v constraints/*.sdc flow/*.mk flow/*.sdc))
+HOOK_INPUTS := $(sort $(wildcard flow/*.tcl))
+
 stamp:
 	@mkdir -p $(WORK)
-	@sum=$$(cat $(FLOW_INPUTS) | sha1sum | cut -d' ' -f1); \
-	if [ -f $(WORK)/inputs.sha1 ] && [ "$$(cat $(WORK)/inputs.sha1)" = "$$sum" ]; then \
-	  find $(WORK)/objects $(WORK)/results $(WORK)/logs $(WORK)/reports -type f 2>/dev/null | sort -t/ -k1 | xargs -r touch; \
-	else \
+	@synth_sum=$$(cat $(SYNTH_INPUTS) | sha1sum | cut -d' ' -f1); \
+	hook_sum=$$(cat $(HOOK_INPUTS) | sha1sum | cut -d' ' -f1); \
+	if [ "$$(cat $(WORK)/synth.sha1 2>/dev/null)" != "$$synth_sum" ]; then \
 	  rm -rf $(WORK)/objects $(WORK)/results $(WORK)/logs $(WORK)/reports; \
-	  echo $$sum > $(WORK)/inputs.sha1; \
-	fi
+	  echo "flow: inputs of synthesis changed, starting afresh"; \
+	elif [ "$$(cat $(WORK)/hook.sha1 2>/dev/null)" != "$$hook_sum" ]; then \
+	  find $(WORK)/results $(WORK)/logs $(WORK)/reports -name '[2-6]_*' -delete; \
+	  find $(WORK)/objects $(WORK)/results $(WORK)/logs $(WORK)/reports -type f | sort | xargs -r touch; \
+	  echo "flow: hooks changed, keeping synthesis"; \
+	else \
+	  find $(WORK)/objects $(WORK)/results $(WORK)/logs $(WORK)/reports -type f | sort | xargs -r touch; \
+	fi; \
+	echo $$synth_sum > $(WORK)/synth.sha1; \
+	echo $$hook_sum > $(WORK)/hook.sha1
 
 synth: stamp
 	$(ORFS) synth
