@@ -38,6 +38,14 @@ set ranges {
 }
 set units {
     u_intake intake
+    u_intake_reset intake
+    u_equalizer_reset equalizer
+    u_fft_reset fft
+    u_correction_reset correction
+    u_ifft_reset ifft
+    u_output_reset east
+    u_snapshot_reset snapshot
+    u_core_ctrl_reset east
     u_adc_reset_sync intake
     u_adc_reset_core_sync intake
     u_core_reset_sync intake

@@ -30,6 +30,14 @@ module auckland_tic #(
     localparam COEF_BITS = 16 * ((EQ_TAPS + 1) / 2);
 
     wire                 core_rst_n;
+    wire                 intake_rst_n;
+    wire                 equalizer_rst_n;
+    wire                 fft_rst_n;
+    wire                 correction_rst_n;
+    wire                 ifft_rst_n;
+    wire                 output_rst_n;
+    wire                 snapshot_rst_n;
+    wire                 core_ctrl_rst_n;
     wire                 core_rst_in_adc_n;
     wire                 core_rst_in_pclk_n;
     wire                 adc_rst_n;
@@ -201,12 +209,62 @@ module auckland_tic #(
         .out_enable     (out_enable)
     );
 
+    // core reset, one register for each unit
+    // the synchronizer's output would otherwise fan out to every unit's control flops across the strip in one cycle
+    tic_reset_pipe u_intake_reset (
+        .clk       (clk_core),
+        .rst_in_n  (core_rst_n),
+        .rst_out_n (intake_rst_n)
+    );
+
+    tic_reset_pipe u_equalizer_reset (
+        .clk       (gclk_eq),
+        .rst_in_n  (core_rst_n),
+        .rst_out_n (equalizer_rst_n)
+    );
+
+    tic_reset_pipe u_fft_reset (
+        .clk       (gclk_fft),
+        .rst_in_n  (core_rst_n),
+        .rst_out_n (fft_rst_n)
+    );
+
+    tic_reset_pipe u_correction_reset (
+        .clk       (gclk_cor),
+        .rst_in_n  (core_rst_n),
+        .rst_out_n (correction_rst_n)
+    );
+
+    tic_reset_pipe u_ifft_reset (
+        .clk       (gclk_ifft),
+        .rst_in_n  (core_rst_n),
+        .rst_out_n (ifft_rst_n)
+    );
+
+    tic_reset_pipe u_output_reset (
+        .clk       (gclk_out),
+        .rst_in_n  (core_rst_n),
+        .rst_out_n (output_rst_n)
+    );
+
+    tic_reset_pipe u_snapshot_reset (
+        .clk       (gclk_snap),
+        .rst_in_n  (core_rst_n),
+        .rst_out_n (snapshot_rst_n)
+    );
+
+    tic_reset_pipe u_core_ctrl_reset (
+        .clk       (clk_core),
+        .rst_in_n  (core_rst_n),
+        .rst_out_n (core_ctrl_rst_n)
+    );
+
     // intake
     tic_intake u_intake (
         .clk_adc           (clk_adc),
         .clk_core          (clk_core),
         .adc_rst_n         (adc_rst_n),
-        .core_rst_n        (core_rst_n),
+        .core_rst_n        (intake_rst_n),
         .core_rst_in_adc_n (core_rst_in_adc_n),
         .adc_rst_in_core_n (adc_rst_in_core_n),
         .phase_rst_n       (apb_rst_in_core_n),
@@ -232,7 +290,7 @@ module auckland_tic #(
         .EQ_TAPS (EQ_TAPS)
     ) u_equalizer (
         .clk      (gclk_eq),
-        .rst_n    (core_rst_n),
+        .rst_n    (equalizer_rst_n),
         .restart  (restart),
         .in_d0    (in_d0),
         .in_d1    (in_d1),
@@ -248,7 +306,7 @@ module auckland_tic #(
     // forward transform
     tic_fft u_fft (
         .clk          (gclk_fft),
-        .rst_n        (core_rst_n),
+        .rst_n        (fft_rst_n),
         .restart      (restart),
         .eq_d0        (eq_d0),
         .eq_d1        (eq_d1),
@@ -271,7 +329,7 @@ module auckland_tic #(
     // mismatch correction
     tic_correction u_correction (
         .clk          (gclk_cor),
-        .rst_n        (core_rst_n),
+        .rst_n        (correction_rst_n),
         .restart      (restart),
         .fft_lo_re    (fft_lo_re),
         .fft_lo_im    (fft_lo_im),
@@ -303,7 +361,7 @@ module auckland_tic #(
     // inverse transform
     tic_ifft u_ifft (
         .clk          (gclk_ifft),
-        .rst_n        (core_rst_n),
+        .rst_n        (ifft_rst_n),
         .restart      (restart),
         .cor_re       (cor_re),
         .cor_im       (cor_im),
@@ -325,7 +383,7 @@ module auckland_tic #(
     tic_output u_output (
         .clk         (gclk_out),
         .clk_free    (clk_core),
-        .rst_n       (core_rst_n),
+        .rst_n       (output_rst_n),
         .restart     (restart),
         .out_enable  (out_enable),
         .ifft_re     (ifft_re),
@@ -343,7 +401,7 @@ module auckland_tic #(
     // snapshot
     tic_snapshot u_snapshot (
         .clk         (gclk_snap),
-        .rst_n       (core_rst_n),
+        .rst_n       (snapshot_rst_n),
         .raw_d0      (raw_d0),
         .raw_d1      (raw_d1),
         .in_sof      (in_sof),
@@ -396,7 +454,7 @@ module auckland_tic #(
         .EQ_TAPS (EQ_TAPS)
     ) u_core_ctrl (
         .clk                (clk_core),
-        .rst_n              (core_rst_n),
+        .rst_n              (core_ctrl_rst_n),
         .run_q              (run_q),
         .cmd_req            (cmd_req),
         .cmd_opcode         (cmd_opcode),

@@ -78,8 +78,15 @@ module tic_intake_read (
         end
     end
 
+    // the converted write pointer is registered, since the start decision behind it reaches the frame count and the offset registers
+    reg [4:0] wr_seen_q;
+
+    always @(posedge clk_core) begin
+        wr_seen_q <= wr_seen_bin;
+    end
+
     // start, read and errors
-    assign count         = wr_seen_bin - rd_bin_q;
+    assign count         = wr_seen_q - rd_bin_q;
     assign empty         = count == 5'd0;
     assign read_block    = !adc_rst_in_core_n || hold_request_q || hold_q;
     assign overflow_seen = overflow_sync && !hold_request_q && !hold_q;
@@ -128,7 +135,7 @@ module tic_intake_read (
 
             if (hold_request_q && !hold_ack_sync) begin
                 hold_q <= 1'b1;
-            end else if (hold_q && hold_ack_sync && !overflow_sync && wr_seen_bin == 5'd0 && rd_bin_q == 5'd0) begin
+            end else if (hold_q && hold_ack_sync && !overflow_sync && wr_seen_q == 5'd0 && rd_bin_q == 5'd0) begin
                 hold_q <= 1'b0;
             end
         end
