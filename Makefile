@@ -8,7 +8,7 @@ WORK := $(CURDIR)/build/flow
 RESULTS := $(WORK)/results/asap7/auckland_tic/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all test ci cases lint bench function reset-x scan-flush clock-report stamp synth floorplan place cts route finish early check-floorplan signoff clean
+.PHONY: all test ci cases lint bench function reset-x scan-flush clock-report picture stamp synth floorplan place cts route finish early check-floorplan signoff clean
 
 all: test
 
@@ -60,6 +60,14 @@ clock-report: finish
 	  REPORT_ODB=$(RESULTS)/6_final.odb REPORT_CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) flow/clock_report.tcl \
 	    | tee build/flow/clock_report_$$corner.log || exit 1; \
 	done
+
+# picture of the placed layout, cells coloured by the unit guide they had in global placement
+picture: place
+	mkdir -p build/picture
+	RENDER_ODB=$(RESULTS)/3_3_place_gp.odb RENDER_TXT=build/picture/units.txt openroad -no_init -exit flow/picture_dump.tcl
+	RENDER_ODB=$(RESULTS)/3_place.odb RENDER_TXT=build/picture/placed.txt openroad -no_init -exit flow/picture_dump.tcl
+	RENDER_UNITS=build/picture/units.txt RENDER_TXT=build/picture/placed.txt RENDER_PNG=runs/placed.png RENDER_PX_PER_UM=2 \
+	  $(PYTHON) flow/picture.py
 
 # the flow's results are kept only while their inputs' content is unchanged, since a new checkout gives every file a new date
 # synthesis depends on the RTL, the constraints and the settings, the later stages on the hooks as well
