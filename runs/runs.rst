@@ -48,7 +48,7 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - not run
      - not run
      - 227,460
-     - about 34,000 with taps
+     - 33,973 with macros
      - ``place-1.rst``
    * - synth-3
      - radix 2², registered APB
@@ -61,3 +61,14 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - 128,348
      - 16,416
      - ``synthesis-size.rst``
+   * - place-2
+     - radix 2², commit efdd366
+     - placement, global route
+     - -1025
+     - -644,972
+     - -14.3
+     - 20,372
+     - not run
+     - 129,350
+     - 18,552
+     - ``place-2.rst``
