@@ -19,8 +19,9 @@ cases:
 	$(PYTHON) model/twiddle.py rtl/tic_twiddle_rom.v
 	$(PYTHON) model/make_cases.py
 
+# the kit's clock-gate model draws blocking-assignment and undriven-notifier warnings of its own
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-BLKSEQ -Wno-UNDRIVEN \
 	  --top-module auckland_tic rtl/*.v tb/macros/*.v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # function checks: bench, coverage, mutants and the goals on the bench's figures
