@@ -72,3 +72,14 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - 129,350
      - 18,552
      - ``place-2.rst``
+   * - cts-0
+     - radix 2², commit efdd366
+     - stock clock tree on place-2
+     - not read
+     -
+     -
+     - not run
+     - not run
+     - 130,913
+     - 18,866
+     - ``cts-0.rst``

@@ -20,7 +20,7 @@ The bench and model figures come from commit 60733c0. The layout figures come fr
 | Hold slack at FF, placed, before hold repair | 0 ps | -14.3 ps | place-2, open |
 | SLVT share of cells | at most 32% | 11.0% | place-2 |
 | clk_core registers behind a regional gate | at least 90% | 95.7% | clock report on the floorplan of place-2 |
-| Insertion delay and skew, both fast clocks | 350 ps and 80 ps | not measured, no tree built yet | |
+| Insertion delay and skew, both fast clocks | 350 ps and 80 ps | stock tree only: clk_core 632 ps and 177 ps, clk_adc 165 ps and 29 ps; the planned trunk is not built | cts-0 |
 | Static IR drop per rail | at most 3% | not run | |
 
 ## Status
