@@ -70,27 +70,8 @@ picture: place
 	RENDER_UNITS=build/picture/units.txt RENDER_TXT=build/picture/placed.txt RENDER_PNG=runs/placed.png RENDER_PX_PER_UM=2 \
 	  $(PYTHON) flow/picture.py
 
-# the flow's results are kept only while their inputs' content is unchanged, since a new checkout gives every file a new date
-# synthesis depends on the RTL, the constraints and the settings, the later stages on the hooks as well
-SYNTH_INPUTS := $(sort $(wildcard rtl/*.v constraints/*.sdc flow/*.mk flow/*.sdc))
-HOOK_INPUTS := $(sort $(wildcard flow/*.tcl))
-
 stamp:
-	@mkdir -p $(WORK)
-	@synth_sum=$$(cat $(SYNTH_INPUTS) | sha1sum | cut -d' ' -f1); \
-	hook_sum=$$(cat $(HOOK_INPUTS) | sha1sum | cut -d' ' -f1); \
-	if [ "$$(cat $(WORK)/synth.sha1 2>/dev/null)" != "$$synth_sum" ]; then \
-	  rm -rf $(WORK)/objects $(WORK)/results $(WORK)/logs $(WORK)/reports; \
-	  echo "flow: inputs of synthesis changed, starting afresh"; \
-	elif [ "$$(cat $(WORK)/hook.sha1 2>/dev/null)" != "$$hook_sum" ]; then \
-	  find $(WORK)/results $(WORK)/logs $(WORK)/reports -name '[2-6]_*' -delete; \
-	  find $(WORK)/objects $(WORK)/results $(WORK)/logs $(WORK)/reports -type f | sort | xargs -r touch; \
-	  echo "flow: hooks changed, keeping synthesis"; \
-	else \
-	  find $(WORK)/objects $(WORK)/results $(WORK)/logs $(WORK)/reports -type f | sort | xargs -r touch; \
-	fi; \
-	echo $$synth_sum > $(WORK)/synth.sha1; \
-	echo $$hook_sum > $(WORK)/hook.sha1
+	flow/stamp.sh $(WORK)
 
 synth: stamp
 	$(ORFS) synth

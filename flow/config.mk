@@ -36,36 +36,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # yosys maps every flop to DFFHQx4, which has no scan twin, and the platform resets this list after this file
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-# floorplan
-export DIE_AREA = 0 0 413.964 105.03
-export CORE_AREA = 1.08 1.08 412.884 103.95
-export FOOTPRINT_TCL = $(FLOW_DIR)/io.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
-export MACRO_ROWS_HALO_X = 1.5
-export MACRO_ROWS_HALO_Y = 1.08
-export POST_TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
-export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-
-# placement
-export PLACE_DENSITY = 0.64
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-# the unit guides hold for global placement only, since the legalizer keeps cells outside a group out of every region
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/regions.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/regions.tcl
-# timing-driven placement keeps its repair buffers by default, and those join no group, so the placer piled 28,000 of them on one guide's edge
-export GPL_KEEP_OVERFLOW = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
-export PRE_RESIZE_TCL = $(FLOW_DIR)/clock.tcl
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 15
-export TNS_END_PERCENT = 100
-
-# clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-
-# routing
+# routing layers, read by placement and routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# later stages
+include $(FLOW_DIR)/settings/floorplan.mk
+include $(FLOW_DIR)/settings/place.mk
+include $(FLOW_DIR)/settings/cts.mk
+include $(FLOW_DIR)/settings/route.mk
+include $(FLOW_DIR)/settings/finish.mk

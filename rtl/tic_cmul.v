@@ -14,7 +14,6 @@ module tic_cmul #(
 
     // the product, with the coefficient conjugated under CONJUGATE, is rounded once and saturated
     // and leaves five cycles after its inputs
-    localparam PRODUCT = IN_WIDTH + 10;
     localparam SUM     = IN_WIDTH + 11;
     localparam TOTAL   = IN_WIDTH + 12;
     localparam SHIFTED = IN_WIDTH + 6;
@@ -48,33 +47,126 @@ module tic_cmul #(
     wire signed [9:0] sum_hi   = coef_sum[17:8];
     wire signed [8:0] sum_lo   = {1'b0, coef_sum[7:0]};
 
-    reg signed [PRODUCT-1:0] k1_hi;
-    reg signed [PRODUCT-1:0] k1_lo;
-    reg signed [PRODUCT-1:0] k2_hi;
-    reg signed [PRODUCT-1:0] k2_lo;
-    reg signed [PRODUCT-1:0] k3_hi;
-    reg signed [PRODUCT-1:0] k3_lo;
+    // products in carry-save form
+    wire [SUM-1:0] product1_hi_sum;
+    wire [SUM-1:0] product1_hi_carry;
+    wire [SUM-1:0] product1_lo_sum;
+    wire [SUM-1:0] product1_lo_carry;
+    wire [SUM-1:0] product2_hi_sum;
+    wire [SUM-1:0] product2_hi_carry;
+    wire [SUM-1:0] product2_lo_sum;
+    wire [SUM-1:0] product2_lo_carry;
+    wire [SUM-1:0] product3_hi_sum;
+    wire [SUM-1:0] product3_hi_carry;
+    wire [SUM-1:0] product3_lo_sum;
+    wire [SUM-1:0] product3_lo_carry;
+
+    tic_mul_csa #(
+        .A_WIDTH   (IN_WIDTH + 1),
+        .B_WIDTH   (8),
+        .OUT_WIDTH (SUM)
+    ) u_product1_hi (
+        .a     (data_sum),
+        .b     (first_hi),
+        .sum   (product1_hi_sum),
+        .carry (product1_hi_carry)
+    );
+
+    tic_mul_csa #(
+        .A_WIDTH   (IN_WIDTH + 1),
+        .B_WIDTH   (9),
+        .OUT_WIDTH (SUM)
+    ) u_product1_lo (
+        .a     (data_sum),
+        .b     (first_lo),
+        .sum   (product1_lo_sum),
+        .carry (product1_lo_carry)
+    );
+
+    tic_mul_csa #(
+        .A_WIDTH   (IN_WIDTH),
+        .B_WIDTH   (10),
+        .OUT_WIDTH (SUM)
+    ) u_product2_hi (
+        .a     (data_re),
+        .b     (diff_hi),
+        .sum   (product2_hi_sum),
+        .carry (product2_hi_carry)
+    );
+
+    tic_mul_csa #(
+        .A_WIDTH   (IN_WIDTH),
+        .B_WIDTH   (9),
+        .OUT_WIDTH (SUM)
+    ) u_product2_lo (
+        .a     (data_re),
+        .b     (diff_lo),
+        .sum   (product2_lo_sum),
+        .carry (product2_lo_carry)
+    );
+
+    tic_mul_csa #(
+        .A_WIDTH   (IN_WIDTH),
+        .B_WIDTH   (10),
+        .OUT_WIDTH (SUM)
+    ) u_product3_hi (
+        .a     (data_im),
+        .b     (sum_hi),
+        .sum   (product3_hi_sum),
+        .carry (product3_hi_carry)
+    );
+
+    tic_mul_csa #(
+        .A_WIDTH   (IN_WIDTH),
+        .B_WIDTH   (9),
+        .OUT_WIDTH (SUM)
+    ) u_product3_lo (
+        .a     (data_im),
+        .b     (sum_lo),
+        .sum   (product3_lo_sum),
+        .carry (product3_lo_carry)
+    );
+
+    reg [SUM-1:0] k1_hi_sum;
+    reg [SUM-1:0] k1_hi_carry;
+    reg [SUM-1:0] k1_lo_sum;
+    reg [SUM-1:0] k1_lo_carry;
+    reg [SUM-1:0] k2_hi_sum;
+    reg [SUM-1:0] k2_hi_carry;
+    reg [SUM-1:0] k2_lo_sum;
+    reg [SUM-1:0] k2_lo_carry;
+    reg [SUM-1:0] k3_hi_sum;
+    reg [SUM-1:0] k3_hi_carry;
+    reg [SUM-1:0] k3_lo_sum;
+    reg [SUM-1:0] k3_lo_carry;
 
     always @(posedge clk) begin
-        k1_hi <= data_sum * first_hi;
-        k1_lo <= data_sum * first_lo;
-        k2_hi <= data_re * diff_hi;
-        k2_lo <= data_re * diff_lo;
-        k3_hi <= data_im * sum_hi;
-        k3_lo <= data_im * sum_lo;
+        k1_hi_sum   <= product1_hi_sum;
+        k1_hi_carry <= product1_hi_carry;
+        k1_lo_sum   <= product1_lo_sum;
+        k1_lo_carry <= product1_lo_carry;
+        k2_hi_sum   <= product2_hi_sum;
+        k2_hi_carry <= product2_hi_carry;
+        k2_lo_sum   <= product2_lo_sum;
+        k2_lo_carry <= product2_lo_carry;
+        k3_hi_sum   <= product3_hi_sum;
+        k3_hi_carry <= product3_hi_carry;
+        k3_lo_sum   <= product3_lo_sum;
+        k3_lo_carry <= product3_lo_carry;
     end
 
     // cross sums, rounding constant on the low halves
+    // the carry-save words wrap modulo 2 ** SUM, which holds every cross sum
     reg signed [SUM-1:0] re_hi;
     reg signed [SUM-1:0] re_lo;
     reg signed [SUM-1:0] im_hi;
     reg signed [SUM-1:0] im_lo;
 
     always @(posedge clk) begin
-        re_hi <= k1_hi - k3_hi;
-        re_lo <= k1_lo - k3_lo + 8192;
-        im_hi <= k1_hi + k2_hi;
-        im_lo <= k1_lo + k2_lo + 8192;
+        re_hi <= k1_hi_sum + k1_hi_carry - k3_hi_sum - k3_hi_carry;
+        re_lo <= k1_lo_sum + k1_lo_carry - k3_lo_sum - k3_lo_carry + 8192;
+        im_hi <= k1_hi_sum + k1_hi_carry + k2_hi_sum + k2_hi_carry;
+        im_lo <= k1_lo_sum + k1_lo_carry + k2_lo_sum + k2_lo_carry + 8192;
     end
 
     // recombine, only bits 14 and up are kept

@@ -10,12 +10,13 @@ module tic_correction_fold (
 
     // three products per weight, re = c(a+b) - b(c+d) and im = c(a+b) + a(d-c), with bin
     // a + jb and weight c + jd
-    reg [27*2-1:0] first_high;
-    reg [27*2-1:0] first_low;
-    reg [27*2-1:0] second_high;
-    reg [27*2-1:0] second_low;
-    reg [27*2-1:0] third_high;
-    reg [27*2-1:0] third_low;
+    // each product is kept in carry-save form, as a sum word and a carry word
+    reg [28*4-1:0] first_high;
+    reg [28*4-1:0] first_low;
+    reg [28*4-1:0] second_high;
+    reg [28*4-1:0] second_low;
+    reg [28*4-1:0] third_high;
+    reg [28*4-1:0] third_low;
 
     generate
         for (j = 0; j < 2; j = j + 1) begin : g_product
@@ -49,13 +50,86 @@ module tic_correction_fold (
             wire signed [8:0] sum_high  = coef_sum[16:8];
             wire signed [8:0] sum_low   = {1'b0, coef_sum[7:0]};
 
+            wire [55:0] first_high_word;
+            wire [55:0] first_low_word;
+            wire [55:0] second_high_word;
+            wire [55:0] second_low_word;
+            wire [55:0] third_high_word;
+            wire [55:0] third_low_word;
+
+            tic_mul_csa #(
+                .A_WIDTH   (19),
+                .B_WIDTH   (8),
+                .OUT_WIDTH (28)
+            ) u_first_high (
+                .a     (data_sum),
+                .b     (re_high),
+                .sum   (first_high_word[27:0]),
+                .carry (first_high_word[55:28])
+            );
+
+            tic_mul_csa #(
+                .A_WIDTH   (19),
+                .B_WIDTH   (9),
+                .OUT_WIDTH (28)
+            ) u_first_low (
+                .a     (data_sum),
+                .b     (re_low),
+                .sum   (first_low_word[27:0]),
+                .carry (first_low_word[55:28])
+            );
+
+            tic_mul_csa #(
+                .A_WIDTH   (18),
+                .B_WIDTH   (9),
+                .OUT_WIDTH (28)
+            ) u_second_high (
+                .a     (data_re),
+                .b     (diff_high),
+                .sum   (second_high_word[27:0]),
+                .carry (second_high_word[55:28])
+            );
+
+            tic_mul_csa #(
+                .A_WIDTH   (18),
+                .B_WIDTH   (9),
+                .OUT_WIDTH (28)
+            ) u_second_low (
+                .a     (data_re),
+                .b     (diff_low),
+                .sum   (second_low_word[27:0]),
+                .carry (second_low_word[55:28])
+            );
+
+            tic_mul_csa #(
+                .A_WIDTH   (18),
+                .B_WIDTH   (9),
+                .OUT_WIDTH (28)
+            ) u_third_high (
+                .a     (data_im),
+                .b     (sum_high),
+                .sum   (third_high_word[27:0]),
+                .carry (third_high_word[55:28])
+            );
+
+            tic_mul_csa #(
+                .A_WIDTH   (18),
+                .B_WIDTH   (9),
+                .OUT_WIDTH (28)
+            ) u_third_low (
+                .a     (data_im),
+                .b     (sum_low),
+                .sum   (third_low_word[27:0]),
+                .carry (third_low_word[55:28])
+            );
+
             always @(posedge clk) begin
-                first_high[27*j+:27]  <= data_sum * re_high;
-                first_low[27*j+:27]   <= data_sum * re_low;
-                second_high[27*j+:27] <= data_re * diff_high;
-                second_low[27*j+:27]  <= data_re * diff_low;
-                third_high[27*j+:27]  <= data_im * sum_high;
-                third_low[27*j+:27]   <= data_im * sum_low;
+                first_high[56*j+:56]  <= first_high_word;
+                first_low[56*j+:56]   <= first_low_word;
+                second_high[56*j+:56] <= second_high_word;
+                second_low[56*j+:56]  <= second_low_word;
+                third_high[56*j+:56]  <= third_high_word;
+                third_low[56*j+:56]   <= third_low_word;
             end
         end
     endgenerate
@@ -68,13 +142,14 @@ module tic_correction_fold (
     reg signed [27:0] second_low_sum;
     reg signed [27:0] third_low_sum;
 
+    // four words each, wrapping modulo 2 ** 28, which holds every sum
     always @(posedge clk) begin
-        first_high_sum  <= $signed(first_high[26:0]) + $signed(first_high[53:27]);
-        second_high_sum <= $signed(second_high[26:0]) + $signed(second_high[53:27]);
-        third_high_sum  <= $signed(third_high[26:0]) + $signed(third_high[53:27]);
-        first_low_sum   <= $signed(first_low[26:0]) + $signed(first_low[53:27]);
-        second_low_sum  <= $signed(second_low[26:0]) + $signed(second_low[53:27]);
-        third_low_sum   <= $signed(third_low[26:0]) + $signed(third_low[53:27]);
+        first_high_sum  <= first_high[27:0] + first_high[55:28] + first_high[83:56] + first_high[111:84];
+        second_high_sum <= second_high[27:0] + second_high[55:28] + second_high[83:56] + second_high[111:84];
+        third_high_sum  <= third_high[27:0] + third_high[55:28] + third_high[83:56] + third_high[111:84];
+        first_low_sum   <= first_low[27:0] + first_low[55:28] + first_low[83:56] + first_low[111:84];
+        second_low_sum  <= second_low[27:0] + second_low[55:28] + second_low[83:56] + second_low[111:84];
+        third_low_sum   <= third_low[27:0] + third_low[55:28] + third_low[83:56] + third_low[111:84];
     end
 
     // real and imaginary parts, the low sums carry the rounding half

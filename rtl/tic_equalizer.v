@@ -127,41 +127,91 @@ module tic_equalizer #(
     endgenerate
 
     // multiply, coefficient split into a signed high byte and an unsigned low byte
-    wire [22*LEAVES-1:0] low_even;
-    wire [22*LEAVES-1:0] low_odd;
-    wire [22*LEAVES-1:0] high_even;
-    wire [22*LEAVES-1:0] high_odd;
+    // each product is kept in carry-save form, a sum word and a carry word of the first tree level's width
+    wire [46*LEAVES-1:0] low_even;
+    wire [46*LEAVES-1:0] low_odd;
+    wire [46*LEAVES-1:0] high_even;
+    wire [46*LEAVES-1:0] high_odd;
 
     generate
         for (j = 0; j < LEAVES; j = j + 1) begin : g_mul
             if (j < COEFS) begin : g_used
-                wire signed [15:0] coef     = coef_use[16*j+:16];
-                wire signed [8:0]  coef_low = {1'b0, coef[7:0]};
+                wire signed [15:0] coef      = coef_use[16*j+:16];
+                wire signed [8:0]  coef_low  = {1'b0, coef[7:0]};
                 wire signed [7:0]  coef_high = coef[15:8];
-                wire signed [12:0] a_even   = pre_even[13*j+:13];
-                wire signed [12:0] a_odd    = pre_odd[13*j+:13];
+                wire signed [12:0] a_even    = pre_even[13*j+:13];
+                wire signed [12:0] a_odd     = pre_odd[13*j+:13];
 
-                reg signed [21:0] product_low_even;
-                reg signed [21:0] product_low_odd;
-                reg signed [21:0] product_high_even;
-                reg signed [21:0] product_high_odd;
+                wire [45:0] word_low_even;
+                wire [45:0] word_low_odd;
+                wire [45:0] word_high_even;
+                wire [45:0] word_high_odd;
+
+                tic_mul_csa #(
+                    .A_WIDTH   (13),
+                    .B_WIDTH   (9),
+                    .OUT_WIDTH (23)
+                ) u_low_even (
+                    .a     (a_even),
+                    .b     (coef_low),
+                    .sum   (word_low_even[22:0]),
+                    .carry (word_low_even[45:23])
+                );
+
+                tic_mul_csa #(
+                    .A_WIDTH   (13),
+                    .B_WIDTH   (9),
+                    .OUT_WIDTH (23)
+                ) u_low_odd (
+                    .a     (a_odd),
+                    .b     (coef_low),
+                    .sum   (word_low_odd[22:0]),
+                    .carry (word_low_odd[45:23])
+                );
+
+                tic_mul_csa #(
+                    .A_WIDTH   (13),
+                    .B_WIDTH   (8),
+                    .OUT_WIDTH (23)
+                ) u_high_even (
+                    .a     (a_even),
+                    .b     (coef_high),
+                    .sum   (word_high_even[22:0]),
+                    .carry (word_high_even[45:23])
+                );
+
+                tic_mul_csa #(
+                    .A_WIDTH   (13),
+                    .B_WIDTH   (8),
+                    .OUT_WIDTH (23)
+                ) u_high_odd (
+                    .a     (a_odd),
+                    .b     (coef_high),
+                    .sum   (word_high_odd[22:0]),
+                    .carry (word_high_odd[45:23])
+                );
+
+                reg [45:0] product_low_even;
+                reg [45:0] product_low_odd;
+                reg [45:0] product_high_even;
+                reg [45:0] product_high_odd;
 
                 always @(posedge clk) begin
-                    product_low_even <= a_even * coef_low;
-                    product_low_odd <= a_odd * coef_low;
-                    product_high_even <= a_even * coef_high;
-                    product_high_odd <= a_odd * coef_high;
+                    product_low_even <= word_low_even;
+                    product_low_odd <= word_low_odd;
+                    product_high_even <= word_high_even;
+                    product_high_odd <= word_high_odd;
                 end
 
-                assign low_even[22*j+:22] = product_low_even;
-                assign low_odd[22*j+:22] = product_low_odd;
-                assign high_even[22*j+:22] = product_high_even;
-                assign high_odd[22*j+:22] = product_high_odd;
+                assign low_even[46*j+:46] = product_low_even;
+                assign low_odd[46*j+:46] = product_low_odd;
+                assign high_even[46*j+:46] = product_high_even;
+                assign high_odd[46*j+:46] = product_high_odd;
             end else begin : g_unused
-                assign low_even[22*j+:22] = 22'd0;
-                assign low_odd[22*j+:22] = 22'd0;
-                assign high_even[22*j+:22] = 22'd0;
-                assign high_odd[22*j+:22] = 22'd0;
+                assign low_even[46*j+:46] = 46'd0;
+                assign low_odd[46*j+:46] = 46'd0;
+                assign high_even[46*j+:46] = 46'd0;
+                assign high_odd[46*j+:46] = 46'd0;
             end
         end
     endgenerate

@@ -1,6 +1,6 @@
 module tic_equalizer_tree (
     input                clk,
-    input  [22*8-1:0]    terms,
+    input  [46*8-1:0]    terms,
     output signed [24:0] sum
 );
 
@@ -11,11 +11,12 @@ module tic_equalizer_tree (
 
     generate
         for (j = 0; j < 4; j = j + 1) begin : g_level1
-            wire signed [21:0] a = terms[22*(2*j)+:22];
-            wire signed [21:0] b = terms[22*(2*j+1)+:22];
+            wire [45:0] a = terms[46*(2*j)+:46];
+            wire [45:0] b = terms[46*(2*j+1)+:46];
 
+            // two products in carry-save form, summed modulo 2 ** 23, which holds the sum
             always @(posedge clk) begin
-                level1[23*j+:23] <= a + b;
+                level1[23*j+:23] <= a[22:0] + a[45:23] + b[22:0] + b[45:23];
             end
         end
     endgenerate

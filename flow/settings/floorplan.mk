@@ -1,0 +1,9 @@
+export DIE_AREA = 0 0 413.964 105.03
+export CORE_AREA = 1.08 1.08 412.884 103.95
+export FOOTPRINT_TCL = $(FLOW_DIR)/io.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl

@@ -1,0 +1,90 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($micron)}]
+set core_width [expr {[$core dx] / double($micron)}]
+set centre [expr {([$core yMin] + [$core yMax]) / 2.0 / $micron}]
+set row_height 0.27
+
+# x of a fraction of the core width
+set at [list apply {{x width fraction} { expr {$x + $width * $fraction} }} $core_x $core_width]
+
+# the trunk is estimated on the layers it is routed on, not at the platform's clock wire resistance
+set_wire_rc -clock -layer M6
+
+set root [[$block findBTerm clk_core] getNet]
+set buffer [$db findMaster BUFx24_ASAP7_75t_SL]
+
+# hooks are sourced inside a procedure, so the buffer procedure is given everything it uses
+proc trunk_buffer {block buffer micron name x y input} {
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set inst [odb::dbInst_create $block $buffer ${name}_buffer]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+    $inst setPlacementStatus PLACED
+    return $net
+}
+
+# tap loads: the regional gates and the two ungated branch buffers placed at the taps during placement
+set tap_x [lmap eighth {1 3 5 7} { {*}$at [expr {$eighth / 8.0}] }]
+set tap_loads [dict create 0 {} 1 {} 2 {} 3 {}]
+foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set x [expr {[lindex [$inst getLocation] 0] / double($micron)}]
+    set nearest 0
+    foreach tap {1 2 3} {
+        if {abs($x - [lindex $tap_x $tap]) < abs($x - [lindex $tap_x $nearest])} { set nearest $tap }
+    }
+    if {abs($x - [lindex $tap_x $nearest]) > 10.0} {
+        utl::error FLW 960 "trunk: [$inst getName] on clk_core stands [format %.1f $x] um from every tap"
+    }
+    dict lappend tap_loads $nearest $iterm
+}
+
+# pre-root along the centre line to the middle of the strip, one repeater on the way
+set pre_root [trunk_buffer $block $buffer $micron clk_core_pre_root [{*}$at 0.25] [expr {$centre + 2 * $row_height}] $root]
+set middle [trunk_buffer $block $buffer $micron clk_core_middle [{*}$at 0.5] $centre $pre_root]
+
+# binary trunk, middle to quarters to the four taps
+set quarter_west [trunk_buffer $block $buffer $micron clk_core_quarter_west [{*}$at 0.25] $centre $middle]
+set quarter_east [trunk_buffer $block $buffer $micron clk_core_quarter_east [{*}$at 0.75] $centre $middle]
+set created [list $pre_root $middle $quarter_west $quarter_east]
+foreach tap {0 1 2 3} feed [list $quarter_west $quarter_west $quarter_east $quarter_east] {
+    set net [trunk_buffer $block $buffer $micron clk_core_tap[expr {2 * $tap + 1}] [lindex $tap_x $tap] [expr {$centre - 2 * $row_height}] $feed]
+    lappend created $net
+    foreach iterm [dict get $tap_loads $tap] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    utl::info FLW 961 "trunk: tap [expr {2 * $tap + 1}]/8 drives [llength [dict get $tap_loads $tap]] gates and branches"
+}
+
+# wide wires on the trunk layers, so that the trunk's own wire delay stays a few picoseconds
+# the kit's width table allows 0.16 um as the next width above the minimum on M6 and M7
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.064}
+foreach net $created {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# the tree builder builds only below the gates, the branch buffers and the other clocks' ports
+# its buffers are SLVT, since each tree level at SS costs about 40 ps in LVT, and they are a few hundred cells against the SLVT cap
+set tree_nets {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || [string match clk_core_*_branch [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { lappend tree_nets [[$iterm getNet] getName] }
+        }
+    }
+}
+foreach port {clk_adc pclk} {
+    lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+}
+utl::info FLW 962 "trunk: [llength $created] trunk nets, tree below [llength $tree_nets] nets"
+
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}]
