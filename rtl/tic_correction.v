@@ -137,6 +137,29 @@ module tic_correction (
         end
     endgenerate
 
+    // requests and acknowledges are registered beside the unit, since the core control stands at the east end of the strip
+    reg        acc_req_q;
+    reg        acc_write_q;
+    reg [2:0]  acc_set_q;
+    reg [6:0]  acc_address_q;
+    reg [63:0] acc_wdata_q;
+    reg        acc_ack_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            acc_req_q <= 1'b0;
+        end else begin
+            acc_req_q <= acc_req;
+        end
+    end
+
+    always @(posedge clk) begin
+        acc_write_q <= acc_write;
+        acc_set_q <= acc_set;
+        acc_address_q <= acc_address;
+        acc_wdata_q <= acc_wdata;
+    end
+
     // host access, never to the set that the datapath reads next
     localparam IDLE   = 2'd0;
     localparam ACCESS = 2'd1;
@@ -145,7 +168,7 @@ module tic_correction (
 
     reg  [1:0] host_state;
     reg  [2:0] host_set;
-    wire       host_fire = (host_state == IDLE) && acc_req && (acc_set != set_next);
+    wire       host_fire = (host_state == IDLE) && acc_req_q && (acc_set_q != set_next);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -164,7 +187,7 @@ module tic_correction (
                     host_state <= DONE;
                 end
                 default: begin
-                    if (!acc_req) begin
+                    if (!acc_req_q) begin
                         host_state <= IDLE;
                     end
                 end
@@ -174,11 +197,19 @@ module tic_correction (
 
     always @(posedge clk) begin
         if (host_fire) begin
-            host_set <= acc_set;
+            host_set <= acc_set_q;
         end
     end
 
-    assign acc_ack = (host_state == DONE);
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            acc_ack_q <= 1'b0;
+        end else begin
+            acc_ack_q <= (host_state == DONE);
+        end
+    end
+
+    assign acc_ack = acc_ack_q;
 
     // coefficient sets
     reg  [7:0]    ram_ce;
@@ -189,13 +220,13 @@ module tic_correction (
 
     always @(posedge clk) begin
         if (host_fire) begin
-            ram_wdata <= acc_wdata;
+            ram_wdata <= acc_wdata_q;
         end
     end
 
     generate
         for (s = 0; s < 8; s = s + 1) begin : g_set
-            wire host_here = host_fire && (acc_set == s);
+            wire host_here = host_fire && (acc_set_q == s);
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -203,12 +234,12 @@ module tic_correction (
                     ram_we[s] <= 1'b0;
                 end else begin
                     ram_ce[s] <= host_here || (set_next == s);
-                    ram_we[s] <= host_here && acc_write;
+                    ram_we[s] <= host_here && acc_write_q;
                 end
             end
 
             always @(posedge clk) begin
-                ram_address[7*s+:7] <= host_here ? acc_address : weight_address;
+                ram_address[7*s+:7] <= host_here ? acc_address_q : weight_address;
             end
 
             tic_ram_128x64 u_set (

@@ -34,6 +34,34 @@ module tic_snapshot (
         end
     end
 
+    // requests and acknowledges are registered beside the unit, since the core control stands at the east end of the strip
+    reg        snap_req_q;
+    reg        acc_req_q;
+    reg        acc_write_q;
+    reg        acc_select_q;
+    reg [7:0]  acc_address_q;
+    reg [63:0] acc_wdata_q;
+    reg        snap_ack_q;
+    reg        snap_active_q;
+    reg        acc_ack_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            snap_req_q <= 1'b0;
+            acc_req_q <= 1'b0;
+        end else begin
+            snap_req_q <= snap_req;
+            acc_req_q <= acc_req;
+        end
+    end
+
+    always @(posedge clk) begin
+        acc_write_q <= acc_write;
+        acc_select_q <= acc_select;
+        acc_address_q <= acc_address;
+        acc_wdata_q <= acc_wdata;
+    end
+
     // capture control
     localparam IDLE    = 2'd0;
     localparam ARMED   = 2'd1;
@@ -50,10 +78,10 @@ module tic_snapshot (
     reg  [2:0] lane;
     reg  [7:0] word_count;
 
-    wire capture_start = (state == ARMED) && sample_sof && snap_req;
+    wire capture_start = (state == ARMED) && sample_sof && snap_req_q;
     wire capturing = (state == CAPTURE) || capture_start;
     wire word_full = capturing && (lane == 3'd5);
-    wire host_fire = (host_state == HOST_IDLE) && (state == IDLE) && acc_req;
+    wire host_fire = (host_state == HOST_IDLE) && (state == IDLE) && acc_req_q;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -63,26 +91,26 @@ module tic_snapshot (
         end else begin
             case (state)
                 IDLE: begin
-                    if (snap_req && !host_fire && (host_state == HOST_IDLE)) begin
+                    if (snap_req_q && !host_fire && (host_state == HOST_IDLE)) begin
                         state <= ARMED;
                     end
                 end
                 ARMED: begin
-                    if (!snap_req) begin
+                    if (!snap_req_q) begin
                         state <= IDLE;
                     end else if (sample_sof) begin
                         state <= CAPTURE;
                     end
                 end
                 CAPTURE: begin
-                    if (!snap_req) begin
+                    if (!snap_req_q) begin
                         state <= IDLE;
                     end else if (word_full && (word_count == 8'd255)) begin
                         state <= DONE;
                     end
                 end
                 default: begin
-                    if (!snap_req) begin
+                    if (!snap_req_q) begin
                         state <= IDLE;
                     end
                 end
@@ -102,8 +130,6 @@ module tic_snapshot (
         end
     end
 
-    assign snap_ack = (state == DONE);
-    assign snap_active = (state != IDLE);
 
     // host access, only while no capture is armed
     reg select;
@@ -125,7 +151,7 @@ module tic_snapshot (
                     host_state <= HOST_DONE;
                 end
                 default: begin
-                    if (!acc_req) begin
+                    if (!acc_req_q) begin
                         host_state <= HOST_IDLE;
                     end
                 end
@@ -135,11 +161,10 @@ module tic_snapshot (
 
     always @(posedge clk) begin
         if (host_fire) begin
-            select <= acc_select;
+            select <= acc_select_q;
         end
     end
 
-    assign acc_ack = (host_state == HOST_DONE);
 
     // memory inputs, six samples shift into each word from the top
     reg         ram_ce0;
@@ -157,17 +182,17 @@ module tic_snapshot (
             ram_ce1 <= 1'b0;
             ram_we <= 1'b0;
         end else begin
-            ram_ce0 <= word_full || (host_fire && !acc_select);
-            ram_ce1 <= word_full || (host_fire && acc_select);
-            ram_we <= word_full || (host_fire && acc_write);
+            ram_ce0 <= word_full || (host_fire && !acc_select_q);
+            ram_ce1 <= word_full || (host_fire && acc_select_q);
+            ram_we <= word_full || (host_fire && acc_write_q);
         end
     end
 
     always @(posedge clk) begin
         if (host_fire) begin
-            ram_address <= acc_address;
-            ram_wdata0 <= acc_wdata;
-            ram_wdata1 <= acc_wdata;
+            ram_address <= acc_address_q;
+            ram_wdata0 <= acc_wdata_q;
+            ram_wdata1 <= acc_wdata_q;
         end else if (capturing) begin
             ram_address <= word_count;
             ram_wdata0 <= {4'd0, sample_d0, ram_wdata0[59:10]};
@@ -202,6 +227,21 @@ module tic_snapshot (
         end
     end
 
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            snap_ack_q <= 1'b0;
+            snap_active_q <= 1'b0;
+            acc_ack_q <= 1'b0;
+        end else begin
+            snap_ack_q <= (state == DONE);
+            snap_active_q <= (state != IDLE);
+            acc_ack_q <= (host_state == HOST_DONE);
+        end
+    end
+
+    assign snap_ack = snap_ack_q;
+    assign snap_active = snap_active_q;
+    assign acc_ack = acc_ack_q;
     assign acc_rdata = read_word;
 
 endmodule
