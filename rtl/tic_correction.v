@@ -58,26 +58,32 @@ module tic_correction (
     assign even_tag_out = even_tag_q;
 
     // frame configuration entry, {apply taken, loaded, set}, by frame number
-    reg  [4:0] frame_entry;
-    reg  [4:0] previous_entry;
+    // the table comes from the east end, and an entry is written long before the transform's frame reaches here, so it is registered first
+    reg  [19:0] frame_config_q;
+    reg  [4:0]  frame_entry;
+    reg  [4:0]  previous_entry;
+
+    always @(posedge clk) begin
+        frame_config_q <= frame_config;
+    end
 
     always @(*) begin
         case (fft_tag[1:0])
             2'd0: begin
-                frame_entry = frame_config[4:0];
-                previous_entry = frame_config[19:15];
+                frame_entry = frame_config_q[4:0];
+                previous_entry = frame_config_q[19:15];
             end
             2'd1: begin
-                frame_entry = frame_config[9:5];
-                previous_entry = frame_config[4:0];
+                frame_entry = frame_config_q[9:5];
+                previous_entry = frame_config_q[4:0];
             end
             2'd2: begin
-                frame_entry = frame_config[14:10];
-                previous_entry = frame_config[9:5];
+                frame_entry = frame_config_q[14:10];
+                previous_entry = frame_config_q[9:5];
             end
             default: begin
-                frame_entry = frame_config[19:15];
-                previous_entry = frame_config[14:10];
+                frame_entry = frame_config_q[19:15];
+                previous_entry = frame_config_q[14:10];
             end
         endcase
     end
