@@ -34,7 +34,6 @@ module tic_intake (
     wire [19:0]  pair;
     wire         pair_sof;
     wire [2:0]   pair_tag;
-    wire         offset_load;
 
     tic_intake_write u_write (
         .clk_adc           (clk_adc),
@@ -75,7 +74,6 @@ module tic_intake (
         .pair              (pair),
         .pair_sof          (pair_sof),
         .pair_tag          (pair_tag),
-        .offset_load       (offset_load),
         .streaming         (streaming),
         .stream_restart    (stream_restart),
         .overflow_pulse    (overflow_pulse),
@@ -88,7 +86,6 @@ module tic_intake (
         .pair        (pair),
         .pair_sof    (pair_sof),
         .pair_tag    (pair_tag),
-        .offset_load (offset_load),
         .cfg_offset0 (cfg_offset0),
         .cfg_offset1 (cfg_offset1),
         .in_d0       (in_d0),

@@ -13,7 +13,6 @@ module tic_intake_read (
     output [19:0]  pair,
     output         pair_sof,
     output [2:0]   pair_tag,
-    output         offset_load,
     output         streaming,
     output         stream_restart,
     output         overflow_pulse,
@@ -193,7 +192,6 @@ module tic_intake_read (
     assign pair            = pair_q;
     assign pair_sof        = pair_sof_q;
     assign pair_tag        = pair_tag_q;
-    assign offset_load     = read && pair_count_q == 7'd0;
     assign streaming       = streaming_q;
     assign stream_restart  = restart_q;
     assign overflow_pulse  = overflow_pulse_q;

@@ -4,7 +4,6 @@ module tic_intake_scale (
     input  [19:0] pair,
     input         pair_sof,
     input  [2:0]  pair_tag,
-    input         offset_load,
     input  [11:0] cfg_offset0,
     input  [11:0] cfg_offset1,
     output [11:0] in_d0,
@@ -28,9 +27,19 @@ module tic_intake_scale (
     reg  [11:0] d0_q;
     reg  [11:0] d1_q;
 
+    // the pair waits a cycle here, so that the offsets are taken from the registered frame start and not from the read decision
+    reg  [19:0] pair_a_q;
+    reg         sof_a_q;
+    reg  [2:0]  tag_a_q;
+
+    always @(posedge clk_core) begin
+        pair_a_q <= pair;
+        tag_a_q  <= pair_tag;
+    end
+
     // offsets applied from a frame start
     always @(posedge clk_core) begin
-        if (offset_load) begin
+        if (pair_sof) begin
             offset0_q <= cfg_offset0;
             offset1_q <= cfg_offset1;
         end
@@ -38,10 +47,10 @@ module tic_intake_scale (
 
     // subtract
     always @(posedge clk_core) begin
-        diff0_q <= {pair[9], pair[9:0], 2'b00} - {offset0_q[11], offset0_q};
-        diff1_q <= {pair[19], pair[19:10], 2'b00} - {offset1_q[11], offset1_q};
-        raw_b_q <= pair;
-        tag_b_q <= pair_tag;
+        diff0_q <= {pair_a_q[9], pair_a_q[9:0], 2'b00} - {offset0_q[11], offset0_q};
+        diff1_q <= {pair_a_q[19], pair_a_q[19:10], 2'b00} - {offset1_q[11], offset1_q};
+        raw_b_q <= pair_a_q;
+        tag_b_q <= tag_a_q;
     end
 
     // saturate
@@ -54,10 +63,12 @@ module tic_intake_scale (
 
     always @(posedge clk_core) begin
         if (!core_rst_n) begin
+            sof_a_q <= 1'b0;
             sof_b_q <= 1'b0;
             sof_c_q <= 1'b0;
         end else begin
-            sof_b_q <= pair_sof;
+            sof_a_q <= pair_sof;
+            sof_b_q <= sof_a_q;
             sof_c_q <= sof_b_q;
         end
     end
