@@ -1,0 +1,51 @@
+set block [ord::get_db_block]
+
+# timing of the routed wires, with the constraints of the built tree
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+exec env ECO_ODB=$::env(RESULTS_DIR)/5_2_route.odb ECO_SPEF=$spef \
+    openroad -no_init -exit $::env(FLOW_DIR)/route_eco_rc.tcl >@ stdout
+# nets that the repair adds or changes are estimated from placement, the others keep their extracted values
+estimate_parasitics -placement
+read_spef $spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# cells as routed, to find the ones that the repair moves, resizes or adds
+array set before {}
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+detailed_placement
+
+# every net of a changed cell is routed again, since its pins may have moved
+set changed 0
+foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
+utl::info FLW 980 "route_eco: $changed cells added, resized or moved"
+global_route -end_incremental
+
+if {$changed} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+}
+
+# the final report extracts the result again
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
