@@ -233,11 +233,31 @@ module tic_core_ctrl #(
     assign snap_acc_address = mem_address;
     assign snap_acc_wdata = mem_wdata;
 
+    // acknowledges and capture state come from units across the strip, so they are registered here before any use
+    reg cor_acc_ack_q;
+    reg snap_acc_ack_q;
+    reg snap_ack_q;
+    reg snap_active_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            cor_acc_ack_q <= 1'b0;
+            snap_acc_ack_q <= 1'b0;
+            snap_ack_q <= 1'b0;
+            snap_active_q <= 1'b0;
+        end else begin
+            cor_acc_ack_q <= cor_acc_ack;
+            snap_acc_ack_q <= snap_acc_ack;
+            snap_ack_q <= snap_ack;
+            snap_active_q <= snap_active;
+        end
+    end
+
     // memory access handshakes
-    wire snap_unit_idle = ~snap_req & ~snap_ack & ~snap_active & ~snap_acc_req & ~snap_acc_ack;
-    wire cor_done = cor_acc_req & cor_acc_ack;
-    wire snap_acc_done = snap_acc_req & snap_acc_ack;
-    wire cor_start = mem_busy & ~mem_snapshot & ~cor_acc_req & ~cor_acc_ack;
+    wire snap_unit_idle = ~snap_req & ~snap_ack_q & ~snap_active_q & ~snap_acc_req & ~snap_acc_ack_q;
+    wire cor_done = cor_acc_req & cor_acc_ack_q;
+    wire snap_acc_done = snap_acc_req & snap_acc_ack_q;
+    wire cor_start = mem_busy & ~mem_snapshot & ~cor_acc_req & ~cor_acc_ack_q;
     wire snap_acc_start = mem_busy & mem_snapshot & snap_unit_idle;
 
     always @(posedge clk) begin
@@ -278,7 +298,7 @@ module tic_core_ctrl #(
     end
 
     // snapshot arm
-    wire snap_done = snap_req & snap_ack;
+    wire snap_done = snap_req & snap_ack_q;
     wire snap_abort = snap_busy & ~run_q & ~snap_done;
     wire snap_start = snap_busy & snap_unit_idle;
 
@@ -301,7 +321,7 @@ module tic_core_ctrl #(
     end
 
     // snap region enable
-    assign snap_region_enable = snap_req | snap_ack | snap_active | snap_acc_req | snap_acc_ack;
+    assign snap_region_enable = snap_req | snap_ack_q | snap_active_q | snap_acc_req | snap_acc_ack_q;
 
     // sticky status
     reg [4:0] sticky;
