@@ -127,46 +127,85 @@ module tic_cmul #(
         .carry (product3_lo_carry)
     );
 
-    reg [SUM-1:0] k1_hi_sum;
-    reg [SUM-1:0] k1_hi_carry;
-    reg [SUM-1:0] k1_lo_sum;
-    reg [SUM-1:0] k1_lo_carry;
-    reg [SUM-1:0] k2_hi_sum;
-    reg [SUM-1:0] k2_hi_carry;
-    reg [SUM-1:0] k2_lo_sum;
-    reg [SUM-1:0] k2_lo_carry;
-    reg [SUM-1:0] k3_hi_sum;
-    reg [SUM-1:0] k3_hi_carry;
-    reg [SUM-1:0] k3_lo_sum;
-    reg [SUM-1:0] k3_lo_carry;
+    // cross sums in carry-save form, re = k1 - k3 and im = k1 + k2 for each half
+    // a subtracted pair is inverted here, and its two ones join the constant of the next stage
+    wire [SUM-1:0] re_hi_sum_next;
+    wire [SUM-1:0] re_hi_carry_next;
+    wire [SUM-1:0] re_lo_sum_next;
+    wire [SUM-1:0] re_lo_carry_next;
+    wire [SUM-1:0] im_hi_sum_next;
+    wire [SUM-1:0] im_hi_carry_next;
+    wire [SUM-1:0] im_lo_sum_next;
+    wire [SUM-1:0] im_lo_carry_next;
+
+    tic_csa42 #(.WIDTH(SUM)) u_re_hi (
+        .a     (product1_hi_sum),
+        .b     (product1_hi_carry),
+        .c     (~product3_hi_sum),
+        .d     (~product3_hi_carry),
+        .sum   (re_hi_sum_next),
+        .carry (re_hi_carry_next)
+    );
+
+    tic_csa42 #(.WIDTH(SUM)) u_re_lo (
+        .a     (product1_lo_sum),
+        .b     (product1_lo_carry),
+        .c     (~product3_lo_sum),
+        .d     (~product3_lo_carry),
+        .sum   (re_lo_sum_next),
+        .carry (re_lo_carry_next)
+    );
+
+    tic_csa42 #(.WIDTH(SUM)) u_im_hi (
+        .a     (product1_hi_sum),
+        .b     (product1_hi_carry),
+        .c     (product2_hi_sum),
+        .d     (product2_hi_carry),
+        .sum   (im_hi_sum_next),
+        .carry (im_hi_carry_next)
+    );
+
+    tic_csa42 #(.WIDTH(SUM)) u_im_lo (
+        .a     (product1_lo_sum),
+        .b     (product1_lo_carry),
+        .c     (product2_lo_sum),
+        .d     (product2_lo_carry),
+        .sum   (im_lo_sum_next),
+        .carry (im_lo_carry_next)
+    );
+
+    reg [SUM-1:0] re_hi_sum;
+    reg [SUM-1:0] re_hi_carry;
+    reg [SUM-1:0] re_lo_sum;
+    reg [SUM-1:0] re_lo_carry;
+    reg [SUM-1:0] im_hi_sum;
+    reg [SUM-1:0] im_hi_carry;
+    reg [SUM-1:0] im_lo_sum;
+    reg [SUM-1:0] im_lo_carry;
 
     always @(posedge clk) begin
-        k1_hi_sum   <= product1_hi_sum;
-        k1_hi_carry <= product1_hi_carry;
-        k1_lo_sum   <= product1_lo_sum;
-        k1_lo_carry <= product1_lo_carry;
-        k2_hi_sum   <= product2_hi_sum;
-        k2_hi_carry <= product2_hi_carry;
-        k2_lo_sum   <= product2_lo_sum;
-        k2_lo_carry <= product2_lo_carry;
-        k3_hi_sum   <= product3_hi_sum;
-        k3_hi_carry <= product3_hi_carry;
-        k3_lo_sum   <= product3_lo_sum;
-        k3_lo_carry <= product3_lo_carry;
+        re_hi_sum   <= re_hi_sum_next;
+        re_hi_carry <= re_hi_carry_next;
+        re_lo_sum   <= re_lo_sum_next;
+        re_lo_carry <= re_lo_carry_next;
+        im_hi_sum   <= im_hi_sum_next;
+        im_hi_carry <= im_hi_carry_next;
+        im_lo_sum   <= im_lo_sum_next;
+        im_lo_carry <= im_lo_carry_next;
     end
 
     // cross sums, rounding constant on the low halves
-    // the carry-save words wrap modulo 2 ** SUM, which holds every cross sum
+    // the words wrap modulo 2 ** SUM, which holds every cross sum
     reg signed [SUM-1:0] re_hi;
     reg signed [SUM-1:0] re_lo;
     reg signed [SUM-1:0] im_hi;
     reg signed [SUM-1:0] im_lo;
 
     always @(posedge clk) begin
-        re_hi <= k1_hi_sum + k1_hi_carry - k3_hi_sum - k3_hi_carry;
-        re_lo <= k1_lo_sum + k1_lo_carry - k3_lo_sum - k3_lo_carry + 8192;
-        im_hi <= k1_hi_sum + k1_hi_carry + k2_hi_sum + k2_hi_carry;
-        im_lo <= k1_lo_sum + k1_lo_carry + k2_lo_sum + k2_lo_carry + 8192;
+        re_hi <= re_hi_sum + re_hi_carry + 2;
+        re_lo <= re_lo_sum + re_lo_carry + 8194;
+        im_hi <= im_hi_sum + im_hi_carry;
+        im_lo <= im_lo_sum + im_lo_carry + 8192;
     end
 
     // recombine, only bits 14 and up are kept

@@ -11,12 +11,12 @@ module tic_correction_fold (
     // three products per weight, re = c(a+b) - b(c+d) and im = c(a+b) + a(d-c), with bin
     // a + jb and weight c + jd
     // each product is kept in carry-save form, as a sum word and a carry word
-    reg [28*4-1:0] first_high;
-    reg [28*4-1:0] first_low;
-    reg [28*4-1:0] second_high;
-    reg [28*4-1:0] second_low;
-    reg [28*4-1:0] third_high;
-    reg [28*4-1:0] third_low;
+    wire [28*4-1:0] first_high;
+    wire [28*4-1:0] first_low;
+    wire [28*4-1:0] second_high;
+    wire [28*4-1:0] second_low;
+    wire [28*4-1:0] third_high;
+    wire [28*4-1:0] third_low;
 
     generate
         for (j = 0; j < 2; j = j + 1) begin : g_product
@@ -123,18 +123,79 @@ module tic_correction_fold (
                 .carry (third_low_word[55:28])
             );
 
-            always @(posedge clk) begin
-                first_high[56*j+:56]  <= first_high_word;
-                first_low[56*j+:56]   <= first_low_word;
-                second_high[56*j+:56] <= second_high_word;
-                second_low[56*j+:56]  <= second_low_word;
-                third_high[56*j+:56]  <= third_high_word;
-                third_low[56*j+:56]   <= third_low_word;
-            end
+            assign first_high[56*j+:56]  = first_high_word;
+            assign first_low[56*j+:56]   = first_low_word;
+            assign second_high[56*j+:56] = second_high_word;
+            assign second_low[56*j+:56]  = second_low_word;
+            assign third_high[56*j+:56]  = third_high_word;
+            assign third_low[56*j+:56]   = third_low_word;
         end
     endgenerate
 
-    // sums over both weights
+    // sums over both weights, the four words of each product pair reduced to two in the product stage
+    // the words wrap modulo 2 ** 28, which holds every sum
+    wire [28*12-1:0] reduced;
+
+    tic_csa42 #(.WIDTH(28)) u_first_high (
+        .a     (first_high[27:0]),
+        .b     (first_high[55:28]),
+        .c     (first_high[83:56]),
+        .d     (first_high[111:84]),
+        .sum   (reduced[0+:28]),
+        .carry (reduced[28+:28])
+    );
+
+    tic_csa42 #(.WIDTH(28)) u_second_high (
+        .a     (second_high[27:0]),
+        .b     (second_high[55:28]),
+        .c     (second_high[83:56]),
+        .d     (second_high[111:84]),
+        .sum   (reduced[56+:28]),
+        .carry (reduced[84+:28])
+    );
+
+    tic_csa42 #(.WIDTH(28)) u_third_high (
+        .a     (third_high[27:0]),
+        .b     (third_high[55:28]),
+        .c     (third_high[83:56]),
+        .d     (third_high[111:84]),
+        .sum   (reduced[112+:28]),
+        .carry (reduced[140+:28])
+    );
+
+    tic_csa42 #(.WIDTH(28)) u_first_low (
+        .a     (first_low[27:0]),
+        .b     (first_low[55:28]),
+        .c     (first_low[83:56]),
+        .d     (first_low[111:84]),
+        .sum   (reduced[168+:28]),
+        .carry (reduced[196+:28])
+    );
+
+    tic_csa42 #(.WIDTH(28)) u_second_low (
+        .a     (second_low[27:0]),
+        .b     (second_low[55:28]),
+        .c     (second_low[83:56]),
+        .d     (second_low[111:84]),
+        .sum   (reduced[224+:28]),
+        .carry (reduced[252+:28])
+    );
+
+    tic_csa42 #(.WIDTH(28)) u_third_low (
+        .a     (third_low[27:0]),
+        .b     (third_low[55:28]),
+        .c     (third_low[83:56]),
+        .d     (third_low[111:84]),
+        .sum   (reduced[280+:28]),
+        .carry (reduced[308+:28])
+    );
+
+    reg [28*12-1:0] reduced_q;
+
+    always @(posedge clk) begin
+        reduced_q <= reduced;
+    end
+
     reg signed [27:0] first_high_sum;
     reg signed [27:0] second_high_sum;
     reg signed [27:0] third_high_sum;
@@ -142,14 +203,13 @@ module tic_correction_fold (
     reg signed [27:0] second_low_sum;
     reg signed [27:0] third_low_sum;
 
-    // four words each, wrapping modulo 2 ** 28, which holds every sum
     always @(posedge clk) begin
-        first_high_sum  <= first_high[27:0] + first_high[55:28] + first_high[83:56] + first_high[111:84];
-        second_high_sum <= second_high[27:0] + second_high[55:28] + second_high[83:56] + second_high[111:84];
-        third_high_sum  <= third_high[27:0] + third_high[55:28] + third_high[83:56] + third_high[111:84];
-        first_low_sum   <= first_low[27:0] + first_low[55:28] + first_low[83:56] + first_low[111:84];
-        second_low_sum  <= second_low[27:0] + second_low[55:28] + second_low[83:56] + second_low[111:84];
-        third_low_sum   <= third_low[27:0] + third_low[55:28] + third_low[83:56] + third_low[111:84];
+        first_high_sum  <= reduced_q[0+:28] + reduced_q[28+:28];
+        second_high_sum <= reduced_q[56+:28] + reduced_q[84+:28];
+        third_high_sum  <= reduced_q[112+:28] + reduced_q[140+:28];
+        first_low_sum   <= reduced_q[168+:28] + reduced_q[196+:28];
+        second_low_sum  <= reduced_q[224+:28] + reduced_q[252+:28];
+        third_low_sum   <= reduced_q[280+:28] + reduced_q[308+:28];
     end
 
     // real and imaginary parts, the low sums carry the rounding half

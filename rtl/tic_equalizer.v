@@ -128,6 +128,7 @@ module tic_equalizer #(
 
     // multiply, coefficient split into a signed high byte and an unsigned low byte
     // each product is kept in carry-save form, a sum word and a carry word of the first tree level's width
+    // and is registered in its tree
     wire [46*LEAVES-1:0] low_even;
     wire [46*LEAVES-1:0] low_odd;
     wire [46*LEAVES-1:0] high_even;
@@ -191,22 +192,11 @@ module tic_equalizer #(
                     .carry (word_high_odd[45:23])
                 );
 
-                reg [45:0] product_low_even;
-                reg [45:0] product_low_odd;
-                reg [45:0] product_high_even;
-                reg [45:0] product_high_odd;
-
-                always @(posedge clk) begin
-                    product_low_even <= word_low_even;
-                    product_low_odd <= word_low_odd;
-                    product_high_even <= word_high_even;
-                    product_high_odd <= word_high_odd;
-                end
-
-                assign low_even[46*j+:46] = product_low_even;
-                assign low_odd[46*j+:46] = product_low_odd;
-                assign high_even[46*j+:46] = product_high_even;
-                assign high_odd[46*j+:46] = product_high_odd;
+                // the trees register the products after their first reduction
+                assign low_even[46*j+:46] = word_low_even;
+                assign low_odd[46*j+:46] = word_low_odd;
+                assign high_even[46*j+:46] = word_high_even;
+                assign high_odd[46*j+:46] = word_high_odd;
             end else begin : g_unused
                 assign low_even[46*j+:46] = 46'd0;
                 assign low_odd[46*j+:46] = 46'd0;

@@ -6,17 +6,39 @@ module tic_equalizer_tree (
 
     genvar j;
 
-    // level 1
+    // the products arrive unregistered, each in carry-save form
+    // each pair's four words are reduced to two in the product stage and registered there
+    reg [46*4-1:0] pair;
+
+    generate
+        for (j = 0; j < 4; j = j + 1) begin : g_pair
+            wire [45:0] a = terms[46*(2*j)+:46];
+            wire [45:0] b = terms[46*(2*j+1)+:46];
+            wire [22:0] reduced_sum;
+            wire [22:0] reduced_carry;
+
+            tic_csa42 #(.WIDTH(23)) u_reduce (
+                .a     (a[22:0]),
+                .b     (a[45:23]),
+                .c     (b[22:0]),
+                .d     (b[45:23]),
+                .sum   (reduced_sum),
+                .carry (reduced_carry)
+            );
+
+            always @(posedge clk) begin
+                pair[46*j+:46] <= {reduced_carry, reduced_sum};
+            end
+        end
+    endgenerate
+
+    // level 1, each pair summed modulo 2 ** 23, which holds the sum
     reg [23*4-1:0] level1;
 
     generate
         for (j = 0; j < 4; j = j + 1) begin : g_level1
-            wire [45:0] a = terms[46*(2*j)+:46];
-            wire [45:0] b = terms[46*(2*j+1)+:46];
-
-            // two products in carry-save form, summed modulo 2 ** 23, which holds the sum
             always @(posedge clk) begin
-                level1[23*j+:23] <= a[22:0] + a[45:23] + b[22:0] + b[45:23];
+                level1[23*j+:23] <= pair[46*j+:23] + pair[46*j+23+:23];
             end
         end
     endgenerate
