@@ -42,11 +42,11 @@ reset-x:
 SCAN_FLUSH := build/scan_flush
 SCAN_FLUSH_LIBS := $(foreach family,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_TT_nldm_*.lib*)))
 
-# scan shift through every chain of the placed netlist
+# scan shift through every chain of the final netlist
 # the memory models' same-address check fires on shifted data, so their errors do not stop the run
-scan-flush: place
+scan-flush: finish
 	mkdir -p $(SCAN_FLUSH)
-	SCAN_FLUSH_ODB=$(RESULTS)/3_place.odb SCAN_FLUSH_DIR=$(SCAN_FLUSH) openroad -no_init -exit tests/scan_flush.tcl
+	SCAN_FLUSH_ODB=$(RESULTS)/6_final.odb SCAN_FLUSH_DIR=$(SCAN_FLUSH) openroad -no_init -exit tests/scan_flush.tcl
 	yosys -q -p "read_liberty -ignore_miss_func $(SCAN_FLUSH_LIBS); write_verilog -noattr $(SCAN_FLUSH)/cells.v"
 	verilator --binary -j $(NUM_CORES) -O1 --top-module scan_flush_tb -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	  --Mdir $(SCAN_FLUSH)/obj -o scan_flush_sim tests/scan_flush_tb.v $(SCAN_FLUSH)/auckland_tic.v $(SCAN_FLUSH)/models.v \

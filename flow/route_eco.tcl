@@ -21,7 +21,21 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
+
+# only new and resized cells move in legalisation: the others are locked around it
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)]} continue
+    if {[lindex $before($name) 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
 # every net of a changed cell is routed again, since its pins may have moved
 set changed 0
