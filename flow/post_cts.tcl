@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-if {[dict size $heads] != 8} { utl::error FLW 970 "post_cts: [dict size $heads] region heads found, 8 expected" }
+if {[dict size $heads] < 8} { utl::error FLW 970 "post_cts: [dict size $heads] region heads found, at least 8 expected" }
 
 proc region_insertion {head_iterm} {
     set total 0.0

@@ -45,16 +45,15 @@ foreach iterm [$root getITerms] {
     dict lappend tap_loads $nearest $iterm
 }
 
-# pre-root along the centre line to the middle of the strip, one repeater on the way
-set pre_root [trunk_buffer $block $buffer $micron clk_core_pre_root [{*}$at 0.25] [expr {$centre + 2 * $row_height}] $root]
-set middle [trunk_buffer $block $buffer $micron clk_core_middle [{*}$at 0.5] $centre $pre_root]
+# pre-root from a buffer at the pin along the centre line to the middle of the strip
+# the wire costs a few picoseconds where each buffer level costs about 45 ps at SS, so the trunk has two levels only
+set pre_root [trunk_buffer $block $buffer $micron clk_core_pre_root [expr {$core_x + 2.0}] [expr {$centre + 2 * $row_height}] $root]
 
-# binary trunk, middle to quarters to the four taps
-set quarter_west [trunk_buffer $block $buffer $micron clk_core_quarter_west [{*}$at 0.25] $centre $middle]
-set quarter_east [trunk_buffer $block $buffer $micron clk_core_quarter_east [{*}$at 0.75] $centre $middle]
-set created [list $pre_root $middle $quarter_west $quarter_east]
-foreach tap {0 1 2 3} feed [list $quarter_west $quarter_west $quarter_east $quarter_east] {
-    set net [trunk_buffer $block $buffer $micron clk_core_tap[expr {2 * $tap + 1}] [lindex $tap_x $tap] [expr {$centre - 2 * $row_height}] $feed]
+# balanced binary trunk, the middle buffer drives the four taps over both branches
+set middle [trunk_buffer $block $buffer $micron clk_core_middle [{*}$at 0.5] $centre $pre_root]
+set created [list $pre_root $middle]
+foreach tap {0 1 2 3} {
+    set net [trunk_buffer $block $buffer $micron clk_core_tap[expr {2 * $tap + 1}] [lindex $tap_x $tap] [expr {$centre - 2 * $row_height}] $middle]
     lappend created $net
     foreach iterm [dict get $tap_loads $tap] {
         $iterm disconnect
@@ -68,6 +67,42 @@ foreach tap {0 1 2 3} feed [list $quarter_west $quarter_west $quarter_east $quar
 create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.064}
 foreach net $created {
     assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# a gate with more registers than a tree of three levels serves gets copies on the same enable and test enable
+# each copy stands beside the gate at its tap and takes the registers of one part of the region, split by x
+set sinks_per_gate 2000
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+foreach gate $gates {
+    set loads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm] }
+    }
+    set parts [expr {int(ceil([llength $loads] / double($sinks_per_gate)))}]
+    if {$parts < 2} continue
+    set loads [lsort -integer -index 0 $loads]
+    set share [expr {int(ceil([llength $loads] / double($parts)))}]
+    lassign [$gate getLocation] gate_x gate_y
+    for {set part 1} {$part < $parts} {incr part} {
+        set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$part]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block [$gate getName]_copy${part}_gclk]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        $copy setLocation $gate_x [expr {$gate_y + 2 * $part * round($row_height * $micron)}]
+        $copy setPlacementStatus PLACED
+        foreach load [lrange $loads [expr {$part * $share}] [expr {($part + 1) * $share - 1}]] {
+            set iterm [lindex $load 1]
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    utl::info FLW 963 "trunk: [$gate getName] split into $parts gates of about $share registers"
 }
 
 # the tree builder builds only below the gates, the branch buffers and the other clocks' ports
