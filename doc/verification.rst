@@ -54,7 +54,7 @@ Runs
    * - ``reset_core``, ``reset_adc``, ``reset_apb``
      - each reset alone in mid-traffic and in the middle of a command, with an access in the first cycle after the release
    * - ``coef_switch``
-     - set switches, idle-set rewrites and read-back while streaming, refused commands, a command in the cycle ``run`` falls, an apply during a pending switch
+     - set switches, idle-set rewrites and read-back while streaming, refused commands, a command in the cycle ``run`` falls, memory registers rewritten while an accepted command is held over the stop, an apply during a pending switch
    * - ``boot``
      - streaming before any set is loaded; no valid pair until the apply
    * - ``snapshot``
@@ -62,6 +62,42 @@ Runs
    * - ``fifo``
      - several ``clk_adc`` phases, a phase jittering around the ``clk_core`` edge, latency equal across resets at each phase, drift to overflow and to underflow
    * - ``full_scale``
-     - full-scale and saturating inputs and offsets
+     - full-scale and saturating inputs and offsets, then two saturating frames that the bench generates
 
 Every streaming run prints ``FIGURE latency_cycles`` and fails if the latency changes within the run. The latency is counted in ``clk_core`` cycles from the ``clk_adc`` edge at which a pair is sampled to the ``clk_core`` edge after which it stands at the output.
+
+Saturating frames
+-----------------
+
+No case drives the fold or the inverse transform into saturation, so ``full_scale`` goes on after its last case pair with a stimulus that the bench generates. It applies the unit equalizer, zero offsets and set 1 with word 16 set to 0x8000_8000_8000_8000 and word 80 to 0x7FFF_8000_8000_8000. Transform frame k then carries a square wave of ±511 with a period of 16 samples, which moves a quarter period later at the start of frame A, and frame k+2 carries the same wave negated. Bin 16 clips in the fold, and the eighth-turn product of the difference of bins 16 and 80 clips ahead of inverse stage 2.
+
+Rounding half up and the saturation range are symmetric except for one step, so the odd samples that the two frames give at each position of their centre halves must sum to between -1 and 1. The model gives a largest sum of 1 for this stimulus, and a wrong clip value in that product breaks the bound by about 2048.
+
+Mutation check
+--------------
+
+Some mutants change nothing that a port or register can show, and they remain as survivors of the mutation check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - difference limit of forward stage 1 (``tic_dsp_sdf``)
+     - The stage's inputs are 2·y with y of 16 bits, and its delayed operand is 18 bits at most, so the difference plus the rounding half stays below 2^18 and the limit is never selected.
+   * - bit 7 of the low imaginary sum in ``tic_correction_fold``
+     - The constant added to that sum has no bits below bit 13, so bit 7 cannot carry into the bits from 8 up, which are the only ones used.
+   * - reset value of ``even_frame`` in ``tic_output``
+     - It only moves the even-delay words written before the first even frame start after core reset. Each pair's frame writes its own words before they are read, so only ``out_d0`` before the first pair of the stream reaches the output changes.
+   * - ``run_q`` held at 1 on the ``ifft`` gate
+     - The inverse transform runs on during a stop, but ``restart`` clears every tag in flight and the unit frames again on the next ``sof``. Only ``out_d0`` and ``out_d1`` in the invalid frames after the restart change, and those hold words from before the stop.
+   * - valid bit of the intake tag held at 1 (``tic_intake_scale``)
+     - The intake pulses ``restart`` two cycles before its first frame start reaches the equalizer, and the equalizer marks the first frame after every restart invalid.
+   * - ``snap`` region enable held at 1 (``tic_clock_ctrl``)
+     - The snapshot unit takes no action while idle, so the extra edges change no state that is later used.
+   * - release of the intake pointer hold one cycle early (``tic_intake_read``)
+     - The stream after a FIFO error starts one pair earlier at the same latency. Which pair starts it depends on the hold handshake and is not fixed by the specification.
+   * - read during a late phase decision (``tic_intake_read``)
+     - The extra read happens in the cycle in which the stream stops and both pointers are then held at zero. Only ``out_d1`` in invalid frames changes.
+   * - restart clearing the held tag of forward stage 7 (``tic_fft_stage``)
+     - With a delay of one cycle the held tag is taken in the cycle after it is loaded, and a ``restart`` in that cycle already clears the tag where it is taken.

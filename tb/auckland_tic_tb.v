@@ -113,6 +113,7 @@ module auckland_tic_tb;
     reg [15:0] eq_mem [0:7];
     reg [15:0] offset_mem [0:1];
     integer case_pairs;
+    integer drive_pairs;
     integer file_sets;
     integer taps;
     integer coefs;
@@ -161,6 +162,8 @@ module auckland_tic_tb;
     reg hist_vld [0:RING-1];
     reg [11:0] hist_d0 [0:RING-1];
     reg [11:0] hist_d1 [0:RING-1];
+    reg [11:0] pair_d1 [0:DEPTH-1];
+    reg pair_seen [0:DEPTH-1];
 
     // framing epochs
     integer epoch_cur;
@@ -388,8 +391,8 @@ module auckland_tic_tb;
                 end
             end
             adc_pair = adc_pair + 1;
-            if (adc_pair >= 0 && adc_pair < case_pairs) word = adc_mem[adc_pair];
-            else if (adc_pair >= case_pairs) word = 24'd0;
+            if (adc_pair >= 0 && adc_pair < drive_pairs) word = adc_mem[adc_pair];
+            else if (adc_pair >= drive_pairs) word = 24'd0;
             else word = $random(adc_seed);
             adc_d0 = word[9:0];
             adc_d1 = word[19:10];
@@ -672,6 +675,10 @@ module auckland_tic_tb;
                 end
                 last_pair = p;
                 last_epoch = e;
+                if (p >= 0 && p < DEPTH) begin
+                    pair_d1[p] = out_d1;
+                    pair_seen[p] = 1'b1;
+                end
                 if (p < 0 || p >= case_pairs - 32) unchecked_pairs = unchecked_pairs + 1;
                 else begin
                     checked_pairs = checked_pairs + 1;
@@ -1653,6 +1660,7 @@ module auckland_tic_tb;
             mem_read(9, 255, word);
 
             // commands meeting a fall of run
+            mem_write(6, 10, 64'h0f1e_2d3c_4b5a_6978, 0);
             accepted = 0;
             rejected = 0;
             held = 0;
@@ -1675,6 +1683,12 @@ module auckland_tic_tb;
                     held = held + 1;
                     refused_command(ADDR_APPLY, 32'd0);
                     expect_reg(ADDR_STATUS, 32'h000F_F000, 32'd0);
+
+                    // the held command keeps the fields it was accepted with
+                    write_reg(ADDR_MEM_SELECT, 6);
+                    write_reg(ADDR_MEM_ADDRESS, 10);
+                    write_reg(ADDR_MEM_WDATA_LO, ~(32'hc0de0000 + trial));
+                    write_reg(ADDR_MEM_WDATA_HI, ~(32'h5eed0000 + trial));
                 end
                 @(negedge clk_core);
                 run = 1'b1;
@@ -1696,8 +1710,14 @@ module auckland_tic_tb;
             end
             $display("commands meeting a fall of run: %0d refused, %0d accepted, %0d of them held over the stop",
                      rejected, accepted, held);
-            if (rejected == 0 || accepted == 0) begin
-                $display("ERROR %0.1f ns: the sweep saw no refused or no accepted command", $realtime);
+            mem_read(6, 10, word);
+            if (word !== 64'h0f1e_2d3c_4b5a_6978) begin
+                $display("ERROR %0.1f ns: set 6 word 10 reads %h after registers were rewritten under held commands", $realtime,
+                         word);
+                note_error;
+            end
+            if (rejected == 0 || accepted == 0 || held == 0) begin
+                $display("ERROR %0.1f ns: the sweep saw no refused, accepted or held command", $realtime);
                 note_error;
             end
 
@@ -2042,6 +2062,88 @@ module auckland_tic_tb;
         end
     endtask
 
+    // square wave of period 16 samples at full scale, a quarter period later from the start of frame a
+    function [9:0] square_sample;
+        input integer j;
+        begin
+            square_sample = ((j + ((j < 128) ? 2 : 6)) % 16 < 8) ? 10'h1ff : 10'h201;
+        end
+    endfunction
+
+    // Words 16 and 80 of set 1 go to full scale so that this wave clips bin 16 in the fold and the
+    // eighth-turn product of bins 16 and 80 ahead of the second inverse stage. The frame two later
+    // carries the negated wave, which must give the negated odd samples within 1.
+    task saturation_frames;
+        reg refused;
+        reg [23:0] word;
+        reg [9:0] sample;
+        integer delay;
+        integer origin;
+        integer k;
+        integer first;
+        integer last;
+        integer j;
+        integer n;
+        integer p;
+        integer q;
+        integer sum;
+        begin
+            mem_write(1, 16, 64'h8000_8000_8000_8000, 0);
+            mem_write(1, 80, 64'h7fff_8000_8000_8000, 0);
+            write_reg(ADDR_OFFSET0, 32'd0);
+            write_reg(ADDR_OFFSET1, 32'd0);
+            for (j = 0; j < coefs; j = j + 1)
+                write_reg(ADDR_EQ_COEF + 4 * j, (j == coefs - 1) ? 32'h4000 : 32'd0);
+            select_set(1);
+            apply(0, refused);
+
+            // stimulus, y(n) = 16 d(n - delay) with the unit equalizer
+            delay = (taps - 1) / 2 - ((taps - 1) / 2) % 2;
+            origin = epoch_origin[epoch_cur];
+            k = (adc_pair - origin) / 128 + 5;
+            first = 2 * (origin + 128 * k - 64) - delay;
+            last = (first + 512 + 383) / 2;
+            if (last >= DEPTH) begin
+                $display("ERROR: the saturating frames end at pair %0d, beyond the stimulus memory", last);
+                note_error;
+            end
+            for (p = adc_pair + 1; p <= last; p = p + 1) begin
+                adc_mem[p] = 24'd0;
+                pair_seen[p] = 1'b0;
+            end
+            for (j = 0; j < 384; j = j + 1) begin
+                sample = square_sample(j);
+                n = first + j;
+                word = adc_mem[n / 2];
+                word[10 * (n % 2) +: 10] = sample;
+                adc_mem[n / 2] = word;
+                n = n + 512;
+                word = adc_mem[n / 2];
+                word[10 * (n % 2) +: 10] = -sample;
+                adc_mem[n / 2] = word;
+            end
+            drive_pairs = last + 1;
+
+            // odd samples of the two centre halves
+            wait_pair_out(origin + 128 * (k + 2) + 95);
+            for (j = 0; j < 128; j = j + 1) begin
+                p = origin + 128 * k - 32 + j;
+                q = p + 256;
+                sum = signed12(pair_d1[p]) + signed12(pair_d1[q]);
+                if (!pair_seen[p] || !pair_seen[q]) begin
+                    $display("ERROR %0.1f ns: pair %0d or pair %0d of the saturating frames was not valid", $realtime, p, q);
+                    note_error;
+                end else if (sum > 1 || sum < -1) begin
+                    $display("ERROR %0.1f ns: out_d1 is %h at pair %0d and %h at pair %0d of the negated wave", $realtime,
+                             pair_d1[p], p, pair_d1[q], q);
+                    note_error;
+                end
+            end
+            $display("saturating frames %0d and %0d compared", k, k + 2);
+            expect_switched;
+        end
+    endtask
+
     task run_full_scale;
         reg refused;
         begin
@@ -2067,6 +2169,7 @@ module auckland_tic_tb;
             stop_run(60);
             wait_pair_out(case_pairs - 40);
             expect_reg(ADDR_STATUS, 32'h0000_0E00, 32'd3 << 9);
+            saturation_frames;
         end
     endtask
 
@@ -2101,6 +2204,7 @@ module auckland_tic_tb;
             end
             case_pairs = 0;
             while (case_pairs < DEPTH && adc_mem[case_pairs] != 24'hFFFFFF) case_pairs = case_pairs + 1;
+            drive_pairs = case_pairs;
             if (case_pairs < 1024 || even_mem[case_pairs - 1] == 16'hFFFF || ideal_mem[case_pairs - 1] == 16'hFFFF
                 || eq_mem[7] == 16'hFFFF) begin
                 $display("ERROR: case %0s is missing or incomplete (%0d pairs)", test_name, case_pairs);
@@ -2146,6 +2250,10 @@ module auckland_tic_tb;
         core_up = 1'b0;
         epoch_started = 1'b0;
         drift_active = 1'b0;
+        for (i = 0; i < DEPTH; i = i + 1) begin
+            pair_d1[i] = 12'd0;
+            pair_seen[i] = 1'b0;
+        end
         for (i = 0; i < RING; i = i + 1) begin
             ring_tag[i] = -1;
             ring_pair[i] = 0;
