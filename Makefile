@@ -8,7 +8,7 @@ WORK := $(CURDIR)/build/flow
 RESULTS := $(WORK)/results/asap7/auckland_tic/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all test ci cases lint bench function reset-x scan-flush clock-report picture stamp synth floorplan place cts route finish early check-floorplan signoff clean
+.PHONY: all test ci cases lint bench function reset-x scan-flush clock-report timing-report picture stamp synth floorplan place cts route finish early check-floorplan signoff clean
 
 all: test
 
@@ -61,6 +61,12 @@ clock-report: finish
 	  REPORT_ODB=$(RESULTS)/6_final.odb REPORT_CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) flow/clock_report.tcl \
 	    | tee build/flow/clock_report_$$corner.log || exit 1; \
 	done
+
+# worst slack at each corner and the worst setup path into each unit, for a stage's database (REPORT_STAGE)
+REPORT_STAGE ?= 3_place
+timing-report:
+	set -o pipefail; $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE) \
+	  REPORT_STAGE=$(REPORT_STAGE) | grep -E '^(corner|tns|u_)'
 
 # picture of the placed layout, cells coloured by the unit guide they had in global placement
 picture: place

@@ -2,3 +2,8 @@
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
+
+# legalising the repaired cells left 42 endpoints up to 67 ps short on one run, so a second round repairs those
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
