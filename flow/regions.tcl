@@ -26,15 +26,17 @@ set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set scale [expr {[$core dx] / double($micron) / 314.0}]
 
-# x ranges of the floorplan table, in its 314 um strip
+# x ranges in the floorplan table's 314 um strip, each sized to hold its unit's cells at about half the free area
+# the table's own ranges left the forward and inverse transforms at 85 to 90% of the free area after repair,
+# and global routing overflowed there while the west end stood nearly empty
 set ranges {
-    intake {0 40}
-    snapshot {0 40}
-    equalizer {40 75}
-    fft {75 160}
-    correction {160 245}
-    ifft {245 285}
-    east {285 314}
+    intake {0 28}
+    snapshot {0 28}
+    equalizer {28 55}
+    fft {55 160}
+    correction {160 222}
+    ifft {222 287}
+    east {287 314}
 }
 set units {
     u_intake intake

@@ -121,5 +121,6 @@ foreach port {clk_adc pclk} {
 }
 utl::info FLW 962 "trunk: [llength $created] trunk nets, tree below [llength $tree_nets] nets"
 
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets \
+# without -repair_clock_nets, since it put repeaters into the trunk's long nets and added about 60 ps to the taps
+set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets $tree_nets \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}]
