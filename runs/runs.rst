@@ -83,3 +83,58 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - 130,913
      - 18,866
      - ``cts-0.rst``
+   * - place-3
+     - registered reset and intake, commit 60733c0
+     - placement, no setup repair
+     - -750.7
+     - -458,736
+     - not read
+     - not run
+     - not run
+     - 128,492 after synthesis
+     - not read
+     - ``place-3.rst``
+   * - cts-1
+     - commit 60733c0, flow of commit ea91a13
+     - own trunk and trees on place-3, no repair
+     - not read
+     -
+     -
+     - not run
+     - not run
+     - not read
+     - not read
+     - ``cts-1.rst``
+   * - place-4
+     - commit b7583ec, flow of commit 3799cc5
+     - placement with setup repair
+     - -159.6 (flow's figure)
+     - -59,600
+     - not noted
+     - not run
+     - not run
+     - 126,959 after synthesis
+     - not noted
+     - ``place-4.rst``
+   * - full-1
+     - commit 6aeef79, flow of commit 1fd529e
+     - placement
+     - -66.7
+     - -437.9
+     - -14.1 before hold repair
+     - 
+     - 
+     - 125,411 after synthesis
+     - 16,516 at global placement
+     - ``place-5.rst``
+   * - place-6
+     - commit 6aeef79, flow of commit 56c6b43, from the global placement of full-1
+     - placement
+     - -40.1
+     - -136.0
+     - -14.1 before hold repair
+     - not run
+     - not run
+     - 125,411 after synthesis
+     - not read
+     - ``place-5.rst``
