@@ -51,6 +51,16 @@ for kind, unit, *values in records[1:]:
             image[0:8, x] = palette.get(unit)
             image[height - 8:height, x] = palette.get(unit)
 
+# global-route overflow from a congestion report, as white over the cells, full white at an overflow of 8 tracks
+if os.environ.get("RENDER_CONGESTION"):
+    import re
+    pattern = re.compile(r"overflow:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
+    for match in pattern.finditer(open(os.environ["RENDER_CONGESTION"]).read()):
+        overflow = int(match.group(1))
+        x0, y0, x1, y1 = box([float(value) * micron for value in match.group(2, 3, 4, 5)])
+        weight = min(overflow / 8.0, 1.0)
+        image[y0:y1, x0:x1] = (image[y0:y1, x0:x1] * (1 - weight) + 255 * weight).astype(numpy.uint8)
+
 rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
 def chunk(name, data):
     return struct.pack(">I", len(data)) + name + data + struct.pack(">I", zlib.crc32(name + data) & 0xffffffff)

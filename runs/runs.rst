@@ -118,15 +118,15 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - ``place-4.rst``
    * - full-1
      - commit 6aeef79, flow of commit 1fd529e
-     - placement
-     - -66.7
-     - -437.9
+     - global routing, stopped at the ninth extra iteration
+     - -66.7 placed, +0.07 after the tree
+     - -437.9 placed
      - -14.1 before hold repair
-     - 
-     - 
+     - 74,780 at the fifth iteration
+     - not run
      - 125,411 after synthesis
      - 16,516 at global placement
-     - ``place-5.rst``
+     - ``place-5.rst``, ``route-1.rst``
    * - place-6
      - commit 6aeef79, flow of commit 56c6b43, from the global placement of full-1
      - placement
