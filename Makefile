@@ -58,7 +58,7 @@ scan-flush: finish
 # clock insertion, skew, gated share, slvt share and utilization of the routed database, at each corner
 clock-report: finish
 	set -o pipefail; for corner in SS TT FF; do \
-	  REPORT_ODB=$(RESULTS)/6_final.odb REPORT_CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) flow/clock_report.tcl \
+	  REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SPEF=$(RESULTS)/6_final.spef REPORT_CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) flow/clock_report.tcl \
 	    | tee build/flow/clock_report_$$corner.log || exit 1; \
 	done
 
