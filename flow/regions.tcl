@@ -26,17 +26,18 @@ set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set scale [expr {[$core dx] / double($micron) / 314.0}]
 
-# x ranges in the floorplan table's 314 um strip, each sized to hold its unit's cells at about half the free area
-# the table's own ranges left the forward and inverse transforms at 85 to 90% of the free area after repair,
-# and global routing overflowed there while the west end stood nearly empty
+# x ranges in the floorplan table's 314 um strip
+# the table's own ranges left the forward and inverse transforms at 85 to 90% of the free area after repair, and global
+# routing overflowed there, so both transforms take some of the correction's range and the equalizer moves west
+# guides sized to the units' cell areas (equalizer 28 to 55, forward transform 55 to 160) kept global placement from converging
 set ranges {
-    intake {0 28}
-    snapshot {0 28}
-    equalizer {28 55}
-    fft {55 160}
-    correction {160 222}
-    ifft {222 287}
-    east {287 314}
+    intake {0 40}
+    snapshot {0 40}
+    equalizer {37 70}
+    fft {67 165}
+    correction {165 232}
+    ifft {230 290}
+    east {288 314}
 }
 set units {
     u_intake intake
