@@ -138,3 +138,14 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - 125,411 after synthesis
      - not read
      - ``place-5.rst``
+   * - place-7
+     - commit 6aeef79, flow of commit b80d39f, from the floorplan of full-1
+     - global placement, stopped without converging
+     - not read
+     -
+     -
+     - not run
+     - not run
+     - 125,411 after synthesis
+     - not read
+     - ``place-7.rst``
