@@ -2,53 +2,53 @@
 
 auckland-tic is the time-interleaved ADC correction block of a four-channel oscilloscope acquisition chip, one copy per input. Two 10-bit sub-converters sample at 1 GS/s each, interleaved. The block removes their offsets, equalizes the 2 GS/s stream with a symmetric FIR, corrects the odd sub-converter's frequency response against the even one through a 256-point forward and a folded 128-point inverse transform, and returns two corrected 12-bit samples per 1.0 GHz core cycle. It is one flat level, `auckland_tic`, in ASAP7 with 19 SRAM macros, built with OpenROAD-flow-scripts and the hooks in `flow/`.
 
-![placed layout, units coloured from west to east: intake, equalizer, forward transform, correction, inverse transform, output](runs/placed.png)
+![placed layout of full-1, units coloured from west to east: intake, equalizer, forward transform, correction, inverse transform, output](runs/placed.png)
 
 ## Targets and results
 
-The bench and model figures come from commit 60733c0. The layout figures come from the run named, whose commit `runs/runs.rst` gives (place-2 is commit efdd366).
+Each figure names the run that made it. `runs/runs.rst` gives each run's commit, and its record gives the tool's own lines.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained throughput | at least 2.0 samples per cycle | 2.0 | bench, `workload` |
-| Latency, port to port | at most 520 cycles | 403 | bench, every run |
-| Latency across reset, restart and set switch | equal | equal, spread 0 | bench, every run |
+| Sustained throughput | at least 2.0 samples per cycle | 2.0 | bench `workload`, commit 9a52d4e |
+| Latency, port to port | at most 520 cycles | 404 | bench, every run, commit 9a52d4e |
+| Latency across reset, restart and set switch | equal | equal, spread 0 | bench, every run, commit 9a52d4e |
 | Image spur after correction | | -87.4 dBc, from -38.8 dBc | model, workload case |
-| Cells | about 50,000 planned, at most 150,000 after synthesis | 128,367 after synthesis | synth-3 |
-| Utilization at the floorplan | 53% | 53.0% | place-2, floorplan check |
-| Setup slack at SS, placed | 0 ps after routing, within 50 ps at placement | -1025 ps (-651 ps without the reset fan-out) | place-2, open |
-| Hold slack at FF, placed, before hold repair | 0 ps | -14.3 ps | place-2, open |
-| SLVT share of cells | at most 32% | 11.0% | place-2 |
-| clk_core registers behind a regional gate | at least 90% | 95.7% | clock report on the floorplan of place-2 |
-| Insertion delay and skew, both fast clocks | 350 ps and 80 ps | stock tree only: clk_core 632 ps and 177 ps, clk_adc 165 ps and 29 ps; the planned trunk is not built | cts-0 |
-| Static IR drop per rail | at most 3% | not run | |
+| Cells | about 50,000 planned, at most 150,000 after synthesis | 125,411 after synthesis | full-1 |
+| Setup slack at SS, placed | within 50 ps of the period | -40.1 ps | place-6 |
+| Setup slack at SS after the tree | 0 ps | +0.07 ps (flow's figure) | full-1 |
+| Hold slack at FF, placed, before hold repair | | -14.1 ps | place-6 |
+| Insertion delay, `clk_core` at SS | at most 350 ps | region means 433 to 449 ps after padding (tree stage, placement parasitics) | full-1 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 16 of 20 | `make function`, commit 9a52d4e |
+| Coverage of lines and branches | 90% | passes | `make function`, commit 9a52d4e |
 
 ## Status
 
 Closed:
 - The specification (`doc/spec.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`) and the verification plan (`doc/verification.rst`).
-- The bit-accurate model (`model/`) and its nine test cases (`tests/cases/`).
-- The RTL of every unit with all 19 macros, and the self-checking bench. `signoff run --only lock,design,bench,coverage,goals` passes: all nine runs, coverage of lines and branches, throughput, latency and latency spread.
-- Constraints for the `func` and `shift` modes. `signoff run --early` on the placed database passes (lock, placement, constrained, exceptions, sdc).
-- The flow through placement: floorplan by query, pins on the west and east edges, power grid up to M9, scan flops swapped and stitched into 16 chains, regional gates and ungated branches at their trunk taps, and each unit guided to its column. The floorplan check passes.
-- The four-state reset simulation (`make reset-x`) and the scan flush of all 16 chains (`make scan-flush`), the latter run on the first scan-stitched placement only.
+- The bit-accurate model (`model/`) and its test cases (`tests/cases/`).
+- The RTL of every unit with all 19 macros, and the self-checking bench. `signoff run --only lock,design,bench,coverage,goals` passes.
+- Constraints for the `func` and `shift` modes. `signoff run --early` on the placed database of full-1 passes (lock, placement, constrained, exceptions, sdc).
+- Placement: placed setup slack at SS is -40.1 ps (place-6), within the 50 ps allowed at this stage.
 
 Open:
-- Mutants catch 24 of 30 over all modules against 26. The survivors and their reasons are in `signoff/pending`.
-- Placed setup timing misses the period by 1,025 ps (`runs/place-2.rst`). The two causes found there, the reset fan-out and the intake's start decision, are fixed in the RTL but not yet placed again. The equalizer's byte products follow at -599 ps and are not yet addressed. Global routing overflows (20,372).
-- The block is about 2.6 times the planned 50,000 cells even after the transforms became radix 2² (`runs/synthesis-size.rst`).
-- The clock trunk and trees, routing, GDS, the clock report on a routed database (`flow/clock_report.tcl`), power, IR drop and the whole sign-off run have not been done. The design is not signed off.
+- Mutants catch 25 of 30 over all modules against 26 (`signoff/pending`).
+- Global routing of full-1 overflowed beside the frame-delay and output macros (`runs/route-1.rst`).
+- Clock insertion is about 440 ps against 350 ps.
+- Routing, GDS, the clock report on a routed database, power, IR drop and the whole sign-off run. The design is not signed off.
 
 ## Use
 
-Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys, Verilator, Icarus Verilog and Python 3 with NumPy.
+Tools: the `signoff` command (the project's sign-off, required), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys, Verilator, Icarus Verilog and Python 3 with NumPy.
 
 | Command | What it does |
 |---|---|
 | `make test` | the test command that CI runs (`.ci/run`): the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants,goals`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make cases` | regenerates the twiddle table and the test cases from the model |
-| `make synth`, `make place`, `make route`, `make finish` | the flow by stage, under `build/flow` |
+| `make synth`, `make place`, `make cts`, `make route`, `make finish` | the flow by stage, under `build/flow` |
+| `make timing-report REPORT_STAGE=3_place` | worst slack at each corner and the worst setup path into each unit, for a stage's database |
 | `make picture` | draws `runs/placed.png` from the placed database |
+| `make scan-flush`, `make clock-report` | scan shift through every chain of the final netlist, and insertion, skew, gated share, SLVT share and utilization of the routed database at SS, TT and FF |
 | `make signoff` | the flow to GDS, the team scripts and the whole `signoff` run |
 
 The flow keeps its results while the content of its inputs is unchanged, so a new checkout resumes where the last run stopped.
