@@ -14,14 +14,17 @@ proc pass {message} {
 }
 
 # flow settings
+# the settings of every stage, as config.mk includes them
 set settings {}
-set config [open $flow_dir/config.mk]
-foreach line [split [read $config] \n] {
-    if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
-        dict set settings $name [string trim $value]
+foreach file [concat [list $flow_dir/config.mk] [lsort [glob $flow_dir/settings/*.mk]]] {
+    set config [open $file]
+    foreach line [split [read $config] \n] {
+        if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
+            dict set settings $name [string trim $value]
+        }
     }
+    close $config
 }
-close $config
 foreach {name expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
     if {![dict exists $settings $name] || [dict get $settings $name] ne $expected} {
         fail "setting $name is not $expected"
