@@ -149,3 +149,14 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - 125,411 after synthesis
      - not read
      - ``place-7.rst``
+   * - full-2
+     - commit 6aeef79, flow of commit bd01314, from the floorplan of full-1
+     - placement
+     - +0.1
+     - 0.0
+     - -14.3 before hold repair
+     - 
+     - 
+     - 125,411 after synthesis
+     - not read
+     - ``full-2.rst``
