@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+if {!$::env(UNIT_GUIDES)} return
 
 # the same file serves both hooks: before global placement it guides the units, before detailed placement it removes the guides
 if {[llength [$block getRegions]]} {

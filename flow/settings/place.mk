@@ -1,4 +1,6 @@
 export PLACE_DENSITY = 0.64
+# each unit's cells are guided to its x range in global placement
+export UNIT_GUIDES ?= 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # the unit guides hold for global placement only, since the legalizer keeps cells outside a group out of every region
