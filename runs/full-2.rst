@@ -41,3 +41,51 @@ Global placement converged in 965 iterations. The two setup repair rounds at the
    * - 360
      - 0.87
      - 0.53
+
+Clock tree
+----------
+
+The trunk has two buffer levels, at the pin and at the middle of the strip, and the tree builder no longer repeats its nets. The forward transform's gate was split into four and the inverse transform's into two, each with about 1,700 to 1,900 registers. Timed at SS on the tree stage's database with the trunk estimated on M6 at the minimum width (the routed trunk is 0.16 µm wide):
+
+.. code-block:: text
+
+   clk_core_pre_root_buffer/Y                 49.4 slew  23.6
+   clk_core_middle_buffer/A                   89.7 slew 124.4
+   clk_core_middle_buffer/Y                  135.0 slew  50.2
+   clk_core_tap1_buffer/Y                    204.4 slew  24.6
+   clk_core_tap7_buffer/Y                    205.4 slew  28.8
+   u_clock_ctrl.u_gate_ifft.u_icg/GCLK       246.1 slew  23.8
+
+Mean insertion of each region head before padding ranged from 312 ps (west branch) to 435 ps (inverse transform), and after eight rounds of padding (54 buffers) from 422 to 450 ps, against the limit of 350 ps. The trees below the gates take about 200 ps at SS, which is the larger part of the miss.
+
+After the tree, setup repair with the constraints sourced again ended at -17.2 ps on three endpoints, all on the bounded crossing from the APB register file into the core control's write data. Hold repair at FF added 8,124 buffers (2.4% of the area), most of them on scan shift paths, and ended with no violation at its 15 ps margin.
+
+Global routing
+--------------
+
+Global routing overflowed again, but far less than in ``full-1``:
+
+.. code-block:: text
+
+   congestion-5.rpt: 2,387 congested cells, total overflow 4,310 tracks (3,897 horizontal)
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (µm)
+     - Overflow, full-1
+     - Overflow, full-2
+   * - 80 to 110
+     - 56,569
+     - 1,470
+   * - 110 to 140
+     - 11,071
+     - 58
+   * - 220 to 240
+     - 0
+     - 210
+   * - 360 to 390
+     - 7,131
+     - 2,570
+
+Global routing stops after ten extra rounds (commit bd01314) and leaves the rest to the detailed router.

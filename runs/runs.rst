@@ -151,12 +151,12 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - ``place-7.rst``
    * - full-2
      - commit 6aeef79, flow of commit bd01314, from the floorplan of full-1
-     - placement
-     - +0.1
-     - 0.0
-     - -14.3 before hold repair
-     - 
-     - 
-     - 125,411 after synthesis
+     - global routing
+     - +0.1 placed, -17.2 after the tree
+     - 0.0 placed, -36.4 after the tree
+     - -14.3 before hold repair, 0 after
+     - 4,310 at the fifth extra round
+     - not run yet
+     - 125,411 after synthesis, 136,188 after the tree
      - not read
      - ``full-2.rst``
