@@ -89,3 +89,5 @@ Global routing overflowed again, but far less than in ``full-1``:
      - 2,570
 
 Global routing stops after ten extra rounds (commit bd01314) and leaves the rest to the detailed router.
+
+With ``-allow_congestion`` the router, after its ten rounds, dropped the soft non-default rule of one congested clock net (``clk_core_pre_root`` first) and started all ten rounds again, as ``full-1`` had done three times over. The tree builder had put such a rule on 44 nets. Global routing was stopped in its second cycle and run again from the tree's database with the rules taken off before it (``flow/route_ndr.tcl``, commit 6acfac6), except the trunk's own, and with five rounds.
