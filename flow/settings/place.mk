@@ -1,6 +1,7 @@
 export PLACE_DENSITY = 0.64
-# each unit's cells are guided to its x range in global placement
-export UNIT_GUIDES ?= 1
+# unit guides in global placement piled each unit at its guide's edges, up to 90% of the free area, and global routing
+# overflowed there, while without them no 10 um column stood above 62% and placed timing was as good
+export UNIT_GUIDES ?= 0
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # the unit guides hold for global placement only, since the legalizer keeps cells outside a group out of every region
