@@ -160,3 +160,14 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - 125,411 after synthesis, 136,188 after the tree
      - not read
      - ``full-2.rst``
+   * - full-3
+     - commit 6aeef79, flow of commit 0b1fd6f, from the floorplan of full-1
+     - placement
+     - +0.1
+     - 0.0
+     - -14.1 before hold repair
+     - 
+     - 
+     - 125,411 after synthesis
+     - not read
+     - ``full-3.rst``

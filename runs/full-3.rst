@@ -1,0 +1,49 @@
+Third full pass, without unit guides (full-3)
+=============================================
+
+Run ``full-3`` took the netlist and floorplan of ``full-1`` (RTL of commit 6aeef79) through the flow of commit 0b1fd6f, which places without unit guides. The global-routing settings are those of commit 6acfac6.
+
+Placement
+---------
+
+The setup repair at the end of placement found fewer failing endpoints than with guides (309 against 993 in ``full-2``):
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 309 endpoints with setup violations.
+       final |       2 |     102 |        0 |      0 |     0 |    -0.0% |    0.023 |        0.0 |        0.0 |      0 |
+   [INFO RSZ-0094] Found 4 endpoints with setup violations.
+       final |       0 |       4 |        0 |      0 |     0 |    +0.0% |    0.076 |        0.0 |        0.0 |      0 |
+
+``make timing-report`` on the placed database:
+
+.. code-block:: text
+
+   corner slow max: worst slack 0.1 ps at u_equalizer.u_tree_low_odd.pair[10]$_DFF_P_/D
+   corner slow min: worst slack 23.2 ps at u_intake.u_write.sample1_q[5]$_DFF_P_/D
+   corner fast min: worst slack -14.1 ps at u_fft.g_stage[2].u_stage.u_sdf0.genblk3.genblk1.g_rf32.u_delay.u_rf/wdata_in[26]
+   tns max 0.0
+
+Cell area over free area in 10 µm columns of the placed database, highest column and the columns where the guided runs overflowed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - full-1
+     - full-2
+     - full-3
+   * - highest
+     - 0.91
+     - 0.83
+     - 0.62
+   * - x 90 µm
+     - 0.88
+     - 0.83
+     - 0.60
+   * - x 360 µm
+     - 0.91
+     - 0.64
+     - 0.51
+
+``signoff run --early`` on the placed database passed lock, placement, constrained, exceptions and sdc, and ``flow/check_floorplan.tcl`` passed.
