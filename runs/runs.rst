@@ -151,11 +151,11 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - ``place-7.rst``
    * - full-2
      - commit 6aeef79, flow of commit bd01314, from the floorplan of full-1
-     - global routing
-     - +0.1 placed, -17.2 after the tree
-     - 0.0 placed, -36.4 after the tree
+     - detailed routing
+     - +0.1 placed, -17.2 after the tree, +0.1 at global routing
+     - 0.0 placed, -36.4 after the tree, 0.0 at global routing
      - -14.3 before hold repair, 0 after
-     - 4,310 at the fifth extra round
+     - 2,039 at the end of global routing
      - not run yet
      - 125,411 after synthesis, 136,188 after the tree
      - not read
