@@ -92,11 +92,14 @@ Global routing stops after ten extra rounds (commit bd01314) and leaves the rest
 
 With ``-allow_congestion`` the router, after its ten rounds, dropped the soft non-default rule of one congested clock net (``clk_core_pre_root`` first) and started all ten rounds again, as ``full-1`` had done three times over. The tree builder had put such a rule on 44 nets. Global routing was stopped in its second cycle and run again from the tree's database with the rules taken off before it (``flow/route_ndr.tcl``, commit 6acfac6), except the trunk's own, and with five rounds.
 
-Global routing then ended with overflow left to the detailed router, and the repair on global-routing parasitics closed setup:
+Global routing then ended with overflow left to the detailed router:
 
 .. code-block:: text
 
    Total          5707368       1907838           33.43%            16 / 11 / 2039
    [INFO GRT-0018] Total wirelength: 1391163 um
    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
-       final |       0 |      46 |       24 |      0 |     0 |    +0.0% |    0.145 |        0.0 |        0.0 |      0 |
+   [INFO RSZ-0034] Found 323 slew violations.
+   [INFO RSZ-0038] Inserted 674 buffers in 331 nets.
+
+The run was stopped in the incremental global routing after that repair, once ``full-3`` had routed without overflow and with 58% of the wire length. Setup on global-routing parasitics was not read.

@@ -47,3 +47,27 @@ Cell area over free area in 10 µm columns of the placed database, highest colum
      - 0.51
 
 ``signoff run --early`` on the placed database passed lock, placement, constrained, exceptions and sdc, and ``flow/check_floorplan.tcl`` passed.
+
+Clock tree
+----------
+
+Without guides the snapshot unit's registers lie further from their gate, and the regions' mean insertion before padding ranged from 353 to 500 ps (snapshot) at SS with placement parasitics, against 312 to 435 ps in ``full-2``. Eight rounds of padding (75 buffers) left them at 472 to 505 ps. After the tree, setup repair ended at +0.1 ps and hold repair at FF added 10,478 buffers (3.2% of the area):
+
+.. code-block:: text
+
+       final |       0 |      46 |       24 |      0 |     0 |    +0.0% |    0.145 |        0.0 |        0.0 |      0 |
+       final |       0 |   10478 |            0 |    +3.2% |  15.000 |   0.000 |
+
+Global routing
+--------------
+
+Global routing finished without overflow and with 58% of the wire length of ``full-2``:
+
+.. code-block:: text
+
+   Total          5707326       1022582           17.92%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 805021 um
+       final |       3 |      96 |      79 |      2 |     2 |    +0.0% |    0.263 |        0.0 |        0.0 |      0 |
+       final |       0 |     839 |            0 |    +0.2% |  15.008 |   0.000 |
+
+The detailed router was started at 7 threads and restarted at 14 once ``full-2`` was stopped, so its result repeats only at 14 threads.

@@ -151,9 +151,9 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - ``place-7.rst``
    * - full-2
      - commit 6aeef79, flow of commit bd01314, from the floorplan of full-1
-     - detailed routing
-     - +0.1 placed, -17.2 after the tree, +0.1 at global routing
-     - 0.0 placed, -36.4 after the tree, 0.0 at global routing
+     - global routing, stopped in its incremental pass
+     - +0.1 placed, -17.2 after the tree
+     - 0.0 placed, -36.4 after the tree
      - -14.3 before hold repair, 0 after
      - 2,039 at the end of global routing
      - not run yet
@@ -162,11 +162,11 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - ``full-2.rst``
    * - full-3
      - commit 6aeef79, flow of commit 0b1fd6f, from the floorplan of full-1
-     - placement
-     - +0.1
+     - detailed routing
+     - +0.1 placed, +0.1 after the tree, +0.3 at global routing
      - 0.0
-     - -14.1 before hold repair
-     - 
+     - -14.1 before hold repair, 0 after
+     - 0
      - 
      - 125,411 after synthesis
      - not read
