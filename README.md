@@ -15,12 +15,13 @@ Each figure names the run that made it. `runs/runs.rst` gives each run's commit,
 | Latency across reset, restart and set switch | equal | equal, spread 0 | bench, every run, commit 9a52d4e |
 | Image spur after correction | | -87.4 dBc, from -38.8 dBc | model, workload case |
 | Cells | about 50,000 planned, at most 150,000 after synthesis | 125,411 after synthesis | full-1 |
-| Setup slack at SS, placed | within 50 ps of the period | +0.1 ps | full-2 |
-| Setup slack at SS after the tree | 0 ps | -17.2 ps on three crossing endpoints (flow's figure) | full-2 |
-| Hold slack at FF, placed, before hold repair | | -14.3 ps | full-2 |
-| Insertion delay, `clk_core` at SS | at most 350 ps | region means 422 to 450 ps after padding (tree stage, placement parasitics) | full-2 |
-| Utilization at the floorplan | 53% | 52.2% | full-2, floorplan check |
-| Global routing overflow | none | 4,310 tracks at the fifth extra round, from 74,780 in full-1 | full-2 |
+| Setup slack at SS, placed | within 50 ps of the period | +0.1 ps | full-3 |
+| Setup slack at SS after the tree | 0 ps | +0.1 ps (flow's figure, placement parasitics) | full-3 |
+| Setup slack at SS at global routing | 0 ps | +0.3 ps (flow's figure, global-routing parasitics) | full-3 |
+| Hold slack at FF, placed, before hold repair | | -14.1 ps | full-3 |
+| Insertion delay, `clk_core` at SS | at most 350 ps | region means 472 to 505 ps after padding (tree stage, placement parasitics); 422 to 450 ps with unit guides in full-2 | full-3 |
+| Utilization at the floorplan | 53% | 52.2% | full-3, floorplan check |
+| Global routing overflow | none | 0 (74,780 in full-1 and 2,039 in full-2, both with unit guides) | full-3 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 16 of 20 | `make function`, commit 9a52d4e |
 | Coverage of lines and branches | 90% | passes | `make function`, commit 9a52d4e |
 
@@ -30,13 +31,12 @@ Closed:
 - The specification (`doc/spec.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`) and the verification plan (`doc/verification.rst`).
 - The bit-accurate model (`model/`) and its test cases (`tests/cases/`).
 - The RTL of every unit with all 19 macros, and the self-checking bench. `signoff run --only lock,design,bench,coverage,goals` passes.
-- Constraints for the `func` and `shift` modes. `signoff run --early` on the placed database of full-1 passes (lock, placement, constrained, exceptions, sdc).
-- Placement: placed setup slack at SS is +0.1 ps with a TNS of 0 (full-2), within the 50 ps allowed at this stage, and the floorplan check passes.
+- Constraints for the `func` and `shift` modes.
+- Placement and global routing: placed setup slack at SS is +0.1 ps with a TNS of 0, global routing ends without overflow at +0.3 ps, and the floorplan check and `signoff run --early` pass (full-3).
 
 Open:
 - Mutants catch 25 of 30 over all modules against 26 (`signoff/pending`).
-- Global routing overflows beside the frame-delay and output macros and at the forward transform's east edge: 74,780 tracks in full-1 (`runs/route-1.rst`) and 4,310 in full-2 after the unit guides were widened (`runs/full-2.rst`).
-- Clock insertion is about 440 ps against 350 ps (DR9). A two-level trunk and gates split by x took the deepest region from 480 to 435 ps before padding. The trees below the gates take about 200 ps at SS.
+- Clock insertion is about 500 ps against 350 ps (DR9). A two-level trunk and gates split by x took the deepest region from 480 to 435 ps before padding in the guided placement. The trees below the gates take about 200 ps at SS, and without guides the snapshot's registers lie further from their gate.
 - Routing, GDS, the clock report on a routed database, power, IR drop and the whole sign-off run. The design is not signed off.
 
 ## Use
