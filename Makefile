@@ -3,12 +3,13 @@ SHELL := /bin/bash
 NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 CONFIG := signoff/auckland_tic.toml
 WORK := $(CURDIR)/build/flow
 RESULTS := $(WORK)/results/asap7/auckland_tic/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all test ci cases lint bench function reset-x scan-flush clock-report timing-report picture stamp synth floorplan place cts route finish early check-floorplan signoff clean
+.PHONY: all test ci cases lint bench function reset-x scan-flush clock-report timing-report picture layout-picture stamp synth floorplan place cts route finish early check-floorplan signoff clean
 
 all: test
 
@@ -75,6 +76,10 @@ picture: place
 	RENDER_ODB=$(RESULTS)/3_place.odb RENDER_TXT=build/picture/placed.txt openroad -no_init -exit flow/picture_dump.tcl
 	RENDER_UNITS=build/picture/units.txt RENDER_TXT=build/picture/placed.txt RENDER_PNG=runs/placed.png RENDER_PX_PER_UM=2 \
 	  $(PYTHON) flow/picture.py
+
+# picture of the final layout from the GDS
+layout-picture: finish
+	RENDER_GDS=$(RESULTS)/6_final.gds RENDER_PNG=runs/layout.png $(PYTHON_EXE) flow/render_gds.py
 
 stamp:
 	flow/stamp.sh $(WORK)
