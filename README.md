@@ -49,7 +49,7 @@ Tools: the `signoff` command (the project's sign-off, required), OpenROAD-flow-s
 | `make cases` | regenerates the twiddle table and the test cases from the model |
 | `make synth`, `make place`, `make cts`, `make route`, `make finish` | the flow by stage, under `build/flow` |
 | `make timing-report REPORT_STAGE=3_place` | worst slack at each corner and the worst setup path into each unit, for a stage's database |
-| `make picture` | draws `runs/placed.png` from the placed database |
+| `make picture`, `make layout-picture` | draw `runs/placed.png` from the placed database and `runs/layout.png` from the final GDS |
 | `make scan-flush`, `make clock-report` | scan shift through every chain of the final netlist, and insertion, skew, gated share, SLVT share and utilization of the routed database at SS, TT and FF |
 | `make signoff` | the flow to GDS, the team scripts and the whole `signoff` run |
 
