@@ -71,3 +71,16 @@ Global routing finished without overflow and with 58% of the wire length of ``fu
        final |       0 |     839 |            0 |    +0.2% |  15.008 |   0.000 |
 
 The detailed router was started at 7 threads and restarted at 14 once ``full-2`` was stopped, so its result repeats only at 14 threads.
+
+Detailed routing
+----------------
+
+Detailed routing was still running when the session's work was handed in. Its first two iterations read:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 34404.
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 50% with 25573 violations.
+
+Each iteration took about 20 minutes at 14 threads. The ECO stage, fill, the GDS, the clock report on the routed database, the scan flush of the final netlist and the whole sign-off run have not been run on this pass.

@@ -162,12 +162,12 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - ``full-2.rst``
    * - full-3
      - commit 6aeef79, flow of commit 0b1fd6f, from the floorplan of full-1
-     - detailed routing
+     - detailed routing, second iteration
      - +0.1 placed, +0.1 after the tree, +0.3 at global routing
      - 0.0
      - -14.1 before hold repair, 0 after
      - 0
-     - 
+     - 34,404 after the first iteration
      - 125,411 after synthesis
      - not read
      - ``full-3.rst``

@@ -6,7 +6,7 @@ auckland-tic is the time-interleaved ADC correction block of a four-channel osci
 
 ## Targets and results
 
-Each figure names the run that made it. `runs/runs.rst` gives each run's commit, and its record gives the tool's own lines.
+Each figure names the run that made it. `runs/runs.rst` gives each run's commit, and its record gives the tool's own lines. The layout figures come from full-3 (flow of commit 0b1fd6f with the routing settings of commit 6acfac6, RTL of commit 6aeef79) unless the row names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -37,7 +37,7 @@ Closed:
 Open:
 - Mutants catch 25 of 30 over all modules against 26 (`signoff/pending`).
 - Clock insertion is about 500 ps against 350 ps (DR9). A two-level trunk and gates split by x took the deepest region from 480 to 435 ps before padding in the guided placement. The trees below the gates take about 200 ps at SS, and without guides the snapshot's registers lie further from their gate.
-- Routing, GDS, the clock report on a routed database, power, IR drop and the whole sign-off run. The design is not signed off.
+- Detailed routing of full-3 had reached its second iteration (34,404 violations after the first) when this was handed in. The ECO stage, GDS, the clock report on a routed database, the scan flush of the final netlist, power, IR drop and the whole sign-off run in both modes have not been run on any routed database, so RTL freeze is not declared. The design is not signed off.
 
 ## Use
 
