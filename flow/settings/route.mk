@@ -6,3 +6,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_ndr.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco.tcl
+# detailed routing stops after 30 rounds and leaves what remains to the route ECO and the pending list
+export DETAILED_ROUTE_END_ITERATION = 30
