@@ -54,9 +54,39 @@ foreach inst [$block getInsts] {
 utl::info FLW 980 "route_eco: $changed cells added, resized or moved"
 global_route -end_incremental
 
+# the router can stop on a pin without an access point (DRT-1231) on a net that the repair did not touch:
+# that net's wire is taken off too and the router runs again, at most four times
+proc eco_detailed_route {block} {
+    for {set round 0} {$round < 4} {incr round} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+            -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} return
+        set pins {}
+        foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $text] {
+            lappend pins $pin
+        }
+        if {$pins eq ""} {
+            error "route_eco: detailed routing stopped: $message"
+        }
+        foreach pin $pins {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL"} {
+                error "route_eco: pin $pin of DRT-1231 is not in the database"
+            }
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        utl::warn FLW 981 "route_eco: no access point on [join $pins {, }]; their nets are routed again"
+    }
+    error "route_eco: detailed routing still stopped on pins without access after four rounds"
+}
+
 if {$changed} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    eco_detailed_route $block
 }
 
 # the final report extracts the result again
