@@ -6,11 +6,6 @@ source $::env(FLOW_SDC)
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 exec env ECO_ODB=$::env(RESULTS_DIR)/5_2_route.odb ECO_SPEF=$spef \
     openroad -no_init -exit $::env(FLOW_DIR)/route_eco_rc.tcl >@ stdout
-# nets that the repair adds or changes are estimated from placement, the others keep their extracted values
-estimate_parasitics -placement
-read_spef $spef
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 # cells as routed, to find the ones that the repair moves, resizes or adds
 array set before {}
@@ -18,8 +13,18 @@ foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# the global routes read back with the routed database break the repair's buffering (RSZ-0074), so they are
+# dropped, new and changed nets are estimated from placement, and the others keep their extracted values
+grt::clear_route_guides
+estimate_parasitics -placement
+read_spef $spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# the incremental global router starts ahead of the repair, so that it sees every net that the repair changes
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
 # only new and resized cells move in legalisation: the others are locked around it
@@ -32,9 +37,14 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-detailed_placement
+# where the new cells find no room between locked ones, every cell may move
+set placed [expr {![catch {detailed_placement}]}]
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+if {!$placed} {
+    utl::warn FLW 982 "route_eco: no room for the new cells between the locked ones; every cell may move"
+    detailed_placement
 }
 
 # every net of a changed cell is routed again, since its pins may have moved
@@ -54,13 +64,13 @@ foreach inst [$block getInsts] {
 utl::info FLW 980 "route_eco: $changed cells added, resized or moved"
 global_route -end_incremental
 
+# ten rounds at most, since the first one already passes over the whole die
 # the router can stop on a pin without an access point (DRT-1231) on a net that the repair did not touch:
 # that net's wire is taken off too and the router runs again, at most four times
 proc eco_detailed_route {block} {
     for {set round 0} {$round < 4} {incr round} {
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-            -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1} message]
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 10 -verbose 1} message]
         set text [utl::teeStringEnd]
         if {!$failed} return
         set pins {}
