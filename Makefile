@@ -58,10 +58,10 @@ scan-flush: finish
 
 # clock insertion, skew, gated share, slvt share and utilization of the routed database, at each corner
 clock-report: finish
-	set -o pipefail; for corner in SS TT FF; do \
+	set -o pipefail; status=0; for corner in SS TT FF; do \
 	  REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SPEF=$(RESULTS)/6_final.spef REPORT_CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) flow/clock_report.tcl \
-	    | tee build/flow/clock_report_$$corner.log || exit 1; \
-	done
+	    | tee build/flow/clock_report_$$corner.log || status=1; \
+	done; exit $$status
 
 # worst slack at each corner and the worst setup path into each unit, for a stage's database (REPORT_STAGE)
 REPORT_STAGE ?= 3_place
@@ -118,8 +118,12 @@ ci:
 	wait $$function_job; function_status=$$?; \
 	test $$flow_status -eq 0 -a $$function_status -eq 0
 
-signoff: finish reset-x scan-flush clock-report
-	signoff run $(CONFIG) --out build/signoff/auckland_tic -j $(NUM_CORES)
+# every team script and the whole run go ahead when one of them fails, and the target fails at the end
+signoff: finish
+	status=0; \
+	for target in reset-x scan-flush clock-report; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	signoff run $(CONFIG) --out build/signoff/auckland_tic -j $(NUM_CORES) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff
