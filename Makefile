@@ -119,10 +119,11 @@ ci:
 	test $$flow_status -eq 0 -a $$function_status -eq 0
 
 # every team script and the whole run go ahead when one of them fails, and the target fails at the end
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff: finish
 	status=0; \
 	for target in reset-x scan-flush clock-report; do $(MAKE) --no-print-directory $$target || status=1; done; \
-	signoff run $(CONFIG) --out build/signoff/auckland_tic -j $(NUM_CORES) || status=1; \
+	signoff run $(CONFIG) --out build/signoff/auckland_tic -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 clean:
