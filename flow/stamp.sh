@@ -32,9 +32,20 @@ for stage in 1 2 3 4 5 6; do
     echo "$sum" > "$work/stage$stage.sha1"
 done
 
-# kept results get dates in stage order, so that make sees them as current
-for folder in objects results logs reports; do
-    if [ -d "$work/$folder" ]; then
-        find "$work/$folder" -type f
-    fi
-done | sort | xargs -r touch
+# kept results get dates in the order the flow makes them, so that make sees them as current:
+# the objects, then the files of no stage (the synthesis period among them), then each stage's files,
+# where the final report's files come before the merged GDS, which reads them
+{
+    find "$work/objects" -type f 2>/dev/null | awk '{ print "0\t" $0 }'
+    for folder in results logs reports; do
+        find "$work/$folder" -type f 2>/dev/null
+    done | awk -F/ '{
+        name = $NF
+        if (name !~ /^[1-6]_/) { print "1\t" $0; next }
+        sub(/^6_report/, "6_2_report", name)
+        sub(/^6_1_merge/, "6_8_merge", name)
+        sub(/^6_final\.gds/, "6_9_final.gds", name)
+        sub(/^6_final/, "6_3_final", name)
+        print "2" name "\t" $0
+    }'
+} | LC_ALL=C sort -t "$(printf '\t')" -k1,1 | cut -f2 | xargs -r touch
