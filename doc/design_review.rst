@@ -107,3 +107,14 @@ The plan was reviewed before design work by readers who had no part in it and we
      - After the change to radix-2² transforms the block was still estimated at about 143,000 cells and 22,400 µm² of cells, and the plan's 314 µm strip, 275 µm trunk, 300 µm ``run`` path and 78 µm copy pitch no longer held. At a 475 µm strip the trunk and gate and tree budgets added up to about 376 ps against 350 ps.
      - Two further bit-exact cuts (a constant sixteenth-turn multiplier at forward stage 6 and a three-product fold) brought synthesis to 128,348 cells and 16,416 µm². The outline (411.8 by 102.9 µm core), the trunk and ``run`` budgets and the bump offsets were derived again from that size.
      - ``runs/synthesis-size.rst``; clock report after the tree; sign-off ``ir``
+
+Outcome of DR9 to DR11
+----------------------
+
+The first pass to GDS (run ``full-4``, ``runs/full-4.rst``) decided the three budget findings. None of them holds yet, and each stands in ``signoff/pending``.
+
+DR9 is not met. The clock report on the routed database reads 580 ps of ``clk_core`` insertion at SS against 350 ps. The trunk takes about 200 ps to the gate inputs against its budget of 150 ps, the wrapper's RVT ICGx2 takes 100 to 120 ps against 40 ps, and the deepest trees reach 280 ps against 130 ps. The tree builder also moves each gate to the middle of its registers, away from its tap. The trunk changes of ``runs/cts-2.rst`` (ICGx5 in SLVT, a gate copy for each 100 µm of a region's spread, each gate on the tap nearest its registers) cut the padded regions from about 500 ps to about 410 ps at the tree stage, which is still above the limit.
+
+DR10 is met in part. The padding brings every region's mean to within about 30 ps of the deepest one at the tree stage, and sign-off's ``clocks`` check passes the port registers' skew. The spread of single registers is larger, 467 to 580 ps at SS after routing, so the clock report's skew of 167 ps misses 80 ps.
+
+DR11 is not met. With the feed points of the worst bump offset, sign-off ``ir`` reads 8.9% on VDD and 7.3% on VSS against 3%, above the review's estimate of 4 to 7%. The grid of M8 and M9 straps has not yet been sized for this offset.

@@ -171,3 +171,25 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - 125,411 after synthesis
      - not read
      - ``full-3.rst``
+   * - full-4
+     - commit 6aeef79, flow of commit 9d1bc65, from a clean build
+     - GDS and the whole sign-off run
+     - +11.9 at sign-off
+     - 0.0
+     - +5.9 at sign-off
+     - 0
+     - 0 at the end of detailed routing, 28 router markers after the ECO; sign-off ``drc`` and ``routing`` pass
+     - 125,392 after synthesis, 137,385 placed
+     - 18,862
+     - ``full-4.rst``
+   * - full-5
+     - commit 6aeef79, the trunk of ``cts-2.rst``, from the placed database of full-4
+     - global routing
+     - +0.2 after the tree, +0.5 at global routing
+     - 0.0
+     - 0 after hold repair
+     - 0
+     - not run yet
+     - 125,392 after synthesis
+     - not read
+     - ``cts-2.rst``

@@ -18,16 +18,15 @@ module fakeregfile_64x64 (
         end
     end
 
+    // a read of the address written in the same cycle gives unknown data, which the bench sees if it is ever used;
+    // a warning, not an error, since from a random start both addresses can meet before reset has acted
     always @(posedge rclk) begin
         if (ren_in) begin
             rdata_out <= mem[raddr_in];
-        end
-    end
-
-    // same-address read and write
-    always @(posedge rclk) begin
-        if (ren_in && wen_in && raddr_in == waddr_in) begin
-            $error("fakeregfile_64x64: read and write of address %0d in the same cycle", raddr_in);
+            if (wen_in && raddr_in == waddr_in) begin
+                rdata_out <= {64{1'bx}};
+                $warning("fakeregfile_64x64: read and write of address %0d in the same cycle", raddr_in);
+            end
         end
     end
 

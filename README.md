@@ -2,42 +2,58 @@
 
 auckland-tic is the time-interleaved ADC correction block of a four-channel oscilloscope acquisition chip, one copy per input. Two 10-bit sub-converters sample at 1 GS/s each, interleaved. The block removes their offsets, equalizes the 2 GS/s stream with a symmetric FIR, corrects the odd sub-converter's frequency response against the even one through a 256-point forward and a folded 128-point inverse transform, and returns two corrected 12-bit samples per 1.0 GHz core cycle. It is one flat level, `auckland_tic`, in ASAP7 with 19 SRAM macros, built with OpenROAD-flow-scripts and the hooks in `flow/`.
 
-![placed layout of full-2, units coloured from west to east: intake, equalizer, forward transform, correction, inverse transform, output](runs/placed.png)
+![final layout of full-4, signal layers M2 to M7: the 19 macros along the north and south edges, converter pins on the west edge and the east port group](runs/layout.png)
 
 ## Targets and results
 
-Each figure names the run that made it. `runs/runs.rst` gives each run's commit, and its record gives the tool's own lines. The layout figures come from full-3 (flow of commit 0b1fd6f with the routing settings of commit 6acfac6, RTL of commit 6aeef79) unless the row names another run.
+Each figure names the run that made it. `runs/runs.rst` gives each run's commit, and its record gives the tool's own lines. Unless a row says otherwise, the figures come from run full-4: the RTL of commit 6aeef79 and the flow of commit 9d1bc65, routed to GDS and read by the whole `signoff` run (`make signoff`) and the team scripts (`runs/full-4.rst`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained throughput | at least 2.0 samples per cycle | 2.0 | bench `workload`, commit 9a52d4e |
-| Latency, port to port | at most 520 cycles | 404 | bench, every run, commit 9a52d4e |
-| Latency across reset, restart and set switch | equal | equal, spread 0 | bench, every run, commit 9a52d4e |
+| Sustained throughput | at least 2.0 samples per cycle | 2.0 | full-4, bench `workload` |
+| Latency, port to port | at most 520 cycles | 404 | full-4, every bench run |
+| Latency across reset, restart and set switch | equal | equal, spread 0 | full-4, every bench run |
 | Image spur after correction | | -87.4 dBc, from -38.8 dBc | model, workload case |
-| Cells | about 50,000 planned, at most 150,000 after synthesis | 125,411 after synthesis | full-1 |
-| Setup slack at SS, placed | within 50 ps of the period | +0.1 ps | full-3 |
-| Setup slack at SS after the tree | 0 ps | +0.1 ps (flow's figure, placement parasitics) | full-3 |
-| Setup slack at SS at global routing | 0 ps | +0.3 ps (flow's figure, global-routing parasitics) | full-3 |
-| Hold slack at FF, placed, before hold repair | | -14.1 ps | full-3 |
-| Insertion delay, `clk_core` at SS | at most 350 ps | region means 472 to 505 ps after padding (tree stage, placement parasitics); 422 to 450 ps with unit guides in full-2 | full-3 |
-| Utilization at the floorplan | 53% | 52.2% | full-3, floorplan check |
-| Global routing overflow | none | 0 (74,780 in full-1 and 2,039 in full-2, both with unit guides) | full-3 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 16 of 20 | `make function`, commit 9a52d4e |
-| Coverage of lines and branches | 90% | passes | `make function`, commit 9a52d4e |
+| Cells | about 50,000 planned, at most 150,000 after synthesis | 125,392 after synthesis, 137,385 placed | full-4 |
+| Setup slack at SS, `func` and `shift` | 0 ps | +11.9 ps and +218.0 ps | full-4, sign-off `slack` |
+| Hold slack at FF | 0 ps | +5.9 ps | full-4, sign-off `slack` |
+| Insertion delay, `clk_core` | at most 350 ps | 579.8 ps at SS, 471.1 at TT, 413.4 at FF (latest sink) | full-4, clock report |
+| Insertion delay, `clk_adc` | at most 350 ps | 131.9 ps at SS | full-4, clock report |
+| Skew, `clk_core` | at most 80 ps | 166.9 ps at SS (latest late arrival less earliest early one) | full-4, clock report |
+| Skew, `clk_adc` | at most 80 ps | 21.9 ps at SS | full-4, clock report |
+| `clk_core` flops behind a regional gate | at least 90% | 95.7% (13,990 of 14,622) | full-4, clock report |
+| SLVT share of cells | at most 32% | 10.2% | full-4, clock report |
+| Utilization | 53% at the start | 52.2% at the floorplan, 58.8% routed | full-3 floorplan check, full-4 clock report |
+| Static IR drop, worst bump offset | at most 3% per rail | VDD 8.93%, VSS 7.28% | full-4, sign-off `ir` |
+| Power, workload | | 141.6 mW | full-4, sign-off `power` |
+| DRC | no class beyond a stock block's | 0 judged markers in the 93 windows the deck ran on | full-4, sign-off `drc` |
+| LVS | clean | clean | full-4, sign-off `lvs` |
+| Scan chains | every chain shifts | 16 chains, 15,271 flops, all pass | full-4, `make scan-flush` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 16 of 20 | full-4, sign-off `mutants` |
+| Coverage of lines and branches | 90% | 91.9% and 91.8% | full-4, sign-off `coverage` |
+
+## RTL freeze
+
+The RTL is frozen at commit 6aeef79, whose `rtl/` the whole run of full-4 read. The outline measured on that run is 413.964 µm by 105.030 µm, a die area of 43,478.6 µm², with a core of 411.804 µm by 102.870 µm (42,362.3 µm²). A later RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`.
 
 ## Status
+
+The design is not signed off. The whole `signoff` run of full-4 ends in SIGNOFF FAIL with 23 checks passed, and every failing item stands in `signoff/pending`.
 
 Closed:
 - The specification (`doc/spec.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`) and the verification plan (`doc/verification.rst`).
 - The bit-accurate model (`model/`) and its test cases (`tests/cases/`).
-- The RTL of every unit with all 19 macros, and the self-checking bench. `signoff run --only lock,design,bench,coverage,goals` passes.
-- Constraints for the `func` and `shift` modes.
-- Placement and global routing: placed setup slack at SS is +0.1 ps with a TNS of 0, global routing ends without overflow at +0.3 ps, and the floorplan check and `signoff run --early` pass (full-3).
+- The RTL of every unit with all 19 macros, and the self-checking bench.
+- Constraints for the `func` and `shift` modes. Setup and hold are met in both modes at SS, TT and FF on the routed database, and the `sdc`, `constrained`, `exceptions`, `corners` and `parasitics` checks pass.
+- The flow to GDS with the route ECO stage, and LVS, DRC, routing, equivalence, the RTL match, structure, crossings, placement, macros and the power grid's connection.
+- Scan: 16 chains flushed on the final netlist. The four-state reset simulation passes.
 
 Open:
-- Mutants catch 25 of 30 over all modules against 26 (`signoff/pending`).
-- Clock insertion is about 500 ps against 350 ps (DR9). A two-level trunk and gates split by x took the deepest region from 480 to 435 ps before padding in the guided placement. The trees below the gates take about 200 ps at SS, and without guides the snapshot's registers lie further from their gate.
-- Detailed routing of full-3 had reached its second iteration (34,404 violations after the first) when this was handed in. The ECO stage, GDS, the clock report on a routed database, the scan flush of the final netlist, power, IR drop and the whole sign-off run in both modes have not been run on any routed database, so RTL freeze is not declared. The design is not signed off.
+- Clock insertion and skew of `clk_core` (DR9, DR10) miss their limits, and the routed figures are well above the tree stage's estimates. The trunk changes of `runs/cts-2.rst` (larger regional gates, gate copies for spread regions, each gate on its nearest tap) took the padded regions from 472-505 ps to 398-413 ps at the tree stage, and have not been routed yet.
+- Static IR drop at the worst bump offset is 8.9% on VDD and 7.3% on VSS against 3% (DR11). The grid has not been sized for that offset.
+- Gate-level simulation: the memory models' same-address check stopped every run from a random or all-ones start before reset had acted. The models now give unknown read data and a warning there (see `runs/full-4.rst`).
+- One pclk register at the east edge has a 151 ps clock slew, 20 APB input buffers lie 186 µm from their pins, and the 16 scan outputs have no port buffer (`electrical`, `clocks`).
+- Mutants catch 25 of 30 over all modules against 26.
 
 ## Use
 
@@ -51,6 +67,6 @@ Tools: the `signoff` command (the project's sign-off, required), OpenROAD-flow-s
 | `make timing-report REPORT_STAGE=3_place` | worst slack at each corner and the worst setup path into each unit, for a stage's database |
 | `make picture`, `make layout-picture` | draw `runs/placed.png` from the placed database and `runs/layout.png` from the final GDS |
 | `make scan-flush`, `make clock-report` | scan shift through every chain of the final netlist, and insertion, skew, gated share, SLVT share and utilization of the routed database at SS, TT and FF |
-| `make signoff` | the flow to GDS, the team scripts and the whole `signoff` run |
+| `make signoff` | the flow to GDS, the team scripts and the whole `signoff` run; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 
 The flow keeps its results while the content of its inputs is unchanged, so a new checkout resumes where the last run stopped.
