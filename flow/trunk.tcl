@@ -28,19 +28,76 @@ proc trunk_buffer {block buffer micron name x y input} {
     return $net
 }
 
-# tap loads: the regional gates and the two ungated branch buffers placed at the taps during placement
+# a gate with more registers than a tree of three levels serves gets copies on the same enable and test enable,
+# and so does a gate whose registers spread over more than 100 um, since the tree builder moves each gate to the
+# middle of its registers and the far ones then sit one or two levels deeper (the snapshot's 230 um took 500 ps)
+# each copy takes the registers of one part of the region, split by x
+set sinks_per_gate 2000
+set span_per_gate 100.0
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+foreach gate $gates {
+    set loads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm] }
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set span [expr {([lindex $loads end 0] - [lindex $loads 0 0]) / double($micron)}]
+    set parts [expr {max(int(ceil([llength $loads] / double($sinks_per_gate))), int(ceil($span / $span_per_gate)))}]
+    if {$parts < 2} continue
+    set share [expr {int(ceil([llength $loads] / double($parts)))}]
+    lassign [$gate getLocation] gate_x gate_y
+    for {set part 1} {$part < $parts} {incr part} {
+        set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$part]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block [$gate getName]_copy${part}_gclk]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        $copy setLocation $gate_x [expr {$gate_y + 2 * $part * round($row_height * $micron)}]
+        $copy setPlacementStatus PLACED
+        foreach load [lrange $loads [expr {$part * $share}] [expr {($part + 1) * $share - 1}]] {
+            set iterm [lindex $load 1]
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    utl::info FLW 963 [format "trunk: %s split into %d gates of about %d registers over %.0f um" [$gate getName] $parts $share $span]
+}
+
+# the wrapper's ICGx2 in RVT took 100 to 120 ps at SS into the root of a tree, ICGx5 in SLVT about 50
+set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { $inst swapMaster $gate_master }
+}
+
+# tap loads: the regional gates and the two ungated branch buffers, each on the tap nearest the middle of its registers
 set tap_x [lmap eighth {1 3 5 7} { {*}$at [expr {$eighth / 8.0}] }]
 set tap_loads [dict create 0 {} 1 {} 2 {} 3 {}]
 foreach iterm [$root getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    set x [expr {[lindex [$inst getLocation] 0] / double($micron)}]
+    set output ""
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { set output [$term getNet] }
+    }
+    if {$output eq "" || !([string match ICG* [[$inst getMaster] getName]] || [string match clk_core_*_branch [$inst getName]])} {
+        utl::error FLW 960 "trunk: [$inst getName] on clk_core is neither a regional gate nor a branch buffer"
+    }
+    set sum 0.0
+    set count 0
+    foreach load [$output getITerms] {
+        if {![$load isInputSignal]} continue
+        set sum [expr {$sum + [lindex [[$load getInst] getLocation] 0] / double($micron)}]
+        incr count
+    }
+    set x [expr {$count ? $sum / $count : [lindex [$inst getLocation] 0] / double($micron)}]
     set nearest 0
     foreach tap {1 2 3} {
         if {abs($x - [lindex $tap_x $tap]) < abs($x - [lindex $tap_x $nearest])} { set nearest $tap }
-    }
-    if {abs($x - [lindex $tap_x $nearest]) > 10.0} {
-        utl::error FLW 960 "trunk: [$inst getName] on clk_core stands [format %.1f $x] um from every tap"
     }
     dict lappend tap_loads $nearest $iterm
 }
@@ -67,42 +124,6 @@ foreach tap {0 1 2 3} {
 create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.064}
 foreach net $created {
     assign_ndr -ndr clock_trunk -net [$net getName]
-}
-
-# a gate with more registers than a tree of three levels serves gets copies on the same enable and test enable
-# each copy stands beside the gate at its tap and takes the registers of one part of the region, split by x
-set sinks_per_gate 2000
-set gates {}
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
-}
-foreach gate $gates {
-    set loads {}
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm] }
-    }
-    set parts [expr {int(ceil([llength $loads] / double($sinks_per_gate)))}]
-    if {$parts < 2} continue
-    set loads [lsort -integer -index 0 $loads]
-    set share [expr {int(ceil([llength $loads] / double($parts)))}]
-    lassign [$gate getLocation] gate_x gate_y
-    for {set part 1} {$part < $parts} {incr part} {
-        set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$part]
-        foreach pin {CLK ENA SE} {
-            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        set net [odb::dbNet_create $block [$gate getName]_copy${part}_gclk]
-        $net setSigType CLOCK
-        [$copy findITerm GCLK] connect $net
-        $copy setLocation $gate_x [expr {$gate_y + 2 * $part * round($row_height * $micron)}]
-        $copy setPlacementStatus PLACED
-        foreach load [lrange $loads [expr {$part * $share}] [expr {($part + 1) * $share - 1}]] {
-            set iterm [lindex $load 1]
-            $iterm disconnect
-            $iterm connect $net
-        }
-    }
-    utl::info FLW 963 "trunk: [$gate getName] split into $parts gates of about $share registers"
 }
 
 # the tree builder builds only below the gates, the branch buffers and the other clocks' ports
