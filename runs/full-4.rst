@@ -149,6 +149,14 @@ Every gate-level run stopped in its first two cycles, while reset was still low,
 
 No run was made to show that unknown read data from a collision after reset reaches a failing bench check.
 
+A second whole run on the same database, after that change and with the pending list of this commit, compared its figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  gatesim      18 of 18 items passed, 836 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN auckland_tic (not signed off): 25 passed; open: mutants, ir, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Open after this run
 -------------------
 

@@ -38,7 +38,7 @@ The RTL is frozen at commit 6aeef79, whose `rtl/` the whole run of full-4 read. 
 
 ## Status
 
-The design is not signed off. The whole `signoff` run of full-4 ends in SIGNOFF FAIL with 23 checks passed, and every failing item stands in `signoff/pending`.
+The design is not signed off. The last whole `signoff` run on full-4 ends in SIGNOFF OPEN: 25 checks pass, and `mutants`, `ir`, `clocks` and `electrical` fail on items that stand in `signoff/pending`.
 
 Closed:
 - The specification (`doc/spec.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`) and the verification plan (`doc/verification.rst`).
@@ -46,12 +46,11 @@ Closed:
 - The RTL of every unit with all 19 macros, and the self-checking bench.
 - Constraints for the `func` and `shift` modes. Setup and hold are met in both modes at SS, TT and FF on the routed database, and the `sdc`, `constrained`, `exceptions`, `corners` and `parasitics` checks pass.
 - The flow to GDS with the route ECO stage, and LVS, DRC, routing, equivalence, the RTL match, structure, crossings, placement, macros and the power grid's connection.
-- Scan: 16 chains flushed on the final netlist. The four-state reset simulation passes.
+- Scan: 16 chains flushed on the final netlist. The four-state reset simulation passes, and so do the gate-level runs on the synthesized and the final netlist from random and all-ones starts.
 
 Open:
-- Clock insertion and skew of `clk_core` (DR9, DR10) miss their limits, and the routed figures are well above the tree stage's estimates. The trunk changes of `runs/cts-2.rst` (larger regional gates, gate copies for spread regions, each gate on its nearest tap) took the padded regions from 472-505 ps to 398-413 ps at the tree stage, and have not been routed yet.
+- Clock insertion and skew of `clk_core` (DR9, DR10) miss their limits, and the routed figures are well above the tree stage's estimates. The trunk changes of `runs/cts-2.rst` (larger regional gates, gate copies for spread regions, each gate on its nearest tap) took the padded regions from 472-505 ps to 398-413 ps at the tree stage, and have not been routed yet. The flow at this commit builds with that trunk, so its tree stage differs from full-4's.
 - Static IR drop at the worst bump offset is 8.9% on VDD and 7.3% on VSS against 3% (DR11). The grid has not been sized for that offset.
-- Gate-level simulation: the memory models' same-address check stopped every run from a random or all-ones start before reset had acted. The models now give unknown read data and a warning there (see `runs/full-4.rst`).
 - One pclk register at the east edge has a 151 ps clock slew, 20 APB input buffers lie 186 µm from their pins, and the 16 scan outputs have no port buffer (`electrical`, `clocks`).
 - Mutants catch 25 of 30 over all modules against 26.
 
