@@ -36,9 +36,13 @@ done
 # the objects, then the files of no stage (the synthesis period among them), then each stage's files,
 # where the final report's files come before the merged GDS, which reads them
 {
-    find "$work/objects" -type f 2>/dev/null | awk '{ print "0\t" $0 }'
+    if [ -d "$work/objects" ]; then
+        find "$work/objects" -type f | awk '{ print "0\t" $0 }'
+    fi
     for folder in results logs reports; do
-        find "$work/$folder" -type f 2>/dev/null
+        if [ -d "$work/$folder" ]; then
+            find "$work/$folder" -type f
+        fi
     done | awk -F/ '{
         name = $NF
         if (name !~ /^[1-6]_/) { print "1\t" $0; next }
