@@ -212,6 +212,19 @@ proc follow {net} {
     return $found
 }
 
+# whether a net reaches a port of the given name, directly or through buffers
+proc reaches_port {net name} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $name} { return 1 }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [reaches_port [[$inst findITerm Y] getNet] $name]} { return 1 }
+    }
+    return 0
+}
+
 set domains {clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_adc pclk}
 set chained {}
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -225,7 +238,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
         if {[llength $next] != 1} { break }
         lassign [lindex $next 0] kind inst
         if {$kind eq "out"} {
-            set ended [expr {[[[$inst findITerm Y] getNet] getBTerms] ne ""}]
+            set ended [reaches_port [[$inst findITerm Y] getNet] "scan_out\[$chain\]"]
             break
         }
         set root [clock_root [$inst findITerm CLK]]

@@ -54,3 +54,5 @@ foreach branch {west east} loads [list $west $east] x [list [lindex $tap_x 0] [l
     $inst setPlacementStatus PLACED
     utl::info FLW 932 "clock: $branch branch of clk_core has [llength $loads] registers"
 }
+
+source $::env(FLOW_DIR)/ports.tcl

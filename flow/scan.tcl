@@ -38,6 +38,15 @@ proc port_net {name} {
     return $net
 }
 
+# a spot inside the core beside a port's pin
+proc pin_location {block port} {
+    set core [$block getCoreArea]
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 270)}]
+    return [list $x $y]
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
@@ -123,6 +132,7 @@ if {$scan_flops == 0} {
     # scan_out is gated by scan_en so that it stays quiet, and untimed, in functional mode
     set scan_enable [port_net scan_en]
     set gate_master [master_of AND2x2_ASAP7_75t_R]
+    set buffer_master [master_of BUFx4_ASAP7_75t_R]
     for {set chain 0} {$chain < 16} {incr chain} {
         set members [lindex $chains $chain]
         set last [expr {[llength $members] - 1}]
@@ -158,13 +168,21 @@ if {$scan_flops == 0} {
         }
         set output [odb::dbNet_create $block "scan_out_${chain}_net"]
         $port connect $output
+        set gated [odb::dbNet_create $block "scan_out_${chain}_gated"]
         set gate [odb::dbInst_create $block $gate_master "scan_out_${chain}_gate"]
         [$gate findITerm A] connect $previous
         [$gate findITerm B] connect $scan_enable
-        [$gate findITerm Y] connect $output
+        [$gate findITerm Y] connect $gated
         set location [[lindex $members end] getLocation]
         $gate setLocation {*}$location
         $gate setPlacementStatus PLACED
+
+        # the port gets a buffer of its own at the pin, as every other port has from the flow
+        set buffer [odb::dbInst_create $block $buffer_master "scan_out_${chain}_buffer"]
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation {*}[pin_location $block $port]
+        $buffer setPlacementStatus PLACED
         utl::info FLW 916 "scan: chain $chain has [llength $members] flops, last [[lindex $members end] getName]"
     }
 }

@@ -8,7 +8,7 @@ mkdir -p "$work"
 declare -A inputs=(
     [1]="rtl/*.v constraints/*.sdc flow/config.mk flow/auckland_tic.sdc"
     [2]="flow/settings/floorplan.mk flow/io.tcl flow/floorplan.tcl flow/pdn.tcl flow/rows.tcl flow/scan.tcl"
-    [3]="flow/settings/place.mk flow/regions.tcl flow/clock.tcl flow/place_repair.tcl"
+    [3]="flow/settings/place.mk flow/regions.tcl flow/clock.tcl flow/ports.tcl flow/place_repair.tcl"
     [4]="flow/settings/cts.mk flow/trunk.tcl flow/post_cts.tcl"
     [5]="flow/settings/route.mk flow/route_*.tcl"
     [6]="flow/settings/finish.mk flow/finish_*.tcl"

@@ -193,3 +193,14 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - 125,392 after synthesis
      - not read
      - ``cts-2.rst``
+   * - place-8
+     - commit 6aeef79, port buffers at their pins and buffered scan outputs, from the netlist of full-4
+     - placement
+     - +0.05 placed
+     - 0.0
+     - not read
+     - not run
+     - not run
+     - 125,392 after synthesis
+     - not read
+     - ``place-8.rst``
