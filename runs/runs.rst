@@ -204,3 +204,14 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - 125,392 after synthesis
      - not read
      - ``place-8.rst``
+   * - ir-1
+     - the final database of full-4 with M9 straps at twice the width
+     - sign-off ``ir`` only
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ir-1.rst``
