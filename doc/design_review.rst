@@ -113,7 +113,7 @@ Outcome of DR9 to DR11
 
 The first pass to GDS (run ``full-4``, ``runs/full-4.rst``) decided the three budget findings. None of them holds yet, and each stands in ``signoff/pending``.
 
-DR9 is not met. The clock report on the routed database reads 580 ps of ``clk_core`` insertion at SS against 350 ps. The trunk takes about 200 ps to the gate inputs against its budget of 150 ps, the wrapper's RVT ICGx2 takes 100 to 120 ps against 40 ps, and the deepest trees reach 280 ps against 130 ps. The tree builder also moves each gate to the middle of its registers, away from its tap. The trunk changes of ``runs/cts-2.rst`` (ICGx5 in SLVT, a gate copy for each 100 µm of a region's spread, each gate on the tap nearest its registers) cut the padded regions from about 500 ps to about 410 ps at the tree stage, which is still above the limit.
+DR9 is not met. The clock report on the routed database reads 580 ps of ``clk_core`` insertion at SS against 350 ps. The trunk takes about 200 ps to the gate inputs against its budget of 150 ps, the wrapper's RVT ICGx2 takes 100 to 120 ps against 40 ps, and the deepest trees reach 280 ps against 130 ps. The tree builder also moves each gate to the middle of its registers, away from its tap. The trunk changes of ``runs/cts-2.rst`` (ICGx5 in SLVT, a gate copy for each 100 µm of a region's spread, each gate on the tap nearest its registers) cut the padded regions from about 500 ps to about 410 ps at the tree stage and the routed insertion at SS from 580 to 483 ps (run ``full-5``), which is still above the limit.
 
 DR10 is met in part. The padding brings every region's mean to within about 30 ps of the deepest one at the tree stage, and sign-off's ``clocks`` check passes the port registers' skew. The spread of single registers is larger, 467 to 580 ps at SS after routing, so the clock report's skew of 167 ps misses 80 ps.
 

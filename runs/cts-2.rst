@@ -92,4 +92,42 @@ Insertion stays above the 350 ps limit. ``full-5`` was stopped once in global ro
        final |       3 |     109 |       66 |      2 |     2 |    +0.0% |    0.465 |        0.0 |        0.0 |      0 |
    [INFO RSZ-0032] Inserted 575 hold buffers.
 
-Detailed routing of ``full-5`` has not been run, so its routed clock figures are not known yet.
+Detailed routing of ``full-5`` then converged in seven rounds (34,394, 3,548, 2,232, 66, 3, 3 and 0 violations, 51 minutes), and the run was stopped ahead of its route ECO. ``flow/route_eco_rc.tcl`` extracted ``5_2_route.odb``, and ``flow/clock_report.tcl`` read it with those parasitics:
+
+.. code-block:: text
+
+   FAIL clk_core insertion at SS 483.2 ps, limit 350
+   FAIL clk_core skew at SS 131.8 ps, limit 80
+     clk_core cor: 1547 sinks, insertion 397.6 to 479.8 ps
+     clk_core eq: 1128 sinks, insertion 440.0 to 448.9 ps
+     clk_core fft: 6819 sinks, insertion 417.3 to 483.2 ps
+     clk_core ifft: 3824 sinks, insertion 419.2 to 466.4 ps
+     clk_core out: 352 sinks, insertion 423.0 to 466.1 ps
+     clk_core snap: 320 sinks, insertion 405.0 to 460.8 ps
+     clk_core ungated: 632 sinks, insertion 430.4 to 454.6 ps
+
+.. list-table:: Routed ``clk_core`` figures of the clock report
+   :header-rows: 1
+
+   * - Corner
+     - ``full-4`` insertion
+     - ``full-5`` insertion
+     - ``full-4`` skew
+     - ``full-5`` skew
+   * - SS
+     - 579.8 ps
+     - 483.2 ps
+     - 166.9 ps
+     - 131.8 ps
+   * - TT
+     - 471.1 ps
+     - 401.3 ps
+     - 140.4 ps
+     - 115.2 ps
+   * - FF
+     - 413.4 ps
+     - 358.5 ps
+     - 127.1 ps
+     - 106.9 ps
+
+The changes took about 100 ps off the routed insertion at SS, and both figures still miss their limits. The widest spreads are now inside the forward transform (66 ps) and the correction (82 ps), whose registers lie over the most width. These ``full-5`` figures come before its route ECO, fill and sign-off, which have not been run.

@@ -184,12 +184,12 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - ``full-4.rst``
    * - full-5
      - commit 6aeef79, the trunk of ``cts-2.rst``, from the placed database of full-4
-     - global routing
+     - detailed routing, stopped ahead of the route ECO
      - +0.2 after the tree, +0.5 at global routing
      - 0.0
      - 0 after hold repair
      - 0
-     - not run yet
+     - 0 at the end of detailed routing
      - 125,392 after synthesis
      - not read
      - ``cts-2.rst``

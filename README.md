@@ -17,9 +17,9 @@ Each figure names the run that made it. `runs/runs.rst` gives each run's commit,
 | Cells | about 50,000 planned, at most 150,000 after synthesis | 125,392 after synthesis, 137,385 placed | full-4 |
 | Setup slack at SS, `func` and `shift` | 0 ps | +11.9 ps and +218.0 ps | full-4, sign-off `slack` |
 | Hold slack at FF | 0 ps | +5.9 ps | full-4, sign-off `slack` |
-| Insertion delay, `clk_core` | at most 350 ps | 579.8 ps at SS, 471.1 at TT, 413.4 at FF (latest sink) | full-4, clock report |
+| Insertion delay, `clk_core` | at most 350 ps | 579.8 ps at SS, 471.1 at TT, 413.4 at FF (latest sink); 483.2 ps at SS with the trunk of commit e65ab6c | full-4, clock report; full-5 after detailed routing (`runs/cts-2.rst`) |
 | Insertion delay, `clk_adc` | at most 350 ps | 131.9 ps at SS | full-4, clock report |
-| Skew, `clk_core` | at most 80 ps | 166.9 ps at SS (latest late arrival less earliest early one) | full-4, clock report |
+| Skew, `clk_core` | at most 80 ps | 166.9 ps at SS (latest late arrival less earliest early one); 131.8 ps with the trunk of commit e65ab6c | full-4, clock report; full-5 after detailed routing |
 | Skew, `clk_adc` | at most 80 ps | 21.9 ps at SS | full-4, clock report |
 | `clk_core` flops behind a regional gate | at least 90% | 95.7% (13,990 of 14,622) | full-4, clock report |
 | SLVT share of cells | at most 32% | 10.2% | full-4, clock report |
@@ -49,7 +49,7 @@ Closed:
 - Scan: 16 chains flushed on the final netlist. The four-state reset simulation passes, and so do the gate-level runs on the synthesized and the final netlist from random and all-ones starts.
 
 Open:
-- Clock insertion and skew of `clk_core` (DR9, DR10) miss their limits, and the routed figures are well above the tree stage's estimates. The trunk changes of `runs/cts-2.rst` (larger regional gates, gate copies for spread regions, each gate on its nearest tap) took the padded regions from 472-505 ps to 398-413 ps at the tree stage, and have not been routed yet. The flow at this commit builds with that trunk, so its tree stage differs from full-4's.
+- Clock insertion and skew of `clk_core` (DR9, DR10) miss their limits, and the routed figures are well above the tree stage's estimates. The trunk changes of `runs/cts-2.rst` (larger regional gates, gate copies for spread regions, each gate on its nearest tap) took the padded regions from 472-505 ps to 398-413 ps at the tree stage, and the routed insertion at SS from 580 to 483 ps (full-5, before its route ECO and sign-off). The flow at this commit builds with that trunk, so its tree stage differs from full-4's.
 - Static IR drop at the worst bump offset is 8.9% on VDD and 7.3% on VSS against 3% (DR11). The grid has not been sized for that offset. Twice as wide M9 straps read 7.6% and 6.5% (`runs/ir-1.rst`), so most of the drop lies below M9.
 - One pclk register at the east edge has a 151 ps clock slew, 20 APB input buffers lie 186 µm from their pins, and the 16 scan outputs have no port buffer (`electrical`, `clocks`). The flow at this commit puts the port buffers beside their pins and buffers the scan outputs (`runs/place-8.rst`), which has been run through placement only.
 - Mutants catch 25 of 30 over all modules against 26.
