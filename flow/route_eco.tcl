@@ -20,6 +20,12 @@ foreach line [split [string trim [read $file]] "\n"] {
 }
 close $file
 
+# a threshold-voltage twin keeps the cell's footprint and pins, so a swap to one leaves the wires standing
+proc footprint {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master "" base
+    return $base
+}
+
 # cells as routed, to find the ones that the repair moves, resizes or adds
 array set before {}
 foreach inst [$block getInsts] {
@@ -37,15 +43,78 @@ report_worst_slack -min -digits 1
 # the incremental global router starts ahead of the repair, so that it sees every net that the repair changes
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
+
+# an input port that meets logic directly gets a buffer beside its pin: scan stitching connects scan_in after the
+# flow has buffered the ports, and only the chains whose first net got a hold or repair buffer have one
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_property $source full_name] }
+}
+set core [$block getCoreArea]
+set port_buffers 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$port getName] in $clock_ports} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 1000) / 1000.0}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 270) / 1000.0}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [sta::find_net [$net getName]] \
+        -location [list $x $y] -buffer_name eco_port_buffer$port_buffers -net_name eco_port_net$port_buffers
+    utl::info FLW 983 "route_eco: input port [$port getName] met logic directly; buffer eco_port_buffer$port_buffers at its pin"
+    incr port_buffers
+}
+
+# slew and capacitance on the extracted wires: a port buffer beside its pin can drive a net that routing made longer
+# than placement estimated
+repair_design -verbose
+report_check_types -max_slew -max_capacitance -violators
+
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -verbose
+
+# repair_timing can leave endpoints short of its margin (RSZ-0064), where a buffer at its driver would also delay
+# another load: each of those gets a delay buffer of its own at the endpoint, when its setup slack allows
+set hold_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 5]
+    if {![llength $paths]} break
+    foreach path $paths {
+        set pin [$path pin]
+        set name [get_full_name $pin]
+        set slack [format %.1f [sta::time_sta_ui [$path slack]]]
+        if {[$block findBTerm $name] ne "NULL"} {
+            utl::warn FLW 984 "route_eco: hold at port $name is $slack ps, left to the repair"
+            continue
+        }
+        set setup [lindex [find_timing_paths -path_delay max -to $pin] 0]
+        if {$setup ne "" && [sta::time_sta_ui [$setup slack]] < 40} {
+            utl::warn FLW 985 "route_eco: hold at $name is $slack ps, but its setup slack is only [format %.1f [sta::time_sta_ui [$setup slack]]] ps"
+            continue
+        }
+        set load [[$block findInst [get_full_name [$pin instance]]] getLocation]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+            -location [list [expr {[lindex $load 0] / 1000.0}] [expr {[lindex $load 1] / 1000.0}]] -buffer_name eco_hold_buffer$hold_buffers -net_name eco_hold_net$hold_buffers
+        utl::info FLW 986 "route_eco: hold at $name is $slack ps; delay buffer eco_hold_buffer$hold_buffers"
+        incr hold_buffers
+    }
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+if {[info exists ::env(ECO_TRIAL)]} {
+    utl::error FLW 987 "route_eco: trial ends after the repair, with $port_buffers port buffers and $hold_buffers delay buffers"
+}
 
 # only new and resized cells move in legalisation: the others are locked around it
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![info exists before($name)]} continue
-    if {[lindex $before($name) 0] ne [[$inst getMaster] getName]} continue
+    if {[footprint [lindex $before($name) 0]] ne [footprint [[$inst getMaster] getName]]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -60,12 +129,20 @@ if {!$placed} {
     detailed_placement
 }
 
-# every net of a changed cell is routed again, since its pins may have moved
+# every net of a new, moved or resized cell is routed again, since its pins may have moved; a twin keeps them
+# (the trunk nets above the balanced heads were routed again without this, and left open in full-6b)
 set changed 0
+set twins 0
 foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set master [[$inst getMaster] getName]
     set name [$inst getName]
-    if {[info exists before($name)] && $before($name) eq $now} continue
+    if {[info exists before($name)]} {
+        lassign $before($name) old location orient
+        if {$location eq [$inst getLocation] && $orient eq [$inst getOrient] && [footprint $old] eq [footprint $master]} {
+            if {$old ne $master} { incr twins }
+            continue
+        }
+    }
     incr changed
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -74,16 +151,16 @@ foreach inst [$block getInsts] {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
 }
-utl::info FLW 980 "route_eco: $changed cells added, resized or moved"
+utl::info FLW 980 "route_eco: $changed cells added, resized or moved; $twins swapped to a twin with their wires kept"
 global_route -end_incremental
 
-# ten rounds at most, since the first one already passes over the whole die
+# the router's own number of rounds: ten left full-6b at 192 violations, before the later rounds' strategies
 # the router can stop on a pin without an access point (DRT-1231) on a net that the repair did not touch:
 # that net's wire is taken off too and the router runs again, at most four times
 proc eco_detailed_route {block} {
     for {set round 0} {$round < 4} {incr round} {
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 10 -verbose 1} message]
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]
         set text [utl::teeStringEnd]
         if {!$failed} return
         set pins {}
