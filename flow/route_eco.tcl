@@ -129,8 +129,8 @@ if {!$placed} {
     detailed_placement
 }
 
-# every net of a new, moved or resized cell is routed again, since its pins may have moved; a twin keeps them
-# (the trunk nets above the balanced heads were routed again without this, and left open in full-6b)
+# every net of a new, moved or resized cell is routed again, since its pins may have moved; a cell that the repair
+# only swapped to a threshold-voltage twin keeps its pins, and its wires stand
 set changed 0
 set twins 0
 foreach inst [$block getInsts] {
