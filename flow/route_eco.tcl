@@ -74,14 +74,15 @@ foreach port [$block getBTerms] {
 repair_design -verbose
 report_check_types -max_slew -max_capacitance -violators
 
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 5 -verbose
+# margins of 5 ps for setup and 10 ps for hold, since the block is routed again from its guides below
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 10 -verbose
 
 # repair_timing can leave endpoints short of its margin (RSZ-0064), where a buffer at its driver would also delay
 # another load: each of those gets a delay buffer of its own at the endpoint, when its setup slack allows
 set hold_buffers 0
 for {set round 0} {$round < 3} {incr round} {
-    set paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 5]
+    set paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 10]
     if {![llength $paths]} break
     foreach path $paths {
         set pin [$path pin]
@@ -129,8 +130,8 @@ if {!$placed} {
     detailed_placement
 }
 
-# every net of a new, moved or resized cell is routed again, since its pins may have moved; a cell that the repair
-# only swapped to a threshold-voltage twin keeps its pins, and its wires stand
+# new, moved and resized cells, counted for the log; a cell that the repair only swapped to a threshold-voltage
+# twin keeps its pins
 set changed 0
 set twins 0
 foreach inst [$block getInsts] {
@@ -144,23 +145,26 @@ foreach inst [$block getInsts] {
         }
     }
     incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
+}
+utl::info FLW 980 "route_eco: $changed cells added, resized or moved; $twins swapped to a twin"
+global_route -end_incremental
+
+# the whole block is routed again from its guides: with the other wires kept, the router lost the access to three
+# scan pins (DRT-1231) and stopped at 273 violations that its later rounds never reworked (full-6c)
+if {$changed} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
 }
-utl::info FLW 980 "route_eco: $changed cells added, resized or moved; $twins swapped to a twin with their wires kept"
-global_route -end_incremental
 
-# the router's own number of rounds: ten left full-6b at 192 violations, before the later rounds' strategies
 # the router can stop on a pin without an access point (DRT-1231) on a net that the repair did not touch:
 # that net's wire is taken off too and the router runs again, at most four times
 proc eco_detailed_route {block} {
     for {set round 0} {$round < 4} {incr round} {
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 30 -verbose 1} message]
         set text [utl::teeStringEnd]
         if {!$failed} return
         set pins {}
