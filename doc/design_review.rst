@@ -131,7 +131,7 @@ After the first full pass the clock structure (``runs/cts-3.rst``) and the grid 
      - medium
      - The grid section quoted 1.75% and 1.72% and a 5 mV margin, figures of a 16 µm M9 strap that the kit's width rule forbids. The four 2 µm straps built read 2.20% and 2.06%, 2.1 mV from 2.5%.
      - The section gives the built grid's figures and margin.
-     - ``runs/ir-2.rst`` trial f; sign-off ``ir`` of full-6b, 2.23% and 2.04%
+     - ``runs/ir-2.rst`` trial f; sign-off ``ir`` of full-6b and full-6d, 2.23% and 2.04%
    * - C2
      - medium
      - The drop check feeds ideal M9 points, so drops above M9 are not counted, and no share of the 3% was left to the chip.
@@ -141,7 +141,7 @@ After the first full pass the clock structure (``runs/cts-3.rst``) and the grid 
      - medium
      - Only one edge was fed for each rail. A mirrored copy, or another origin of the bump grid, feeds VDD from rows at 47.03 and 97.03 µm, so its far edge is the south edge, where the worst VSS register file stands.
      - ``signoff/bumps.py --mirrored`` gives that feed set, and the drop check is run with it on the final database.
-     - ``make ir-mirrored`` on full-6b: 2.09% on VDD and 2.13% on VSS, against 2.23% and 2.04% at the offset of ``signoff/auckland_tic.toml``
+     - ``make ir-mirrored`` on full-6b and full-6d: 2.09% on VDD and 2.13% on VSS, against 2.23% and 2.04% at the offset of ``signoff/auckland_tic.toml``
    * - C4
      - low
      - The enable path was said to lose about 65 ps. It loses the gate and both tree levels against a padded launch, about 127 ps by the budget, and the datapath regions have no AND gate, since their region enable is 1.
@@ -151,7 +151,7 @@ After the first full pass the clock structure (``runs/cts-3.rst``) and the grid 
      - low
      - A padding buffer at a head's output can make the head's registers earlier by 2 to 6 ps, since it takes the head's load, so a head 15 ps short can need a second pad.
      - Not changed in full-6. The loop still ends within 15 ps of its target.
-     - tree stage of full-6 (87 pads); clock report of full-6b
+     - tree stage of full-6 (87 pads); clock report of full-6d
    * - C6
      - low
      - The tap row of the budget read 38 to 52 ps against 50 ps.
@@ -161,7 +161,7 @@ After the first full pass the clock structure (``runs/cts-3.rst``) and the grid 
      - low
      - The wide rule's 0.064 µm spacing is below the LEF's 0.072 µm for wires wider than 0.033 µm.
      - Not changed in full-6, since the detailed router keeps 0.072 µm anyway and only the global router's count of tracks is low.
-     - sign-off ``routing`` of full-6b, whose only markers come from the route ECO (``runs/full-6.rst``)
+     - sign-off ``routing`` of full-6d, 0 markers, with the rule's nets held to the LEF's spacing (``runs/full-6.rst``)
    * - C8
      - low
      - BUFx24 was said to be slower because of its input capacitance, which equals BUFx16f's.
@@ -176,7 +176,7 @@ After the first full pass the clock structure (``runs/cts-3.rst``) and the grid 
      - low
      - The outer straps reach 0.5 µm past a pad, so their feed squares fed 14% more than the pad's overlap.
      - The outer feed points stand 0.5 µm inward (``signoff/bumps.py``).
-     - sign-off ``ir`` of full-6b
+     - sign-off ``ir`` of full-6b and full-6d
    * - C11
      - low
      - The percentages did not name their voltage. They are of the typical 0.7 V, and at 0.63 V the built grid's 15.4 mV is 2.44%.
@@ -191,12 +191,14 @@ After the first full pass the clock structure (``runs/cts-3.rst``) and the grid 
 Outcome of DR9 to DR11
 ----------------------
 
-The first pass to GDS (run ``full-4``, ``runs/full-4.rst``) decided the three budget findings. None of them holds yet, and each stands in ``signoff/pending``.
+The first pass to GDS (run ``full-4``, ``runs/full-4.rst``) decided the three budget findings. None of them held on that pass, and each stood in ``signoff/pending`` until the redesign below.
 
-DR9 is not met. The clock report on the routed database reads 580 ps of ``clk_core`` insertion at SS against 350 ps. The trunk takes about 200 ps to the gate inputs against its budget of 150 ps, the wrapper's RVT ICGx2 takes 100 to 120 ps against 40 ps, and the deepest trees reach 280 ps against 130 ps. The tree builder also moves each gate to the middle of its registers, away from its tap. The trunk changes of ``runs/cts-2.rst`` (ICGx5 in SLVT, a gate copy for each 100 µm of a region's spread, each gate on the tap nearest its registers) cut the padded regions from about 500 ps to about 410 ps at the tree stage and the routed insertion at SS from 580 to 483 ps (run ``full-5``), which is still above the limit.
+On full-4 DR9 was not met. The clock report on the routed database read 580 ps of ``clk_core`` insertion at SS against 350 ps. The trunk takes about 200 ps to the gate inputs against its budget of 150 ps, the wrapper's RVT ICGx2 takes 100 to 120 ps against 40 ps, and the deepest trees reach 280 ps against 130 ps. The tree builder also moves each gate to the middle of its registers, away from its tap. The trunk changes of ``runs/cts-2.rst`` (ICGx5 in SLVT, a gate copy for each 100 µm of a region's spread, each gate on the tap nearest its registers) cut the padded regions from about 500 ps to about 410 ps at the tree stage and the routed insertion at SS from 580 to 483 ps (run ``full-5``), which is still above the limit.
 
-DR10 is met in part. The padding brings every region's mean to within about 30 ps of the deepest one at the tree stage, and sign-off's ``clocks`` check passes the port registers' skew. The spread of single registers is larger, 467 to 580 ps at SS after routing, so the clock report's skew of 167 ps misses 80 ps.
+On full-4 DR10 was met in part. The padding brings every region's mean to within about 30 ps of the deepest one at the tree stage, and sign-off's ``clocks`` check passes the port registers' skew. The spread of single registers is larger, 467 to 580 ps at SS after routing, so the clock report's skew of 167 ps misses 80 ps.
 
-DR11 is not met. With the feed points of the worst bump offset, sign-off ``ir`` reads 8.9% on VDD and 7.3% on VSS against 3%, above the review's estimate of 4 to 7%. The grid has not yet been sized for this offset. Twice as wide M9 straps took the drop only to 7.6% and 6.5% (``runs/ir-1.rst``), so the change must go below M9. The split of the drop by layer (``runs/ir-2.rst``) put half of it between the macros' pin bars and M8 and most of the rest in the mesh. A dense grid over each macro and four 2 µm M9 straps under each bump column read 2.20% on VDD and 2.06% on VSS in a trial on the routed database of ``full-4``, and are judged on the next full run.
+On full-4 DR11 was not met. With the feed points of the worst bump offset, sign-off ``ir`` read 8.9% on VDD and 7.3% on VSS against 3%, above the review's estimate of 4 to 7%. The grid had not been sized for this offset. Twice as wide M9 straps took the drop only to 7.6% and 6.5% (``runs/ir-1.rst``), so the change must go below M9. The split of the drop by layer (``runs/ir-2.rst``) put half of it between the macros' pin bars and M8 and most of the rest in the mesh. A dense grid over each macro and four 2 µm M9 straps under each bump column read 2.20% on VDD and 2.06% on VSS in a trial on the routed database of ``full-4``, and were judged on the next full run.
 
 After the redesign, DR9 and DR10 are met on the final database of ``full-6b`` (``runs/full-6.rst``): the clock report reads 324.0 ps of ``clk_core`` insertion and 74.9 ps of skew at SS, 263.3 and 67.0 ps at TT and 233.1 and 64.7 ps at FF. The trunk on M6 and M7 and the two buffer levels below every gate copy (``runs/cts-3.rst``) took the insertion from 580 to 327 ps after detailed routing, and the route ECO's clock balancing, which slows the buffers above the earliest registers by their LVT and RVT twins, took the skew from 89.6 to 74.9 ps. DR11 is met in a trial: the grid built on the routed database of ``full-4`` reads 2.20% on VDD and 2.06% on VSS (``runs/ir-2.rst``).
+
+The release build ``full-6d`` (``runs/full-6.rst``) routes the block again in its route ECO, after the clock balancing and the repair, and passed the whole sign-off run. On its final database the clock report reads 328.2 ps of ``clk_core`` insertion and 78.8 ps of skew at SS, 264.7 and 68.2 ps at TT and 233.7 and 65.1 ps at FF, so DR9 and DR10 are met there too, with the skew 1.2 ps inside its limit. DR11 is met at sign-off: ``ir`` reads 2.23% on VDD and 2.04% on VSS, and a copy mirrored about x reads 2.09% and 2.13%.

@@ -3,7 +3,7 @@ auckland-tic integration
 
 The chip places four copies of ``auckland_tic``, one for each input, as strips that abut north to south. Every copy is built from one set of views. The block is 413.964 µm wide and 105.030 µm tall (``full-4``), its signal pins are on the west and east edges, and its supply is reached on M9. The converter back-end abuts the west edge and the acquisition block the east edge.
 
-Every figure below names the run that made it. Run ``full-4`` is the first full build through sign-off and ``full-6b`` the last (``runs/full-6.rst``). ``views-1`` is the views build and its check on the final database of ``full-4`` and ``views-2`` the same on ``full-6b`` (``runs/views-1.rst``). Figures that name ``full-4`` or ``views-1`` are still those of the first build.
+Every figure below names the run that made it. Run ``full-4`` is the first full build through sign-off and ``full-6d`` the release build, which passed sign-off (``runs/full-6.rst``). ``views-1`` is the views build and its check on the final database of ``full-4`` and ``views-3`` the same on ``full-6d`` (``runs/views-1.rst``). Figures that name ``full-4`` or ``views-1`` are still those of the first build.
 
 Placement and orientation
 -------------------------
@@ -54,24 +54,24 @@ Each clock enters at one pin, and its tree inside the block starts there. The ch
    * - ``clk_core``
      - west, M6, y = 52.560 µm
      - 1.0 ns
-     - 262.3 ps
-     - 215.8 ps
-     - 192.0 ps
-     - ``views-2``
+     - 263.3 ps
+     - 216.7 ps
+     - 192.9 ps
+     - ``views-3``
    * - ``clk_adc``
      - west, M4, y = 53.388 µm
      - 1.0 ns
-     - 85.7 ps
+     - 85.6 ps
      - 66.2 ps
      - 55.6 ps
-     - ``views-2``
+     - ``views-3``
    * - ``pclk``
      - east, M4, y = 44.748 µm
      - 10 ns
-     - 125.2 ps
-     - 109.1 ps
-     - 102.4 ps
-     - ``views-2``
+     - 125.0 ps
+     - 109.0 ps
+     - 102.3 ps
+     - ``views-3``
 
 Sign-off drives the pin through a ``BUFx4_ASAP7_75t_R`` and reads 510.3 ps for ``clk_core`` at SS (``full-4``). The models also give each clock pin the earliest and latest arrival over every sink, macros included, as ``min_clock_tree_path`` and ``max_clock_tree_path``, for a tree builder that reads them:
 
@@ -99,7 +99,7 @@ Sign-off drives the pin through a ``BUFx4_ASAP7_75t_R`` and reads 510.3 ps for `
      - 122.5 to 177.0 ps
      - ``views-1``
 
-With the port driver and OCV, the clock report on the final database of ``full-6b`` reads the latest ``clk_core`` register at 324.0 ps at SS, 263.3 ps at TT and 233.1 ps at FF, within the specification's 350 ps. The earliest-to-latest table above is that of ``full-4``. ``clk_adc`` is mesochronous with ``clk_core`` and ``pclk`` is asynchronous, and every crossing between them is inside the block.
+With the port driver and OCV, the clock report on the final database of ``full-6d`` reads the latest ``clk_core`` register at 328.2 ps at SS, 264.7 ps at TT and 233.7 ps at FF, within the specification's 350 ps. The earliest-to-latest table above is that of ``full-4``. ``clk_adc`` is mesochronous with ``clk_core`` and ``pclk`` is asynchronous, and every crossing between them is inside the block.
 
 Port budgets
 ------------

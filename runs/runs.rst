@@ -314,3 +314,47 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      -
      -
      - ``views-1.rst``
+   * - full-6c
+     - full-6 with the route ECO of commit d815769 (port buffers, repair_design, delay buffers, the router's own number of rounds)
+     - GDS
+     - +5.7 in the route ECO
+     -
+     - +5.0 in the route ECO
+     - 0
+     - 273 after the route ECO
+     -
+     -
+     - ``full-6.rst``
+   * - full-6d
+     - full-6 with the route ECO of commit 9eda3ef (the block routed again from its guides), whole sign-off run at commit ce80afd
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +5.3 at sign-off
+     -
+     - +6.6 at sign-off
+     - 0
+     - 0 after the route ECO
+     - 134,255 placed
+     - 18,628
+     - ``full-6.rst``
+   * - views-3
+     - the final database of full-6d, views of commit ce80afd
+     - hand-off views and their check
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``views-1.rst``
+   * - release-1.0
+     - commit ce80afd (tag ``v1.0``), the build of full-6d
+     - ``signoff run --release``: SIGNOFF PASS
+     - +5.3 at sign-off
+     -
+     - +6.6 at sign-off
+     - 0
+     - 0
+     - 134,255 placed
+     - 18,628
+     - ``release-1.0.rst``

@@ -179,3 +179,22 @@ Views of full-6b (views-2)
    views_check: all passed
 
 These views come from a database that sign-off failed (``runs/full-6.rst``): the open trunk net ``clk_core_tap1s`` has a partial extraction, so the SPEF and the timing of the registers below it rest on the part of the net that was extracted.
+
+Views of full-6d (views-3)
+--------------------------
+
+``make views-check`` (``-o finish``, two threads) built the views from the final database of ``full-6d``, the release build, at commit ce80afd and checked them. It ran beside the whole sign-off run and took 27 minutes. The views are the merged GDS, the abstract, the Liberty models at SS, TT and FF (each with its early copy), the netlist, the SPEF at each corner, the SDC of ``func`` and ``shift`` and the pin order. Every port figure of the models agrees with the netlist and its SPEF within 0.16 ps, in both modes at SS, TT and FF, against the 2 ps tolerance, and the abstract and the pin order match the database:
+
+.. code-block:: text
+
+   views: clk_core mean register arrival at SS 263.3 ps
+   views: clk_core mean register arrival at TT 216.7 ps
+   views: clk_core mean register arrival at FF 192.9 ps
+   views_check: abstract has 169 pins as the database has them
+   views_check: pin order lists 167 pins as the database has them
+   views_check: func  SS late   75 ports, largest difference -0.16 ps at scan_out[1] (model 4960.0, netlist 4960.2)
+   views_check: func  SS hold   89 ports, largest difference -0.00 ps at apb_pwdata[2] (model 213.6, netlist 213.6)
+   views_check: shift FF hold   89 ports, largest difference +0.00 ps at scan_in[10] (model 69.9, netlist 69.9)
+   views_check: all passed
+
+The routing of full-6d has no open net, so unlike views-2 every register's timing rests on a complete extraction. The mean ``clk_core`` arrival is 1.0 ps later at SS than in views-2, which the integration notes take up.

@@ -2,60 +2,65 @@
 
 auckland-tic is the time-interleaved ADC correction block of a four-channel oscilloscope acquisition chip, one copy per input. Two 10-bit sub-converters sample at 1 GS/s each, interleaved. The block removes their offsets, equalizes the 2 GS/s stream with a symmetric FIR, corrects the odd sub-converter's frequency response against the even one through a 256-point forward and a folded 128-point inverse transform, and returns two corrected 12-bit samples per 1.0 GHz core cycle. It is one flat level, `auckland_tic`, in ASAP7 with 19 SRAM macros, built with OpenROAD-flow-scripts and the hooks in `flow/`.
 
-![the final placement of full-6b: macros in blue along the north and south edges, each unit's cells in its colour (intake orange, equalizer yellow, forward transform green, correction blue, inverse transform violet, output assembly and registers pink), the regional gates and their copies in red, and the clock trunk in yellow from the clk_core pin at the west edge](runs/block.png)
+![the final database of full-6d: macros in blue along the north and south edges, each unit's cells in its colour (intake orange, equalizer yellow, forward transform green, correction blue, inverse transform violet, output assembly and registers pink), the regional gates and their copies in red, and the clock trunk in yellow from the clk_core pin at the west edge](runs/block.png)
 
 ## Targets and results
 
-Each figure names the run that made it, and `runs/runs.rst` gives each run's commit. full-6 is the build of commit eae3e4a (RTL with the STATUS handshake, the clock structure of `runs/cts-3.rst`, the grid of `runs/ir-2.rst`), and full-6b is the same build with the route ECO's clock balancing of commit b236c4b (`runs/full-6.rst`). full-6b went through the whole `signoff` run at commit bbf3cde. full-4 is the first full pass (RTL of commit 6aeef79, flow of commit 9d1bc65, `runs/full-4.rst`).
+Each figure names the run that made it, and `runs/runs.rst` gives each run's commit. full-6 is the build of commit eae3e4a (RTL with the STATUS handshake, the clock structure of `runs/cts-3.rst`, the grid of `runs/ir-2.rst`) through detailed routing. full-6d is the same routed database with the route ECO of commit 9eda3ef, which balances the clock, repairs the ports, slew and hold, and routes the block again from its guides (`runs/full-6.rst`). full-4 is the first full pass (`runs/full-4.rst`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained throughput | at least 2.0 samples per cycle | 2.0 | bench `workload`, CI at commit 9aa2853 |
-| Latency, port to port | at most 520 cycles | 404 | every bench run, CI at commit 9aa2853 |
-| Latency across reset, restart and set switch | equal | equal, spread 0 | every bench run |
+| Sustained throughput | at least 2.0 samples per cycle | 2.0 | full-6d sign-off, bench `workload` |
+| Latency, port to port | at most 520 cycles | 404 | full-6d sign-off, every bench run |
+| Latency across reset, restart and set switch | equal | equal, spread 0 | full-6d sign-off |
 | Image spur after correction | | -87.4 dBc, from -38.8 dBc | model, workload case |
-| Cells | about 125,000 after synthesis at `EQ_TAPS` 7 (planned 50,000), at most 150,000 | 126,890 after synthesis | full-6 |
-| Insertion delay, `clk_core` | at most 350 ps | 324.0 ps at SS, 263.3 at TT, 233.1 at FF (latest sink), from 579.8 ps at SS (full-4) | full-6b, clock report on the final database |
-| Skew, `clk_core` | at most 80 ps | 74.9 ps at SS, 67.0 at TT, 64.7 at FF (latest late arrival less earliest early one), from 166.9 ps at SS (full-4); 89.6 ps at SS before the route ECO's clock balancing | full-6b, clock report on the final database; full-6 |
-| Insertion delay and skew, `clk_adc` | at most 350 and 80 ps | 135.5 and 30.5 ps at SS | full-6b, clock report |
-| `run` enable into every gate copy | one cycle | worst setup slack +336.7 ps at SS | full-6b, clock report |
-| `clk_core` flops behind a regional gate | at least 90% | 95.6% (13,990 of 14,635) | full-6b, clock report |
-| SLVT share of cells | at most 32% | 13.2% | full-6b, clock report |
-| Utilization | 53% at the start | 52.5% at the floorplan, 58.2% routed | full-6 floorplan check, full-6b clock report |
-| Outline | 413.964 by 105.030 µm, at most 43,478.7 µm² | 43,478.6 µm² | full-6 |
-| Static IR drop, worst bump offset | at most 3% per rail, 2.5% for the block | VDD 2.23%, VSS 2.04%, from 8.93% and 7.28% (full-4); a copy mirrored about x 2.09% and 2.13% | full-6b, sign-off `ir`; `make ir-mirrored` on full-6b |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | mutants-2; sign-off `mutants` passes on full-6b |
-| Coverage of lines and branches | 90% | 91.9% and 91.8% | mutants-2, sign-off `coverage` |
-| Setup slack, `func` and `shift` | 0 ps | +5.7 ps (worst over SS, TT and FF) | full-6b, sign-off `slack` |
-| Hold slack at FF | 0 ps | -4.5 ps at 3 endpoints (open) | full-6b, sign-off `slack` |
-| Power, workload | | 132.1 mW | full-6b, sign-off `power` |
-| DRC | no class beyond a stock block's | passes | full-6b, sign-off `drc` |
-| LVS and routing | clean | one open net, `clk_core_tap1s`, and 2 minimum-area markers on it (open) | full-6b, sign-off `lvs` and `routing` |
-| Scan chains | every chain shifts | 16 chains, all pass | full-6b, `make scan-flush` |
+| Cells | about 125,000 after synthesis at `EQ_TAPS` 7 (planned 50,000), at most 150,000 | 126,890 after synthesis, 134,255 routed | full-6 synthesis, full-6d clock report |
+| Insertion delay, `clk_core` | at most 350 ps | 328.2 ps at SS, 264.7 at TT, 233.7 at FF (latest sink), from 579.8 ps at SS (full-4) | full-6d, clock report on the final database |
+| Skew, `clk_core` | at most 80 ps | 78.8 ps at SS, 68.2 at TT, 65.1 at FF (latest late arrival less earliest early one), from 166.9 ps at SS (full-4) | full-6d, clock report |
+| Insertion delay and skew, `clk_adc` | at most 350 and 80 ps | 135.6 and 30.4 ps at SS | full-6d, clock report |
+| `run` enable into every gate copy | one cycle | worst setup slack +339.6 ps at SS | full-6d, clock report |
+| `clk_core` flops behind a regional gate | at least 90% | 95.6% (13,990 of 14,635) | full-6d, clock report |
+| SLVT share of cells | at most 32% | 13.2% | full-6d, clock report |
+| Utilization | 53% at the start | 52.5% at the floorplan, 58.3% routed | full-6 floorplan check, full-6d clock report |
+| Outline | 413.964 by 105.030 µm, at most 43,478.7 µm² | 43,478.6 µm² | full-6d sign-off `goals` |
+| Static IR drop, worst bump offset | at most 3% per rail, 2.5% for the block | VDD 2.23%, VSS 2.04%, from 8.93% and 7.28% (full-4); a copy mirrored about x 2.09% and 2.13% | full-6d sign-off `ir`, `make ir-mirrored` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | full-6d sign-off `mutants` |
+| Coverage of lines and branches | 90% | 92.1% and 92.0% | full-6d sign-off `coverage` |
+| Setup slack, `func` and `shift` | 0 ps | +5.3 ps (worst over SS, TT and FF) | full-6d sign-off `slack` |
+| Hold slack, `func` and `shift` | 0 ps | +6.6 ps (worst over SS, TT and FF) | full-6d sign-off `slack` |
+| Power, workload | | 132.2 mW at TT | full-6d sign-off `power` |
+| DRC | no class beyond a stock block's | passes | full-6d sign-off `drc` |
+| LVS and routing | clean | 0 opens of 135,473 nets, 0 rule markers | full-6d sign-off `lvs` and `routing` |
+| Scan chains | every chain shifts | 16 chains, all pass | full-6d, `make scan-flush` |
+| Hand-off views | model within tolerance of the netlist with its SPEF | within 0.16 ps at SS, TT and FF in both modes, against 2 ps; abstract and pin order as the database | views-3, `make views-check` |
+
+## Release 1.0
+
+Release 1.0 is commit ce80afd, tagged `v1.0`. Its build, full-6d, passed the whole `signoff` run at that commit with SIGNOFF PASS (28 checks passed, 6 not applicable), with `signoff/pending` empty. The four-state reset simulation, the scan flush, the clock report and the views check passed on the same build. `signoff run --release` on the same build and commit also passed (29 checks passed, 5 not applicable). The runs and the views are recorded in `runs/full-6.rst`, `runs/views-1.rst` and `runs/release-1.0.rst`, and `runs/signoff.csv` holds the whole run's figures.
 
 ## RTL freeze
 
 The RTL is frozen at commit 6aeef79, whose `rtl/` the whole run of full-4 read. The outline measured on that run is 413.964 µm by 105.030 µm, a die area of 43,478.6 µm², with a core of 411.804 µm by 102.870 µm (42,362.3 µm²). A later RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`.
 
-One change has been made since, for a review finding on the STATUS crossing: ACTIVE_SET and LOADED now cross to `pclk` as one word held by a handshake (run rtl-1, commit 222a5b7). The bench, the reset simulation and a directed STATUS test pass on it, and full-6 and full-6b are built from it.
+One change has been made since, for a review finding on the STATUS crossing: ACTIVE_SET and LOADED now cross to `pclk` as one word held by a handshake (run rtl-1, commit 222a5b7). The bench, the reset simulation and a directed STATUS test pass on it, and full-6 and full-6d are built from it.
 
 ## Status
 
-The design is not signed off. The whole `signoff` run on full-6b (commit bbf3cde, the build of `runs/full-6.rst`) fails on items that follow from its route ECO: the ECO's detailed routing ended its ten iterations with 192 violations after three `DRT-1231` retries, and these left the trunk net `clk_core_tap1s` open (`lvs`, `parasitics`), two pins over the slew limit and one scan input unbuffered (`electrical`), and three hold endpoints at FF 4.5 ps short (`slack`). Each stands in `signoff/pending` with its figure. On the same run the clock targets, the drop, DRC, equivalence, the RTL match, crossings, gate-level simulation, power, mutants and coverage pass.
+The design is signed off at release 1.0, and `signoff/pending` has no rows. The limits of what was checked are those that the sign-off run printed as notes, and they stand as open points for the chip team:
+- The SRAM macros have typical-only timing views, so the slack of paths through them, their power and the drop are estimates.
+- The DRC deck ran on 93 of the die's 462 windows, drawn by the run; `--seed` draws others.
+- The clock trunk's non-default rule asks for 0.064 µm spacing, below the LEF's 0.072 µm, and the routing check held those nets to the LEF's spacing (review finding C7 in `doc/design_review.rst`).
+- Four of the 30 mutants and four of the 20 in control logic survive, within their limits. The four drawn over all modules were examined in `runs/mutants-2.rst`: two are proved by SAT to change no output, and two change nothing that the specification defines. The four in control logic (`snap_request`, the intake read's `hold_q` and `read`, and the forward transform's `tag_hold`) have no test aimed at them yet.
+- `clk_core` skew at SS is 1.2 ps inside its limit, so a change to the tree's routing needs the clock report again.
+- The scan stitch connects `scan_in` after the flow has buffered the ports, and the route ECO adds the missing port buffers (`scan_in[15]`, `scan_en`).
 
 Closed:
-- The specification (`doc/spec.rst` with its clocking, insertion budget and power grid, `doc/interface.rst`), the review table (`doc/design_review.rst`, with the review of the clock and grid redesign), the verification plan (`doc/verification.rst`) and the integration notes (`doc/integration.rst`).
+- The specification (`doc/spec.rst` with its clocking, insertion budget and power grid, `doc/interface.rst`), the review table (`doc/design_review.rst`), the verification plan (`doc/verification.rst`) and the integration notes (`doc/integration.rst`).
 - The bit-accurate model (`model/`) and its test cases (`tests/cases/`).
-- The RTL of every unit with all 19 macros, and the self-checking bench with its stop checks; 26 of 30 mutants are caught (`runs/mutants-2.rst`).
-- The STATUS crossing, whose set can no longer read as a mix of two sets (`runs/rtl-1.rst`, `make status-read`).
-- `clk_core` insertion and skew at SS, TT and FF (DR9, DR10): 324.0 ps and 74.9 ps at SS on full-6b's final database, with the trunk on M6 and M7, two buffer levels below every gate copy (`runs/cts-3.rst`) and the route ECO's clock balancing (`runs/full-6.rst`).
-- The static drop at the worst bump offset (DR11): 2.23% on VDD and 2.04% on VSS on full-6b, and 2.09% and 2.13% for a copy mirrored about x (`runs/ir-2.rst`).
-- The pclk tree (no far leaf), the APB port buffers at their pins and the buffered scan outputs.
-- Scan flush through all 16 chains and the four-state reset simulation, on full-6b.
-
-Open:
-- The route ECO's routing (above). Its detailed routing must reach the later tile strategies that the main routing needs (more than ten iterations), and the pins without access point must be kept clear of the ECO's new cells.
-- Release 1.0 waits for a whole run that passes.
+- The RTL of every unit with all 19 macros, and the self-checking bench with its stop checks.
+- The STATUS crossing (`runs/rtl-1.rst`, `make status-read`).
+- `clk_core` insertion and skew at SS, TT and FF (DR9, DR10), the static drop (DR11), the pclk tree, the port buffers and the route ECO (`runs/cts-3.rst`, `runs/ir-2.rst`, `runs/full-6.rst`).
+- The hand-off views and their check (`make views`, `make views-check`, `runs/views-1.rst`).
 
 ## Use
 
