@@ -148,13 +148,13 @@ Some mutants change nothing that a port or register can show, and they remain as
      - The reset value only decides which frame's words of the even delay take the equalizer's output between core reset and the first even frame start (frame 0, or frame 2 with the mutant). Until the first frame reaches the output, ``out_d0`` reads the words of frames 3 and 0, which hold the equalizer's output of an idle intake or older contents. Once the stream runs, each frame writes its own words before they are read. In every run the mutant changes ``out_d0`` alone, with ``out_vld`` low, before the first pair of the stream reaches the output (in ``workload`` up to 26,068.5 ns, against the first valid pair at 26,571.7 ns), and nothing after it, also across the two core resets in mid-traffic of ``reset_core``. The specification gives ``out_d0`` no value there.
    * - valid bit of the intake tag held at 1 (``tic_intake_scale``)
      - Only the equalizer reads the bit, and it takes it only with ``seen_sof`` set and ``restart`` low. The intake clears the bit only for its first frame after a start, and it pulses ``restart`` at that start, two cycles before the frame start reaches the equalizer. The pulse clears ``seen_sof``. If the regions are stopped when the pulse comes, the equalizer cannot take the frame start before ``run`` rises, and the restart at the regions' first edge clears ``seen_sof`` in the same way. In the nine runs from each of three random starts the probes saw 30 such frame starts at the equalizer (17 of them in ``fifo``), none with ``seen_sof`` set and ``restart`` low, and every output of every run is the same with the mutant.
-   * - ``snap`` region enable held at 1 (``tic_clock_ctrl``)
-     - The snapshot unit takes no action while idle, so the extra edges change no state that is later used.
-   * - release of the intake pointer hold one cycle early (``tic_intake_read``)
-     - The stream after a FIFO error starts one pair earlier at the same latency. Which pair starts it depends on the hold handshake and is not fixed by the specification.
-   * - read during a late phase decision (``tic_intake_read``)
-     - The extra read happens in the cycle in which the stream stops and both pointers are then held at zero. Only ``out_d1`` in invalid frames changes.
-   * - restart clearing the held tag of forward stage 7 (``tic_fft_stage``)
-     - With a delay of one cycle the held tag is taken in the cycle after it is loaded, and a ``restart`` in that cycle already clears the tag where it is taken.
+   * - ``snap`` region enable held at 1 (``tic_clock_ctrl``, control 96)
+     - While the gate would be closed, no capture, memory command or handshake is in progress, so the unit is idle with both requests low. An extra edge then only reloads its input registers (raw samples, ``sof`` and the access word), and the first edge of a request loads them again before they are used. With the gate held open the unit takes each request one ``clk_core`` edge earlier. The host sees a command's progress only through the synchronizers into ``pclk``, and a capture starts a frame earlier only if an intake frame start falls in that one cycle. The specification fixes neither timing to the cycle. Every output of every run is the same with the mutant.
+   * - release of the intake pointer hold one cycle early (``tic_intake_read``, control 101)
+     - The mutant drops the hold in the cycle in which the read pointer is cleared, so the stream after a FIFO error starts one cycle earlier. In ``fifo`` this happens after the overflow and after the underflow of the drift. ``out_d0`` follows the stream again at 35,559.8 ns instead of 35,560.8 ns, at the same latency of 404 cycles, and the run has 4,034 valid pairs instead of 4,032. No other run differs. The specification starts the stream again after the hold handshake, which no port shows, and gives no time or first pair for the restart.
+   * - read during a late phase decision (``tic_intake_read``, control 102)
+     - A late decision comes only when the phase detector decides after the stream has started, which happens in ``fifo`` at the jittering phase, where ``apb_presetn`` is released after ``rst_adc_n``. The stream stops in that cycle in either design and both pointers are then held at zero, so the extra read changes only the words that the intake passes on while it is stopped. With the mutant ``out_d1`` differs from 30,222.7 to 30,380.7 ns, always with ``out_vld`` low, and nothing else differs in any run. Those pairs are history in the first transform frame after the next start, which the specification leaves undefined.
+   * - restart clearing the held tag of forward stage 7 (``tic_fft_stage``, control 108)
+     - With a delay of one cycle the stage takes the held tag into its pipe at the edge after the one at which it loaded it, and a ``restart`` at that edge already clears the valid bit on the way into the pipe. The mutant changes ``out_tag`` only in cycles without ``out_sof``, and stage 8 takes the tag only with ``sof``. A Yosys proof of stage 7 against the mutated stage (a scratch miter in the build folder), 300 cycles from reset with ``in_sof`` one cycle after ``in_sof_next`` as stage 6 delivers them, finds no cycle in which ``out_sof`` or ``out_sof_next`` differs, or ``out_tag`` differs with ``out_sof`` high. Every control state of the stage is reached within about 130 cycles of reset, so the bound covers them all. The same proof finds a difference when the pipe keeps the valid bit at a ``restart``. Every output of every run is the same with the mutant.
 
-The mutation check's own proofs did not decide the first four within their time, so they count as survivors although the proofs above show that the first two change no output at all. The last four are control-logic mutants.
+The mutation check's own proofs did not decide the first four within their time, so they count as survivors although the proofs above show that the first two change no output at all. The last four are control-logic mutants. Their traces were compared with ``MUTANTS="96 101 102 108" tests/mutants/evidence.sh`` on the mutated design of ``build/signoff/function``. None of them changes an output that the specification defines, so the testbench has no check for them, and the control-logic figure stays at 16 of 20.
