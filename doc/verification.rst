@@ -155,6 +155,6 @@ Some mutants change nothing that a port or register can show, and they remain as
    * - read during a late phase decision (``tic_intake_read``, control 102)
      - A late decision comes only when the phase detector decides after the stream has started, which happens in ``fifo`` at the jittering phase, where ``apb_presetn`` is released after ``rst_adc_n``. The stream stops in that cycle in either design and both pointers are then held at zero, so the extra read changes only the words that the intake passes on while it is stopped. With the mutant ``out_d1`` differs from 30,222.7 to 30,380.7 ns, always with ``out_vld`` low, and nothing else differs in any run. Those pairs are history in the first transform frame after the next start, which the specification leaves undefined.
    * - restart clearing the held tag of forward stage 7 (``tic_fft_stage``, control 108)
-     - With a delay of one cycle the stage takes the held tag into its pipe at the edge after the one at which it loaded it, and a ``restart`` at that edge already clears the valid bit on the way into the pipe. The mutant changes ``out_tag`` only in cycles without ``out_sof``, and stage 8 takes the tag only with ``sof``. A Yosys proof of stage 7 against the mutated stage (a scratch miter in the build folder), 300 cycles from reset with ``in_sof`` one cycle after ``in_sof_next`` as stage 6 delivers them, finds no cycle in which ``out_sof`` or ``out_sof_next`` differs, or ``out_tag`` differs with ``out_sof`` high. Every control state of the stage is reached within about 130 cycles of reset, so the bound covers them all. The same proof finds a difference when the pipe keeps the valid bit at a ``restart``. Every output of every run is the same with the mutant.
+     - With a delay of one cycle the stage takes the held tag into its pipe at the edge after the one at which it loaded it, and a ``restart`` at that edge already clears the valid bit on the way into the pipe. The mutant changes ``out_tag`` only in cycles without ``out_sof``, and stage 8 takes the tag only with ``sof``. A Yosys proof of stage 7 against the mutated stage (``tests/mutants/fft_stage7_tag.ys``), 300 cycles from reset with ``in_sof`` one cycle after ``in_sof_next`` as stage 6 delivers them, finds no cycle in which ``out_sof`` or ``out_sof_next`` differs, or ``out_tag`` differs with ``out_sof`` high. Every control state of the stage is reached within about 130 cycles of reset, so the bound covers them all. The same proof finds a difference when the pipe keeps the valid bit at a ``restart``. Every output of every run is the same with the mutant.
 
 The mutation check's own proofs did not decide the first four within their time, so they count as survivors although the proofs above show that the first two change no output at all. The last four are control-logic mutants. Their traces were compared with ``MUTANTS="96 101 102 108" tests/mutants/evidence.sh`` on the mutated design of ``build/signoff/function``. None of them changes an output that the specification defines, so the testbench has no check for them, and the control-logic figure stays at 16 of 20.

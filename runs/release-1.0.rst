@@ -69,4 +69,4 @@ Views
 What the runs left out
 ----------------------
 
-The run's own notes stand as printed. The SRAM macros have typical-only views, so their paths, their power and the drop are estimates. The DRC deck ran on 93 of the die's 462 windows. The equivalence and RTL checks compared the outputs with ``scan_en`` and ``test_mode`` at 0, leaving the scan outputs to the scan flush. The nets of the clock's non-default rule were held to the LEF's spacing. Four mutants over all modules and four in control logic survive within their limits, and the four in control logic have no test aimed at them.
+The run's own notes stand as printed. The SRAM macros have typical-only views, so their paths, their power and the drop are estimates. The DRC deck ran on 93 of the die's 462 windows. The equivalence and RTL checks compared the outputs with ``scan_en`` and ``test_mode`` at 0, leaving the scan outputs to the scan flush. The nets of the clock's non-default rule were held to the LEF's spacing. Four mutants over all modules and four in control logic survive within their limits. The four in control logic were examined after these runs, with the bench unchanged, and none changes an output that the specification defines (``doc/verification.rst``).

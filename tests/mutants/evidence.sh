@@ -25,6 +25,18 @@ sed "228s/first_low_sum + second_low_sum + 29'sd8192/((first_low_sum + second_lo
 yosys -q -l $work/fold_bit7.log tests/mutants/fold_bit7.ys
 test "$(grep -c 'no model found: SUCCESS' $work/fold_bit7.log)" = 2 && echo "proof: the fold with bit 7 inverted equals the fold"
 
+# control survivor 108: restart no longer clears forward stage 7's held tag
+sed "54s/else if (restart) begin/else if (1'b0) begin/; s/^module tic_fft_stage #/module tic_fft_stage_mutant #/" rtl/tic_fft_stage.v > $work/fft_stage_mutant.v
+grep -q "else if (1'b0) begin" $work/fft_stage_mutant.v
+yosys -q -l $work/fft_stage7_tag.log tests/mutants/fft_stage7_tag.ys
+grep -q "no model found: SUCCESS" $work/fft_stage7_tag.log && echo "proof: stage 7 gives the same sof, and the same tag with sof, for 300 cycles"
+
+# the same proof with the valid bit also kept on the way into the pipe must fail
+sed "72s/{tag_hold\[2\] & ~restart, tag_hold\[1:0\]}/tag_hold/" $work/fft_stage_mutant.v > $work/fft_stage_control.v
+sed "s#build/mutants/fft_stage_mutant.v#$work/fft_stage_control.v#" tests/mutants/fft_stage7_tag.ys > $work/fft_stage_control.ys
+if yosys -q -l $work/fft_stage_control.log $work/fft_stage_control.ys > /dev/null 2>&1; then echo "the stage 7 control proof passed"; exit 1; fi
+grep -q "model found: FAIL" $work/fft_stage_control.log && echo "control: the stage with the valid bit kept differs"
+
 # benches: the bench with an output trace, and the bench with probes inside the RTL
 python3 - tb/auckland_tic_tb.v $work <<'PY'
 import sys

@@ -50,7 +50,7 @@ The design is signed off at release 1.0, and `signoff/pending` has no rows. The 
 - The SRAM macros have typical-only timing views, so the slack of paths through them, their power and the drop are estimates.
 - The DRC deck ran on 93 of the die's 462 windows, drawn by the run; `--seed` draws others.
 - The clock trunk's non-default rule asks for 0.064 µm spacing, below the LEF's 0.072 µm, and the routing check held those nets to the LEF's spacing (review finding C7 in `doc/design_review.rst`).
-- Four of the 30 mutants and four of the 20 in control logic survive, within their limits. The four drawn over all modules were examined in `runs/mutants-2.rst`: two are proved by SAT to change no output, and two change nothing that the specification defines. The four in control logic (`snap_request`, the intake read's `hold_q` and `read`, and the forward transform's `tag_hold`) have no test aimed at them yet.
+- Four of the 30 mutants and four of the 20 in control logic survive, within their limits. The four drawn over all modules were examined in `runs/mutants-2.rst`: two are proved by SAT to change no output, and two change nothing that the specification defines. The four in control logic (`snap_request`, the intake read's `hold_q` and `read`, and the forward transform's `tag_hold`) were examined after the release run by port traces on the mutated design and, for `tag_hold`, a bounded proof (`tests/mutants/evidence.sh`). None changes an output that the specification defines, so the testbench has no check for them (`doc/verification.rst`).
 - `clk_core` skew at SS is 1.2 ps inside its limit, so a change to the tree's routing needs the clock report again.
 - The scan stitch connects `scan_in` after the flow has buffered the ports, and the route ECO adds the missing port buffers (`scan_in[15]`, `scan_en`).
 
