@@ -46,7 +46,7 @@ One change has been made since, for a review finding on the STATUS crossing: ACT
 
 ## Status
 
-The design is signed off at release 1.0, and `signoff/pending` has no rows. The limits of what was checked are those that the sign-off run printed as notes, and they stand as open points for the chip team:
+The design is signed off at release 1.0, and `signoff/pending` has no rows. The figures in this README come from the runs at commit ce80afd. These limits of what was checked, and weaknesses found, stand open for the chip team:
 - The SRAM macros have typical-only timing views, so the slack of paths through them, their power and the drop are estimates.
 - The DRC deck ran on 93 of the die's 462 windows, drawn by the run; `--seed` draws others.
 - The clock trunk's non-default rule asks for 0.064 µm spacing, below the LEF's 0.072 µm, and the routing check held those nets to the LEF's spacing (review finding C7 in `doc/design_review.rst`).
