@@ -12,7 +12,7 @@ A copy is placed as drawn (R0) or mirrored about the x axis (MX, FS in DEF), and
 
 In a mirrored copy every pin keeps its edge and layer, and its position along the edge becomes 105.030 µm less its position in the pin order table, so the order along each edge is reversed. ``clk_core`` then lies at 52.470 µm instead of 52.560 µm (``views-1``).
 
-The pins lie on the block's own tracks, M4 every 0.048 µm from y = 0.012 µm and M6 every 0.064 µm from y = 0.016 µm (``views-1``). The block height is not a whole number of either pitch (2188.125 and 1641.09 pitches), so the y origin of each copy decides whether its pins meet the chip's tracks. With the chip's tracks laid from its own origin at the same pitches and offsets, an R0 copy is on track when its origin is a multiple of 0.192 µm. An MX copy needs an origin 0.018 µm above a multiple of 0.048 µm for its M4 pins and 0.026 µm above a multiple of 0.064 µm for ``clk_core`` on M6, and no origin meets both, so one of them must be reached off track.
+The pins lie on the block's own tracks, M4 every 0.048 µm from y = 0.012 µm and M6 every 0.064 µm from y = 0.016 µm (``views-3``). The block height is not a whole number of either pitch (2188.125 and 1641.09 pitches), so the y origin of each copy decides whether its pins meet the chip's tracks. With the chip's tracks laid from its own origin at the same pitches and offsets, an R0 copy is on track when its origin is a multiple of 0.192 µm. An MX copy needs an origin 0.018 µm above a multiple of 0.048 µm for its M4 pins and 0.026 µm above a multiple of 0.064 µm for ``clk_core`` on M6, and no origin meets both, so one of them must be reached off track.
 
 Supply and bump grid
 --------------------
@@ -73,7 +73,7 @@ Each clock enters at one pin, and its tree inside the block starts there. The ch
      - 102.3 ps
      - ``views-3``
 
-Sign-off drives the pin through a ``BUFx4_ASAP7_75t_R`` and reads 510.3 ps for ``clk_core`` at SS (``full-4``). The models also give each clock pin the earliest and latest arrival over every sink, macros included, as ``min_clock_tree_path`` and ``max_clock_tree_path``, for a tree builder that reads them:
+Sign-off drives each clock pin through a ``BUFx4_ASAP7_75t_R``, whose delay comes on top of these figures. The models also give each clock pin the earliest and latest arrival over every sink, macros included, as ``min_clock_tree_path`` and ``max_clock_tree_path``, for a tree builder that reads them:
 
 .. list-table::
    :header-rows: 1
@@ -84,22 +84,22 @@ Sign-off drives the pin through a ``BUFx4_ASAP7_75t_R`` and reads 510.3 ps for `
      - at FF
      - Run
    * - ``clk_core``
-     - 412.2 to 528.4 ps
-     - 334.2 to 433.5 ps
-     - 291.8 to 383.1 ps
-     - ``views-1``
+     - 241.0 to 289.7 ps
+     - 193.4 to 237.9 ps
+     - 168.0 to 212.6 ps
+     - ``views-3``
    * - ``clk_adc``
-     - 83.7 to 93.2 ps
-     - 64.8 to 71.7 ps
-     - 54.4 to 60.0 ps
-     - ``views-1``
+     - 79.7 to 97.8 ps
+     - 61.3 to 75.7 ps
+     - 51.2 to 63.7 ps
+     - ``views-3``
    * - ``pclk``
-     - 161.3 to 223.5 ps
-     - 136.4 to 193.5 ps
-     - 122.5 to 177.0 ps
-     - ``views-1``
+     - 54.6 to 133.7 ps
+     - 43.3 to 116.4 ps
+     - 37.6 to 109.3 ps
+     - ``views-3``
 
-With the port driver and OCV, the clock report on the final database of ``full-6d`` reads the latest ``clk_core`` register at 328.2 ps at SS, 264.7 ps at TT and 233.7 ps at FF, within the specification's 350 ps. The earliest-to-latest table above is that of ``full-4``. ``clk_adc`` is mesochronous with ``clk_core`` and ``pclk`` is asynchronous, and every crossing between them is inside the block.
+With the port driver and OCV, the clock report on the final database of ``full-6d`` reads the latest ``clk_core`` register at 328.2 ps at SS, 264.7 ps at TT and 233.7 ps at FF, within the specification's 350 ps. ``clk_adc`` is mesochronous with ``clk_core`` and ``pclk`` is asynchronous, and every crossing between them is inside the block.
 
 Port budgets
 ------------
@@ -182,7 +182,7 @@ In the models each reset pin has a setup arc to each clock whose synchronizer it
 Scan
 ----
 
-The block holds 16 chains of ASAP7 scan flops, 15,271 flops in all (``full-4``). Each chain lies in one clock domain, and the scan flops' inverting output makes some chains invert end to end.
+The block holds 16 chains of ASAP7 scan flops, 15,276 flops in all (``full-6d``, ``make scan-flush``). Each chain lies in one clock domain, and the scan flops' inverting output makes some chains invert end to end.
 
 .. list-table::
    :header-rows: 1
@@ -191,21 +191,21 @@ The block holds 16 chains of ASAP7 scan flops, 15,271 flops in all (``full-4``).
      - Clock
      - Length
      - Inverting
-   * - 0, 2, 5, 8, 11
-     - ``clk_core``
-     - 1,041
-     - yes
-   * - 1, 3, 4, 6, 7, 9, 10, 12, 13
+   * - 0, 2, 4, 7, 9, 11
      - ``clk_core``
      - 1,042
      - no
+   * - 1, 3, 5, 6, 8, 10, 12, 13
+     - ``clk_core``
+     - 1,043
+     - yes
    * - 14
      - ``clk_adc``
      - 365
      - yes
    * - 15
      - ``pclk``
-     - 323
+     - 315
      - yes
 
 The chains shift with ``scan_en`` and ``test_mode`` held at 1 and all three clocks at 100 MHz. ``scan_en`` selects each flop's scan input and opens every clock gate, and ``test_mode`` holds the reset synchronizers released. In functional operation both must be 0. Each ``scan_out`` is gated by ``scan_en`` in the final netlist and reads 0 while ``scan_en`` is 0 (``full-4``). Every chain of ``full-4`` shifted its pattern through the final netlist.
@@ -239,6 +239,6 @@ Views
 
 The models are written from the functional constraints with ``scan_en`` and ``test_mode`` free, so one model serves both modes and the mode's case analysis goes on the instance's pins. They carry no driver, no port load and no derate. The block was signed off with 5% early and late derates on cells and nets and 10% on the macros, so the chip's own derates must cover the block's arcs. No port path passes through a macro, so the models do not rest on the macros' typical-only views. ``VDD`` and ``VSS`` appear in the models as plain input pins and are left unconnected in a netlist.
 
-Each input arc is a single value for an ideal edge at the pin. With the specified ``BUFx4_ASAP7_75t_R`` on every data input, the netlist's setup slack at SS is about 10 ps worse than the model's on the converter, ``run`` and scan inputs and within -19 to +13 ps of it on the APB inputs, whose buffers stand far from their pins, and hold moves the other way by up to 20 ps (``views-1``). The chip must leave that margin at the block's inputs until the models follow the edge rate.
+Each input arc is a single value for an ideal edge at the pin. With the specified ``BUFx4_ASAP7_75t_R`` on every data input, the netlist's setup slack at SS was about 10 ps worse than the model's on the converter, ``run`` and scan inputs and within -19 to +13 ps of it on the APB inputs, whose buffers then stood far from their pins, and hold moved the other way by up to 20 ps (``views-1``). This comparison was not repeated on ``views-3``. The chip must leave that margin at the block's inputs until the models follow the edge rate.
 
 ``make views-check`` times every port path of both modes through each corner's models and through the netlist with its SPEF, and compares the abstract's pins and the pin order with the database. It fails on any port figure more than 2 ps apart, and in ``views-1`` every figure agreed within 0.35 ps. ``signoff`` does not judge a block's Liberty against its layout, so this check is the only one of the models.
