@@ -34,6 +34,8 @@ The chip's bump grid is assumed to have a pitch of 50 µm for each rail with 16 
      - 47 and 97 µm
      - 480
 
+At these feed points sign-off ``ir`` reads 2.23% (15.6 mV) on ``VDD`` and 2.04% (14.2 mV) on ``VSS`` (``full-6d``). A copy mirrored about x keeps its straps but meets the bump rows mirrored, ``VDD`` at 47.03 and 97.03 µm and ``VSS`` at 8.03 and 58.03 µm of the block, so each rail's far edge moves. ``make ir-mirrored`` feeds that set and reads 2.09% on ``VDD`` and 2.13% on ``VSS`` (``full-6d``). Both copies stay within the block's 2.5%.
+
 The drop check feeds the M9 points ideally, so the chip's pads, package and distribution above the bumps are not counted, and the two levels' drops add. Of the 3% limit the block takes at most 2.5% of the supply on each rail and leaves 0.5% (3.5 mV of the typical 0.7 V) to the chip. At the workload's power the drop at these feed points is an estimate, because it counts each SRAM macro at its stated power (1.0 mW for each 256-word macro and 0.5 mW for each smaller one), and the macros have a typical view only.
 
 Clocks
