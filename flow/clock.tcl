@@ -8,11 +8,17 @@ set tap_x [lmap eighth {1 3 5 7} { expr {$core_x + $core_width * $eighth / 8.0} 
 
 # regional gates
 # each gate stands on the trunk beside its region, at the tap that serves the region
+# a gate that drives only macro clock pins is a memory gate, left to the placer and the tree stage
 set taps {eq 0 snap 0 fft 1 cor 2 ifft 3 out 3}
 set rows {eq -2.16 snap 2.16 fft 0 cor 0 ifft -2.16 out 2.16}
 set placed {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set memory 1
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} { set memory 0 }
+    }
+    if {$memory} continue
     if {![regexp {u_gate_([a-z]+)} [$inst getName] -> region] || ![dict exists $taps $region]} {
         utl::error FLW 930 "clock: [$inst getName] serves no known region"
     }

@@ -20,11 +20,20 @@ read_spef $env(BALANCE_SPEF)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# register clock pins below each leaf buffer of clk_core
+# register clock pins below each leaf buffer of clk_core, and memory clock pins below each memory gate
 set sinks {}
 foreach inst [$block getInsts] {
-    if {![string match *_leaf*_buffer [$inst getName]] || [string match pclk_* [$inst getName]]} continue
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set output "NULL"
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set output [$inst findITerm GCLK]
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} { set output "NULL" }
+        }
+    } elseif {[string match *_leaf*_buffer [$inst getName]] && ![string match pclk_* [$inst getName]]} {
+        set output [$inst findITerm Y]
+    }
+    if {$output eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
         if {[$iterm isInputSignal]} {
             dict lappend sinks [$inst getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         }
@@ -70,6 +79,7 @@ foreach level {head middle leaf head middle leaf} {
     set highest {}
     dict for {leaf lowest} $early {
         set inst [$block findInst $leaf]
+        if {$level ne "leaf" && [string match ICG* [[$inst getMaster] getName]]} continue
         if {$level ne "leaf"} {
             set inst [driver $inst A]
             if {![string match *_middle*_buffer [$inst getName]]} continue

@@ -45,6 +45,7 @@ if {[info exists env(REPORT_SPEF)]} {
 }
 
 # registers and memories clocked by each fast clock, each with its regional gate or none
+# the gate nearest the port is the regional one, since a memory gate stands below it
 proc clock_source {iterm} {
     set net [$iterm getNet]
     set gate ""
@@ -58,7 +59,7 @@ proc clock_source {iterm} {
         }
         if {$driver eq ""} { return [list "" $gate] }
         set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]] && $gate eq ""} { set gate [$inst getName] }
+        if {[string match ICG* [[$inst getMaster] getName]]} { set gate [$inst getName] }
         set next "NULL"
         foreach term [$inst getITerms] {
             if {[$term isInputSignal] && [[$term getMTerm] getName] in {CLK A}} { set next [$term getNet] }
@@ -117,17 +118,44 @@ foreach port {clk_core clk_adc} {
     }
 }
 
-# run enable path into every copy of the regional gates
+# run enable path into every copy of the regional gates, and the enables of the memory gates
 set enable_pins {}
+set memory_enable_pins {}
+set memory_sinks {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} { lappend enable_pins [$inst getName]/ENA }
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set memory [expr {[llength $loads] > 0}]
+    foreach iterm $loads {
+        if {![[[$iterm getInst] getMaster] isBlock]} { set memory 0 }
+    }
+    if {$memory} {
+        lappend memory_enable_pins [$inst getName]/ENA
+        foreach iterm $loads { lappend memory_sinks [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    } else {
+        lappend enable_pins [$inst getName]/ENA
+    }
 }
-set enable_path [find_timing_paths -to [get_pins $enable_pins] -path_delay max -group_path_count 1]
-if {$enable_path eq ""} {
-    fail "no timed path into the [llength $enable_pins] gate enables"
-} else {
-    puts [format "  enable path into %d gates: worst setup slack at %s %.1f ps at %s" [llength $enable_pins] $corner \
-        [get_property $enable_path slack] [get_full_name [get_property $enable_path endpoint]]]
+foreach kind {regional memory} pins [list $enable_pins $memory_enable_pins] {
+    if {![llength $pins]} {
+        if {$kind eq "regional"} { fail "no regional gate found" }
+        continue
+    }
+    set enable_path [find_timing_paths -to [get_pins $pins] -path_delay max -group_path_count 1]
+    if {$enable_path eq ""} {
+        fail "no timed path into the [llength $pins] $kind gate enables"
+    } else {
+        puts [format "  enable path into %d %s gates: worst setup slack at %s %.1f ps at %s" [llength $pins] $kind $corner \
+            [get_property $enable_path slack] [get_full_name [get_property $enable_path endpoint]]]
+    }
+}
+if {[llength $memory_sinks]} {
+    set values [lmap pin $memory_sinks { get_property [get_pins $pin] arrival_max_rise }]
+    puts [format "  clk_core memory pins behind memory gates: %d sinks, insertion %.1f to %.1f ps" [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
 # share of clk_core registers behind a regional gate

@@ -7,14 +7,14 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# clock pins below a net, through the tree's buffers
+# clock pins below a net, through the tree's buffers and the memory gates, which trunk.tcl leaves on the head nets
 proc clock_leaves {net} {
     set leaves {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV|CKINV|HB)} $master] && ![string match ICG* $master]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master] || [memory_gate $inst]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lappend leaves {*}[clock_leaves [$out getNet]]
@@ -31,6 +31,7 @@ proc clock_leaves {net} {
 set heads {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[memory_gate $inst]} continue
     if {[string match ICG* [[$inst getMaster] getName]] || [string match clk_core_*_branch $name]} {
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal]} { dict set heads $name $iterm }

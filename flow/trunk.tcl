@@ -9,7 +9,8 @@ set centre [expr {([$core yMin] + [$core yMax]) / 2.0 / $micron}]
 # wide clock wires
 # non-leaf clock nets route on M6 and M7 (MIN_CLK_ROUTING_LAYER), and the trunk and gate nets there are 0.16 um wide,
 # so their estimate takes the minimum-width M6 resistance scaled to that width and 1.4 times its capacitance
-create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.064}
+# the LEF's spacing table asks 0.072 um beside any wire wider than 0.033 um
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 set_wire_rc -clock -resistance [expr {0.0118619 * 0.032 / 0.16}] -capacitance [expr {0.176146 * 1.4}]
 
 set repeater [$db findMaster BUFx16f_ASAP7_75t_SL]
@@ -82,6 +83,17 @@ proc loads {micron net} {
     return $points
 }
 
+# a memory gate is a clock gate that drives only macro clock pins
+proc memory_gate {inst} {
+    if {![string match ICG* [[$inst getMaster] getName]]} { return 0 }
+    set net [output_net $inst]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} { return 0 }
+    }
+    return 1
+}
+
 # region heads
 # the six regional gates and the two ungated branch buffers of the placement, each split into heads of at most
 # 360 registers and 110 um by location; a copy takes the same clock, enable and test enable, and stands at its registers' centroid
@@ -89,6 +101,7 @@ set head_size 360
 set heads {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[memory_gate $inst]} continue
     if {[string match ICG* $master] || [string match clk_core_*_branch [$inst getName]]} { lappend heads $inst }
 }
 set clock_heads {}
@@ -137,11 +150,20 @@ foreach inst $clock_heads {
 # leaf buffers drive at most 24 registers within 30 um, or one memory clock pin, whose 25 fF load as much as
 # 40 registers, and middle buffers drive at most five leaf buffers within 60 um, so that every head has
 # the same depth and the heads' insertion differs only by their wires
-proc two_levels {block micron master net name} {
+# a memory gate stays on the head net beside the middle buffers and stands at its memory's clock pin, since the
+# gate into one pin takes about as long as a middle buffer and a leaf
+proc two_levels {block micron master gate_master net name} {
     set registers {}
     set groups {}
     foreach point [loads $micron $net] {
-        if {[[[[lindex $point 2] getInst] getMaster] isBlock]} {
+        set inst [[lindex $point 2] getInst]
+        if {[memory_gate $inst]} {
+            set pin [lindex [loads $micron [output_net $inst]] 0]
+            $inst swapMaster $gate_master
+            place $micron $inst [lindex $pin 0] [lindex $pin 1]
+            continue
+        }
+        if {[[$inst getMaster] isBlock]} {
             lappend groups [list $point]
         } else {
             lappend registers $point
@@ -183,7 +205,7 @@ set leaf_count 0
 set strong 0
 foreach inst $clock_heads {
     set net [output_net $inst]
-    incr leaf_count [two_levels $block $micron $tree_buffer $net [$inst getName]]
+    incr leaf_count [two_levels $block $micron $tree_buffer $gate_master $net [$inst getName]]
     set box [$net getTermBBox]
     if {[string match ICG* [[$inst getMaster] getName]] && ([$box dx] + [$box dy]) / double($micron) > 100.0} {
         $inst swapMaster $strong_gate
@@ -270,7 +292,7 @@ foreach iterm $pclk_sinks {
     $iterm disconnect
     $iterm connect $pclk_root
 }
-set pclk_leaves [two_levels $block $micron $tree_buffer $pclk_root pclk]
+set pclk_leaves [two_levels $block $micron $tree_buffer $gate_master $pclk_root pclk]
 utl::info FLW 965 "trunk: pclk has [llength $pclk_sinks] registers on $pclk_leaves leaf buffers"
 
 # the tree builder builds only the converter clock's small tree

@@ -341,6 +341,7 @@ module auckland_tic #(
     tic_correction u_correction (
         .clk          (gclk_cor),
         .rst_n        (correction_rst_n),
+        .test_enable  (scan_en),
         .restart      (restart),
         .fft_lo_re    (fft_lo_re),
         .fft_lo_im    (fft_lo_im),
@@ -395,6 +396,7 @@ module auckland_tic #(
         .clk         (gclk_out),
         .clk_free    (clk_core),
         .rst_n       (output_rst_n),
+        .test_enable (scan_en),
         .restart     (restart),
         .out_enable  (out_enable),
         .ifft_re     (ifft_re),

@@ -1,6 +1,7 @@
 module tic_correction (
     input         clk,
     input         rst_n,
+    input         test_enable,
     input         restart,
     input  [17:0] fft_lo_re,
     input  [17:0] fft_lo_im,
@@ -248,8 +249,18 @@ module tic_correction (
                 ram_address[7*s+:7] <= host_here ? acc_address_q : weight_address;
             end
 
+            // the macro is charged for every clock edge, so its clock runs only where its chip enable does
+            wire set_clock;
+
+            tic_clock_gate u_set_gate (
+                .clk         (clk),
+                .enable      (ram_ce[s]),
+                .test_enable (test_enable),
+                .gclk        (set_clock)
+            );
+
             tic_ram_128x64 u_set (
-                .clk   (clk),
+                .clk   (set_clock),
                 .ce    (ram_ce[s]),
                 .we    (ram_we[s]),
                 .addr  (ram_address[7*s+:7]),

@@ -117,7 +117,8 @@ module tic_dsp_sdf #(
             end
 
             tic_rf_64x64 u_delay (
-                .clk   (clk),
+                .wclk  (clk),
+                .rclk  (clk),
                 .wen   (delay_on),
                 .waddr (write_address),
                 .wdata ({{(64-2*MEM){1'b0}}, store_im, store_re}),

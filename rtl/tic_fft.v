@@ -79,7 +79,8 @@ module tic_fft (
     end
 
     tic_rf_64x64 u_frame_delay (
-        .clk   (clk),
+        .wclk  (clk),
+        .rclk  (clk),
         .wen   (delay_on),
         .waddr (write_address),
         .wdata ({32'd0, new_d1, new_d0}),

@@ -2,6 +2,7 @@ module tic_output (
     input         clk,
     input         clk_free,
     input         rst_n,
+    input         test_enable,
     input         restart,
     input         out_enable,
     input  [23:0] ifft_re,
@@ -119,8 +120,27 @@ module tic_output (
         buffer_raddr <= buffer_raddr_next;
     end
 
+    // each port's clock runs only in the cycles that its enable is high, since the macro is charged for every edge
+    wire buffer_wclk;
+    wire buffer_rclk;
+
+    tic_clock_gate u_buffer_write_gate (
+        .clk         (clk),
+        .enable      (buffer_wen),
+        .test_enable (test_enable),
+        .gclk        (buffer_wclk)
+    );
+
+    tic_clock_gate u_buffer_read_gate (
+        .clk         (clk),
+        .enable      (buffer_ren),
+        .test_enable (test_enable),
+        .gclk        (buffer_rclk)
+    );
+
     tic_rf_64x64 u_buffer (
-        .clk   (clk),
+        .wclk  (buffer_wclk),
+        .rclk  (buffer_rclk),
         .wen   (buffer_wen),
         .waddr (buffer_waddr),
         .wdata ({52'd0, odd_a}),
@@ -189,8 +209,26 @@ module tic_output (
         even_raddr <= even_raddr_next;
     end
 
+    wire even_wclk;
+    wire even_rclk;
+
+    tic_clock_gate u_even_write_gate (
+        .clk         (clk),
+        .enable      (even_wen),
+        .test_enable (test_enable),
+        .gclk        (even_wclk)
+    );
+
+    tic_clock_gate u_even_read_gate (
+        .clk         (clk),
+        .enable      (even_ren),
+        .test_enable (test_enable),
+        .gclk        (even_rclk)
+    );
+
     tic_rf_128x64 u_even_delay (
-        .clk   (clk),
+        .wclk  (even_wclk),
+        .rclk  (even_rclk),
         .wen   (even_wen),
         .waddr (even_waddr),
         .wdata (even_word),

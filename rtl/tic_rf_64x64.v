@@ -1,5 +1,6 @@
 module tic_rf_64x64 (
-    input         clk,
+    input         wclk,
+    input         rclk,
     input         wen,
     input  [5:0]  waddr,
     input  [63:0] wdata,
@@ -9,8 +10,8 @@ module tic_rf_64x64 (
 );
 
     fakeregfile_64x64 u_rf (
-        .rclk      (clk),
-        .wclk      (clk),
+        .rclk      (rclk),
+        .wclk      (wclk),
         .ren_in    (ren),
         .wen_in    (wen),
         .raddr_in  (raddr),
