@@ -358,3 +358,14 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - 134,255 placed
      - 18,628
      - ``release-1.0.rst``
+   * - full-7
+     - memory clock gates (7c7a403)
+     - route ECO, power and clock report at SS only
+     - not signed off
+     -
+     - -22.3 (ECO estimate)
+     -
+     - 0
+     - 133,952 routed
+     - 18,621
+     - ``power-1.rst``

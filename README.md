@@ -28,7 +28,7 @@ Each figure names the run that made it, and `runs/runs.rst` gives each run's com
 | Coverage of lines and branches | 90% | 92.1% and 92.0% | full-6d sign-off `coverage` |
 | Setup slack, `func` and `shift` | 0 ps | +5.3 ps (worst over SS, TT and FF) | full-6d sign-off `slack` |
 | Hold slack, `func` and `shift` | 0 ps | +6.6 ps (worst over SS, TT and FF) | full-6d sign-off `slack` |
-| Power, workload | | 132.2 mW at TT | full-6d sign-off `power` |
+| Power, workload | at most 115 mW (the project's goal for release 1.1) | 132.2 mW at TT in release 1.0; 106.27 mW in full-7 | full-6d sign-off `power`; full-7 `signoff run --only power` |
 | DRC | no class beyond a stock block's | passes | full-6d sign-off `drc` |
 | LVS and routing | clean | 0 opens of 135,473 nets, 0 rule markers | full-6d sign-off `lvs` and `routing` |
 | Scan chains | every chain shifts | 16 chains, all pass | full-6d, `make scan-flush` |
@@ -38,6 +38,12 @@ Each figure names the run that made it, and `runs/runs.rst` gives each run's com
 
 Release 1.0 is commit ce80afd, tagged `v1.0`. Its build, full-6d, passed the whole `signoff` run at that commit with SIGNOFF PASS (28 checks passed, 6 not applicable), with `signoff/pending` empty. The four-state reset simulation, the scan flush, the clock report and the views check passed on the same build. `signoff run --release` on the same build and commit also passed (29 checks passed, 5 not applicable). The runs and the views are recorded in `runs/full-6.rst`, `runs/views-1.rst` and `runs/release-1.0.rst`, and `runs/signoff.csv` holds the whole run's figures.
 
+## Release 1.1, in progress
+
+Release 1.1 lowers the workload power with a clock gate on each coefficient set and on the write and read clocks of the output buffer and the even-sample delay (the specification's clocking and power sections, commit 7c7a403). Its first build, full-7, draws 106.27 mW at TT in the sign-off `power` check, against 132.15 mW for release 1.0 rebuilt, and its clock report at SS passes with 321.9 ps of insertion and 76.6 ps of skew (`runs/power-1.rst`). The whole sign-off run, the team scripts at every corner, the views and the extra DRC draws have not been run on it, so release 1.1 is not signed off and release 1.0 stands as the signed-off build.
+
+Release 1.0 is rebuilt with `git checkout v1.0` (commit ce80afd) and `make signoff` from an empty build folder.
+
 ## RTL freeze
 
 The RTL is frozen at commit 6aeef79, whose `rtl/` the whole run of full-4 read. The outline measured on that run is 413.964 µm by 105.030 µm, a die area of 43,478.6 µm², with a core of 411.804 µm by 102.870 µm (42,362.3 µm²). A later RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`.
@@ -46,10 +52,11 @@ One change has been made since, for a review finding on the STATUS crossing: ACT
 
 ## Status
 
-The design is signed off at release 1.0, and `signoff/pending` has no rows. The figures in this README come from the runs at commit ce80afd. These limits of what was checked, and weaknesses found, stand open for the chip team:
+The design is signed off at release 1.0, and `signoff/pending` has no rows. The figures in this README come from the runs at commit ce80afd, apart from the full-7 figures of release 1.1, which come from commit 7c7a403. These limits of what was checked, and weaknesses found, stand open for the chip team:
 - The SRAM macros have typical-only timing views, so the slack of paths through them, their power and the drop are estimates.
 - The DRC deck ran on 93 of the die's 462 windows, drawn by the run; `--seed` draws others.
-- The clock trunk's non-default rule asks for 0.064 µm spacing, below the LEF's 0.072 µm, and the routing check held those nets to the LEF's spacing (review finding C7 in `doc/design_review.rst`).
+- In release 1.0 the clock trunk's non-default rule asks for 0.064 µm spacing, below the LEF's 0.072 µm, and the routing check held those nets to the LEF's spacing (review finding C7 in `doc/design_review.rst`). From commit 7c7a403 the rule asks for 0.072 µm.
+- Release 1.1 (full-7) is not signed off: the whole run has not read it, the route ECO estimated its worst hold slack at -22.3 ps, and the review of the memory gates and a testbench of their own are not yet done.
 - Four of the 30 mutants and four of the 20 in control logic survive, within their limits. The four drawn over all modules were examined in `runs/mutants-2.rst`: two are proved by SAT to change no output, and two change nothing that the specification defines. The four in control logic (`snap_request`, the intake read's `hold_q` and `read`, and the forward transform's `tag_hold`) were examined after the release run by port traces on the mutated design and, for `tag_hold`, a bounded proof (`tests/mutants/evidence.sh`). None changes an output that the specification defines, so the testbench has no check for them (`doc/verification.rst`).
 - `clk_core` skew at SS is 1.2 ps inside its limit, so a change to the tree's routing needs the clock report again.
 - The scan stitch connects `scan_in` after the flow has buffered the ports, and the route ECO adds the missing port buffers (`scan_in[15]`, `scan_en`).
