@@ -9,7 +9,7 @@ WORK := $(CURDIR)/build/flow
 RESULTS := $(WORK)/results/asap7/auckland_tic/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all test ci cases lint bench function reset-x status-read scan-flush clock-report timing-report picture block-picture layout-picture stamp synth floorplan place cts route finish early check-floorplan views views-check ir-mirrored signoff clean
+.PHONY: all test ci cases lint bench function reset-x memory-gates status-read scan-flush clock-report timing-report picture block-picture layout-picture stamp synth floorplan place cts route finish early check-floorplan views views-check ir-mirrored signoff clean
 
 all: test
 
@@ -39,6 +39,14 @@ reset-x:
 	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 	vvp -n build/reset_x/sim | tee build/reset_x/reset_x.log
 	grep -q '^reset_x: all passed' build/reset_x/reset_x.log
+
+# edges counted on the twelve gated memory clock pins while streaming, in host accesses, set switches, stops, resets and shift
+memory-gates:
+	mkdir -p build/memory_gates
+	iverilog -g2012 -o build/memory_gates/sim -s memory_gates_tb tests/memory_gates_tb.v rtl/*.v tb/macros/*.v \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	vvp -n build/memory_gates/sim | tee build/memory_gates/memory_gates.log
+	grep -q '^memory_gates: all passed' build/memory_gates/memory_gates.log
 
 # status reads across set switches, with each synchronizer's bits skewed as unequal routes would skew them
 status-read:
@@ -129,6 +137,7 @@ include flow/views.mk
 
 ci:
 	$(MAKE) --no-print-directory reset-x
+	$(MAKE) --no-print-directory memory-gates
 	$(MAKE) --no-print-directory function & \
 	function_job=$$!; \
 	$(MAKE) --no-print-directory early check-floorplan; flow_status=$$?; \
@@ -147,7 +156,7 @@ ir-mirrored: finish
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff: finish
 	status=0; \
-	for target in reset-x scan-flush clock-report views-check; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	for target in reset-x memory-gates scan-flush clock-report views-check; do $(MAKE) --no-print-directory $$target || status=1; done; \
 	signoff run $(CONFIG) --out build/signoff/auckland_tic -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 

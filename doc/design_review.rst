@@ -160,7 +160,7 @@ After the first full pass the clock structure (``runs/cts-3.rst``) and the grid 
    * - C7
      - low
      - The wide rule's 0.064 µm spacing is below the LEF's 0.072 µm for wires wider than 0.033 µm.
-     - Not changed in full-6, since the detailed router keeps 0.072 µm anyway and only the global router's count of tracks is low.
+     - Not changed in full-6, since the detailed router keeps 0.072 µm anyway and only the global router's count of tracks is low. From commit 7c7a403 the rule asks for 0.072 µm (G2).
      - sign-off ``routing`` of full-6d, 0 markers, with the rule's nets held to the LEF's spacing (``runs/full-6.rst``)
    * - C8
      - low
@@ -187,6 +187,126 @@ After the first full pass the clock structure (``runs/cts-3.rst``) and the grid 
      - The integration notes described the old grid (1.6 µm M9 every 10 µm, 16 and 32 feed points) and gave no tolerance in x.
      - The notes describe the built grid and its tolerance.
      - ``doc/integration.rst``
+
+Review of release 1.0 for release 1.1
+--------------------------------------
+
+Release 1.0 was read again, with its records, constraints, flow scripts, pictures and the memories' Liberty, and ``make signoff`` was repeated from a clean checkout. The findings below set the scope of release 1.1 beside its power goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious (power)
+     - Every coefficient memory's clock pin draws 1.345 pJ on each rise and fall whatever ``ce_in`` is, so the seven idle sets draw about 19 mW of the block's 132 mW while data streams.
+     - A clock gate on each set and on the write and read clocks of the output buffer and the even-sample delay, in the specification before the RTL (commit 7c7a403).
+     - sign-off ``power`` at most 115 mW on the release 1.1 build; ``make memory-gates``
+   * - G2
+     - low
+     - The trunk's non-default rule asks for 0.064 µm spacing, below the LEF's 0.072 µm for wide wires (C7).
+     - The rule asks for 0.072 µm from commit 7c7a403.
+     - sign-off ``routing`` of the release 1.1 build
+   * - G3
+     - low
+     - ``runs/layout.png`` showed full-4's GDS, two builds before release 1.0.
+     - Drawn again from the release 1.1 GDS, with its build in the caption.
+     - ``make layout-picture``
+   * - G4
+     - low
+     - The DRC deck checks a fifth of the die's windows on each draw.
+     - Four more draws with ``--seed`` on the release 1.1 build.
+     - ``runs/release-1.1.rst``
+
+Review of the memory clock gates
+--------------------------------
+
+The memory clock gates of commit 7c7a403 were reviewed by a reader who had no part in them and was given the requirements, the specification and the RTL and flow changes. The reader worked the cases by reading the RTL cycle by cycle, ran the nine runs of the locked bench under Verilator with a monitor on every gated pin and compared every output and APB read with the parent commit's, and ran two small Icarus testbenches for scan and reset. The physical database, sign-off timing and the clock report at TT and FF were not part of the review. M14 was found while the memory-gate testbench was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - none
+     - A set switch while data streams: the new set's gate must be open for its first read, and the latency must stay 404 cycles.
+     - No fault. The new set's first edge is the first edge after the switching frame start, exactly where the ungated memory sampled ``ce_in`` high, and the old set gets none after its last word.
+     - ``make memory-gates`` (set switch); the locked bench with an edge monitor, outputs equal to the parent commit's in every cycle of the nine runs
+   * - M2
+     - none
+     - A host write to an idle set while data streams.
+     - No fault. Each access gives its set one edge, and no other idle-set edge occurs.
+     - ``make memory-gates`` (host accesses); ``coef_switch`` with the monitor
+   * - M3
+     - none
+     - The APB read-back of an idle set must get its edge, and its word must hold until the host takes it.
+     - No fault. The read gets its edge two cycles after the access is accepted, and the gate is closed when the word is taken a cycle later.
+     - ``make memory-gates``; ``coef_switch`` read-back
+   * - M4
+     - none
+     - The cycles after each reset ends, and ``run`` low.
+     - No fault. Set 0 is clocked from the fourth cycle after ``rst_core_n`` rises, and a stop closes the regions above the memory gates.
+     - ``make memory-gates``; ``make reset-x``
+   * - M5
+     - none
+     - Scan shift must open every new gate, with unknown enables too, and capture must follow the enables without a short pulse.
+     - No fault. ``scan_en`` opens all twelve gates from power-up.
+     - ``make memory-gates`` (shift); ``make scan-flush`` on the release 1.1 netlist
+   * - M6
+     - open
+     - The insertion budget with one more gate on the memories' clock, and whether the clock report measures the macro pins behind the gates.
+     - The report counts the twelve pins among its sinks. The claim that each pin arrives within about 10 ps of its head's registers is not shown per head, and the skew margin at SS was 3.4 ps on full-7.
+     - ``make clock-report`` at SS, TT and FF on the release 1.1 build
+   * - M7
+     - none
+     - The output buffer's and the even-sample delay's gates: an access without an edge, or a glitch.
+     - No fault. Each gate's enable is the register on the pin's own enable, and the pins rise 1 in 2 and 1 in 4.
+     - ``make memory-gates`` (gating rule)
+   * - M8
+     - open
+     - The gate enables must be timed like the regional gates' enables.
+     - They are timed endpoints of the ICG cells, with 702.9 ps of setup slack at SS on full-7. Hold into the macro inputs behind the gates had not been read by sign-off.
+     - sign-off ``slack`` on the release 1.1 build; clock report enable slack
+   * - M9
+     - low
+     - The route ECO's balancing skips the memory gates at head level, so a head swap could push a memory pin past the latest sink, and its 4 and 11 ps steps are a buffer's where an ICGx5 moves about twice as far.
+     - Not changed in release 1.1, where the memory pins arrive well before the latest sink. The guard and the step per cell remain open.
+     - clock report at SS, TT and FF; route ECO log
+   * - M10
+     - low
+     - The heads are split with the memory gates at their placed positions, before the gates move to their macro pins.
+     - Not changed in release 1.1. The split could move the gates first.
+     - trunk stage log; clock report per region
+   * - M11
+     - low
+     - The power section counted 23 running macro clock pins where 26 ran.
+     - Text corrected.
+     - documents
+   * - M12
+     - low
+     - The clocking section still gave the trunk rule's 0.064 µm spacing.
+     - Text corrected to 0.072 µm.
+     - documents
+   * - M13
+     - low
+     - The memory-gate section said the pins are quiet during ``rst_core_n`` and set 0 is enabled at the first frame start. The pins still rise in the first two cycles of a reset, and set 0 is enabled from the first cycle after the release, whether or not data streams.
+     - Text corrected to the RTL's cycles, which match the ungated design.
+     - ``make memory-gates`` (resets); ``reset_core``
+   * - M14
+     - low
+     - The specification and the interface gave ``EQ_TAPS`` a default of 9 and ID 0x5449_0901, where the RTL's default is 7.
+     - Text corrected to 7 taps and 0x5449_0701.
+     - documents; ``make memory-gates`` reads the tap count from ID
 
 Outcome of DR9 to DR11
 ----------------------

@@ -153,7 +153,7 @@ Registers
    * - 0x000
      - ID
      - RO
-     - 0x5449_0901 for 9 taps
+     - 0x5449_0701 for 7 taps
      - [31:16] 0x5449, [15:8] ``EQ_TAPS``, [7:0] version 1
    * - 0x004
      - CONTROL

@@ -109,6 +109,31 @@ No case drives the fold or the inverse transform into saturation, so ``full_scal
 
 Rounding half up and the saturation range are symmetric except for one step, so the odd samples that the two frames give at each position of their centre halves must sum to between -1 and 1. The model gives a largest sum of 1 for this stimulus, and a wrong clip value in that product breaks the bound by about 2048.
 
+Memory clock gates
+------------------
+
+``tests/memory_gates_tb.v`` (``make memory-gates``, Icarus, about 30 s) counts the edges on the twelve gated memory clock pins by hierarchical reference, so it runs on the RTL only. The two sets that the datapath uses are loaded straight into the memory models, since 128 host writes take about 25,000 core cycles. It makes 41 checks and prints ``memory_gates: all passed`` only if every one passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - What it checks
+   * - streaming
+     - over whole frames the set in use gets an edge in every cycle and every idle set none, the output buffer's pins 64 and the even-sample delay's 32 edges a frame, and the handover from set 0 to set 1 has no gap and no overlap
+   * - host accesses
+     - sets 3 (no stream) and 5 (while streaming) are written and read back, each access gives its set exactly one edge, and the stream has no error
+   * - set switch
+     - set 1 hands over to set 2 with no gap or overlap, ``out_vld`` is low for exactly 256 cycles, ACTIVE_SET reads 2, and the latency is 404 cycles on every valid pair before and after the switch and after ``run`` rises again
+   * - ``run`` low and resets
+     - the pins are quiet from the edge after ``run_q`` falls until the edge at which it rises, and from the third edge of a core reset, while streaming and with ``run`` low
+   * - shift
+     - with ``scan_en`` high every pin gets every edge, and the pins are quiet again when it falls
+   * - whole run
+     - every edge of every pin falls on its regional clock's edge with the pin's enable or ``scan_en`` high, and no enabled edge is missing
+
+The testbench was shown to fail on bad inputs. On the RTL before the gates were added (commit 7c7a403's parent) 23 of the 41 checks failed (``set 0 clk has 512 rising edges ... expected 0``), while its read-back and latency checks passed. With a set gate's enable tied to 1 it printed 145 failures, and with the even-sample delay's read gate on the enable of the cycle before, the gating rule and the output data failed. Those copies of the RTL were made outside the repository and are not kept.
+
 Mutation check
 --------------
 

@@ -75,8 +75,9 @@ Tools: the `signoff` command (the project's sign-off, required), OpenROAD-flow-s
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command that CI runs (`.ci/run`): the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` (the goals, among them the outline, are judged by the whole run), the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make test` | the test command that CI runs (`.ci/run`): the four-state reset simulation, the memory-gate testbench, `signoff run --only lock,design,bench,coverage,mutants` (the goals, among them the outline, are judged by the whole run), the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make cases` | regenerates the twiddle table and the test cases from the model |
+| `make memory-gates` | edges on the twelve gated memory clock pins while streaming, in host accesses, a set switch, stops, resets and shift; fails on an edge without its enable or an enabled edge missing |
 | `make status-read` | STATUS reads back to back across forced set switches, with the synchronizers' bits skewed; fails on a mixed or stale set |
 | `make synth`, `make place`, `make cts`, `make route`, `make finish` | the flow by stage, under `build/flow` |
 | `make timing-report REPORT_STAGE=3_place` | worst slack at each corner and the worst setup path into each unit, for a stage's database |
@@ -84,6 +85,6 @@ Tools: the `signoff` command (the project's sign-off, required), OpenROAD-flow-s
 | `make scan-flush`, `make clock-report` | scan shift through every chain of the final netlist, and insertion, skew, gated share, SLVT share and utilization of the routed database at SS, TT and FF |
 | `make views`, `make views-check` | the hand-off views under `build/views` (GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, pin order), and their check against the netlist with its SPEF and against the database; `signoff` does not judge a block's Liberty against its layout, so this check is the only one of it |
 | `make block-picture` | draw `runs/block.png` from the final database: macros, units, regional gates and the clock trunk |
-| `make signoff` | the flow to GDS, the team scripts (reset simulation, scan flush, clock report, views check) and the whole `signoff` run; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
+| `make signoff` | the flow to GDS, the team scripts (reset simulation, memory-gate testbench, scan flush, clock report, views check) and the whole `signoff` run; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 
 The flow keeps its results while the content of its inputs is unchanged, so a new checkout resumes where the last run stopped.
