@@ -9,7 +9,7 @@ WORK := $(CURDIR)/build/flow
 RESULTS := $(WORK)/results/asap7/auckland_tic/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all test ci cases lint bench function reset-x memory-gates status-read scan-flush clock-report timing-report picture block-picture layout-picture stamp synth floorplan place cts route finish early check-floorplan views views-check ir-mirrored signoff clean
+.PHONY: all test ci cases lint bench function reset-x memory-gates status-read scan-flush clock-report timing-report picture block-picture layout-picture stamp synth floorplan place cts route finish early check-floorplan views views-check ir-mirrored drc-draws signoff clean
 
 all: test
 
@@ -151,6 +151,13 @@ ir-mirrored: finish
 	$(PYTHON) signoff/bumps.py --mirrored > build/signoff/mirrored_sources.txt
 	grep -v '^sources\.' $(CONFIG) | sed '/^\[power\]/r build/signoff/mirrored_sources.txt' > build/signoff/auckland_tic_mirrored.toml
 	signoff run build/signoff/auckland_tic_mirrored.toml --only ir --out build/signoff/ir_mirrored -j $(NUM_CORES)
+
+# four more draws of the DRC deck's sampled windows on the final GDS, each into its own folder
+DRC_SEEDS ?= 1 2 3 4
+drc-draws: finish
+	status=0; for seed in $(DRC_SEEDS); do \
+	  signoff run $(CONFIG) --only drc --seed $$seed --out build/signoff/drc_seed$$seed -j $(NUM_CORES) || status=1; \
+	done; exit $$status
 
 # every team script and the whole run go ahead when one of them fails, and the target fails at the end
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv

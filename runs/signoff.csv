@@ -1,17 +1,17 @@
 name,figure,value
 auckland_tic,bench_latency_cycles,404
 auckland_tic,bench_out_samples_per_cycle,2
-auckland_tic,cell_area_um2,18628.3
+auckland_tic,cell_area_um2,18621.3
 auckland_tic,core_area_um2,42362.3
 auckland_tic,die_area_um2,43478.6
 auckland_tic,excepted_endpoints,1314
 auckland_tic,exceptions,24
-auckland_tic,hold_slack_ns,0.006574
+auckland_tic,hold_slack_ns,0.005747
 auckland_tic,latency_spread_cycles,0
 auckland_tic,max_delays_ns,1
 auckland_tic,period_ns,1
-auckland_tic,power_mw,132.151
-auckland_tic,setup_slack_ns,0.005273
-auckland_tic,synth_cells,126871
-auckland_tic,timed_endpoints,63748
-auckland_tic,wire_length_um,594202
+auckland_tic,power_mw,106.271
+auckland_tic,setup_slack_ns,0.013546
+auckland_tic,synth_cells,126822
+auckland_tic,timed_endpoints,63770
+auckland_tic,wire_length_um,591826
