@@ -3,7 +3,7 @@ auckland-tic integration
 
 The chip places four copies of ``auckland_tic``, one for each input, as strips that abut north to south. Every copy is built from one set of views. The block is 413.964 µm wide and 105.030 µm tall (``full-4``), its signal pins are on the west and east edges, and its supply is reached on M9. The converter back-end abuts the west edge and the acquisition block the east edge.
 
-Every figure below names the run that made it. Run ``full-4`` is the first full build through sign-off and ``full-6d`` the release build, which passed sign-off (``runs/full-6.rst``). ``views-1`` is the views build and its check on the final database of ``full-4`` and ``views-3`` the same on ``full-6d`` (``runs/views-1.rst``). Figures that name ``full-4`` or ``views-1`` are still those of the first build.
+Every figure below names the run that made it. Run ``full-4`` is the first full build through sign-off, ``full-6d`` the build of release 1.0 (``runs/full-6.rst``) and ``full-7b`` the build of release 1.1 (``runs/release-1.1.rst``), each of which passed sign-off. ``views-1`` is the views build and its check on the final database of ``full-4``, ``views-3`` the same on ``full-6d`` and ``views-4`` on ``full-7b`` (``runs/views-1.rst``, ``runs/release-1.1.rst``). The pins and the grid are the same in both releases, so their figures from ``views-3`` and ``full-6d`` stand for release 1.1. Figures that name ``full-4`` or ``views-1`` are still those of the first build.
 
 Placement and orientation
 -------------------------
@@ -34,7 +34,7 @@ The chip's bump grid is assumed to have a pitch of 50 µm for each rail with 16 
      - 47 and 97 µm
      - 480
 
-At these feed points sign-off ``ir`` reads 2.23% (15.6 mV) on ``VDD`` and 2.04% (14.2 mV) on ``VSS`` (``full-6d``). A copy mirrored about x keeps its straps but meets the bump rows mirrored, ``VDD`` at 47.03 and 97.03 µm and ``VSS`` at 8.03 and 58.03 µm of the block, so each rail's far edge moves. ``make ir-mirrored`` feeds that set and reads 2.09% on ``VDD`` and 2.13% on ``VSS`` (``full-6d``). Both copies stay within the block's 2.5%.
+At these feed points sign-off ``ir`` reads 2.18% (15.2 mV) on ``VDD`` and 1.79% (12.5 mV) on ``VSS`` (``full-7b``). A copy mirrored about x keeps its straps but meets the bump rows mirrored, ``VDD`` at 47.03 and 97.03 µm and ``VSS`` at 8.03 and 58.03 µm of the block, so each rail's far edge moves. ``make ir-mirrored`` feeds that set and reads 2.09% on ``VDD`` and 2.08% on ``VSS`` (``full-7b``). Both copies stay within the block's 2.5%.
 
 The drop check feeds the M9 points ideally, so the chip's pads, package and distribution above the bumps are not counted, and the two levels' drops add. Of the 3% limit the block takes at most 2.5% of the supply on each rail and leaves 0.5% (3.5 mV of the typical 0.7 V) to the chip. At the workload's power the drop at these feed points is an estimate, because it counts each SRAM macro at its stated power (1.0 mW for each 256-word macro and 0.5 mW for each smaller one), and the macros have a typical view only.
 
@@ -56,24 +56,24 @@ Each clock enters at one pin, and its tree inside the block starts there. The ch
    * - ``clk_core``
      - west, M6, y = 52.560 µm
      - 1.0 ns
-     - 263.3 ps
-     - 216.7 ps
-     - 192.9 ps
-     - ``views-3``
+     - 254.1 ps
+     - 208.7 ps
+     - 185.4 ps
+     - ``views-4``
    * - ``clk_adc``
      - west, M4, y = 53.388 µm
      - 1.0 ns
-     - 85.6 ps
-     - 66.2 ps
-     - 55.6 ps
-     - ``views-3``
+     - 81.2 ps
+     - 62.5 ps
+     - 52.3 ps
+     - ``views-4``
    * - ``pclk``
      - east, M4, y = 44.748 µm
      - 10 ns
-     - 125.0 ps
-     - 109.0 ps
-     - 102.3 ps
-     - ``views-3``
+     - 134.1 ps
+     - 118.6 ps
+     - 112.7 ps
+     - ``views-4``
 
 Sign-off drives each clock pin through a ``BUFx4_ASAP7_75t_R``, whose delay comes on top of these figures. The models also give each clock pin the earliest and latest arrival over every sink, macros included, as ``min_clock_tree_path`` and ``max_clock_tree_path``, for a tree builder that reads them:
 
@@ -86,22 +86,22 @@ Sign-off drives each clock pin through a ``BUFx4_ASAP7_75t_R``, whose delay come
      - at FF
      - Run
    * - ``clk_core``
-     - 241.0 to 289.7 ps
-     - 193.4 to 237.9 ps
-     - 168.0 to 212.6 ps
-     - ``views-3``
+     - 236.7 to 283.6 ps
+     - 190.8 to 234.8 ps
+     - 165.0 to 209.8 ps
+     - ``views-4``
    * - ``clk_adc``
-     - 79.7 to 97.8 ps
-     - 61.3 to 75.7 ps
-     - 51.2 to 63.7 ps
-     - ``views-3``
+     - 77.1 to 86.1 ps
+     - 59.4 to 65.8 ps
+     - 49.5 to 54.8 ps
+     - ``views-4``
    * - ``pclk``
-     - 54.6 to 133.7 ps
-     - 43.3 to 116.4 ps
-     - 37.6 to 109.3 ps
-     - ``views-3``
+     - 59.4 to 145.4 ps
+     - 48.2 to 128.5 ps
+     - 42.7 to 122.2 ps
+     - ``views-4``
 
-With the port driver and OCV, the clock report on the final database of ``full-6d`` reads the latest ``clk_core`` register at 328.2 ps at SS, 264.7 ps at TT and 233.7 ps at FF, within the specification's 350 ps. ``clk_adc`` is mesochronous with ``clk_core`` and ``pclk`` is asynchronous, and every crossing between them is inside the block.
+With the port driver and OCV, the clock report on the final database of ``full-7b`` reads the latest ``clk_core`` sink at 321.9 ps at SS, 261.5 ps at TT and 230.8 ps at FF, within the specification's 350 ps. ``clk_adc`` is mesochronous with ``clk_core`` and ``pclk`` is asynchronous, and every crossing between them is inside the block.
 
 Port budgets
 ------------
@@ -184,7 +184,7 @@ In the models each reset pin has a setup arc to each clock whose synchronizer it
 Scan
 ----
 
-The block holds 16 chains of ASAP7 scan flops, 15,276 flops in all (``full-6d``, ``make scan-flush``). Each chain lies in one clock domain, and the scan flops' inverting output makes some chains invert end to end.
+The block holds 16 chains of ASAP7 scan flops, 15,276 flops in all (``full-7b``, ``make scan-flush``). Each chain lies in one clock domain, and the scan flops' inverting output makes some chains invert end to end.
 
 .. list-table::
    :header-rows: 1
@@ -243,4 +243,4 @@ The models are written from the functional constraints with ``scan_en`` and ``te
 
 Each input arc is a single value for an ideal edge at the pin. With the specified ``BUFx4_ASAP7_75t_R`` on every data input, the netlist's setup slack at SS was about 10 ps worse than the model's on the converter, ``run`` and scan inputs and within -19 to +13 ps of it on the APB inputs, whose buffers then stood far from their pins, and hold moved the other way by up to 20 ps (``views-1``). This comparison was not repeated on ``views-3``. The chip must leave that margin at the block's inputs until the models follow the edge rate.
 
-``make views-check`` times every port path of both modes through each corner's models and through the netlist with its SPEF, and compares the abstract's pins and the pin order with the database. It fails on any port figure more than 2 ps apart, and in ``views-1`` every figure agreed within 0.35 ps. ``signoff`` does not judge a block's Liberty against its layout, so this check is the only one of the models.
+``make views-check`` times every port path of both modes through each corner's models and through the netlist with its SPEF, and compares the abstract's pins and the pin order with the database. It fails on any port figure more than 2 ps apart, and every figure agreed within 0.35 ps in ``views-1`` and within 0.14 ps in ``views-4``. ``signoff`` does not judge a block's Liberty against its layout, so this check is the only one of the models.

@@ -369,3 +369,36 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - 133,952 routed
      - 18,621
      - ``power-1.rst``
+   * - full-7b
+     - memory clock gates (7c7a403), built again from an empty build folder at commit 306bd6d, whose flow inputs are 7c7a403's
+     - GDS, whole sign-off run at commit cbe8f31: SIGNOFF PASS
+     - +13.5 at sign-off
+     -
+     - +5.7 at sign-off
+     - 0
+     - 0 after the route ECO
+     - 133,952 routed
+     - 18,621
+     - ``release-1.1.rst``
+   * - views-4
+     - the final database of full-7b, views of commit cbe8f31
+     - hand-off views and their check
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release-1.1.rst``
+   * - release-1.1
+     - commit cbe8f31 (tag ``v1.1``), the build of full-7b
+     - ``signoff run --release``: SIGNOFF PASS
+     - +13.5 at sign-off
+     -
+     - +5.7 at sign-off
+     - 0
+     - 0
+     - 133,952 routed
+     - 18,621
+     - ``release-1.1.rst``
