@@ -1,1 +1,1 @@
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/finish_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/finish_eco.tcl
