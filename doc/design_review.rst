@@ -220,8 +220,8 @@ Release 1.0 was read again, with its records, constraints, flow scripts, picture
    * - G4
      - low
      - The DRC deck checks a fifth of the die's windows on each draw.
-     - Four more draws with ``--seed`` on the release 1.1 build.
-     - ``runs/release-1.1.rst``
+     - Four more draws with ``--seed`` on the release 1.1 build. The fourth found a grid via with cuts 4 nm outside its M8 strap (V7.AUX.1) at the north edge of ``u_snapshot.u_ram0``, which the finish ECO removes from full-7c.
+     - ``make drc-draws`` on full-7b and full-7c, 279 of 462 windows (``runs/release-1.1.rst``)
 
 Review of the memory clock gates
 --------------------------------

@@ -3,7 +3,7 @@ auckland-tic integration
 
 The chip places four copies of ``auckland_tic``, one for each input, as strips that abut north to south. Every copy is built from one set of views. The block is 413.964 µm wide and 105.030 µm tall (``full-4``), its signal pins are on the west and east edges, and its supply is reached on M9. The converter back-end abuts the west edge and the acquisition block the east edge.
 
-Every figure below names the run that made it. Run ``full-4`` is the first full build through sign-off, ``full-6d`` the build of release 1.0 (``runs/full-6.rst``) and ``full-7b`` the build of release 1.1 (``runs/release-1.1.rst``), each of which passed sign-off. ``views-1`` is the views build and its check on the final database of ``full-4``, ``views-3`` the same on ``full-6d`` and ``views-4`` on ``full-7b`` (``runs/views-1.rst``, ``runs/release-1.1.rst``). The pins and the grid are the same in both releases, so their figures from ``views-3`` and ``full-6d`` stand for release 1.1. Figures that name ``full-4`` or ``views-1`` are still those of the first build.
+Every figure below names the run that made it. Run ``full-4`` is the first full build through sign-off, ``full-6d`` the build of release 1.0 (``runs/full-6.rst``) and ``full-7c`` the build of release 1.1 (``runs/release-1.1.rst``), each of which passed sign-off. ``views-1`` is the views build and its check on the final database of ``full-4``, ``views-3`` the same on ``full-6d`` and ``views-4`` on ``full-7c`` (``runs/views-1.rst``, ``runs/release-1.1.rst``). The pins and the grid are the same in both releases, so their figures from ``views-3`` and ``full-6d`` stand for release 1.1. Figures that name ``full-4`` or ``views-1`` are still those of the first build.
 
 Placement and orientation
 -------------------------
@@ -34,7 +34,7 @@ The chip's bump grid is assumed to have a pitch of 50 µm for each rail with 16 
      - 47 and 97 µm
      - 480
 
-At these feed points sign-off ``ir`` reads 2.18% (15.2 mV) on ``VDD`` and 1.79% (12.5 mV) on ``VSS`` (``full-7b``). A copy mirrored about x keeps its straps but meets the bump rows mirrored, ``VDD`` at 47.03 and 97.03 µm and ``VSS`` at 8.03 and 58.03 µm of the block, so each rail's far edge moves. ``make ir-mirrored`` feeds that set and reads 2.09% on ``VDD`` and 2.08% on ``VSS`` (``full-7b``). Both copies stay within the block's 2.5%.
+At these feed points sign-off ``ir`` reads 2.18% (15.2 mV) on ``VDD`` and 1.79% (12.5 mV) on ``VSS`` (``full-7c``). A copy mirrored about x keeps its straps but meets the bump rows mirrored, ``VDD`` at 47.03 and 97.03 µm and ``VSS`` at 8.03 and 58.03 µm of the block, so each rail's far edge moves. ``make ir-mirrored`` feeds that set and reads 2.09% on ``VDD`` and 2.08% on ``VSS`` (``full-7c``). Both copies stay within the block's 2.5%.
 
 The drop check feeds the M9 points ideally, so the chip's pads, package and distribution above the bumps are not counted, and the two levels' drops add. Of the 3% limit the block takes at most 2.5% of the supply on each rail and leaves 0.5% (3.5 mV of the typical 0.7 V) to the chip. At the workload's power the drop at these feed points is an estimate, because it counts each SRAM macro at its stated power (1.0 mW for each 256-word macro and 0.5 mW for each smaller one), and the macros have a typical view only.
 
@@ -101,7 +101,7 @@ Sign-off drives each clock pin through a ``BUFx4_ASAP7_75t_R``, whose delay come
      - 42.7 to 122.2 ps
      - ``views-4``
 
-With the port driver and OCV, the clock report on the final database of ``full-7b`` reads the latest ``clk_core`` sink at 321.9 ps at SS, 261.5 ps at TT and 230.8 ps at FF, within the specification's 350 ps. ``clk_adc`` is mesochronous with ``clk_core`` and ``pclk`` is asynchronous, and every crossing between them is inside the block.
+With the port driver and OCV, the clock report on the final database of ``full-7c`` reads the latest ``clk_core`` sink at 321.9 ps at SS, 261.5 ps at TT and 230.8 ps at FF, within the specification's 350 ps. ``clk_adc`` is mesochronous with ``clk_core`` and ``pclk`` is asynchronous, and every crossing between them is inside the block.
 
 Port budgets
 ------------
@@ -184,7 +184,7 @@ In the models each reset pin has a setup arc to each clock whose synchronizer it
 Scan
 ----
 
-The block holds 16 chains of ASAP7 scan flops, 15,276 flops in all (``full-7b``, ``make scan-flush``). Each chain lies in one clock domain, and the scan flops' inverting output makes some chains invert end to end.
+The block holds 16 chains of ASAP7 scan flops, 15,276 flops in all (``full-7c``, ``make scan-flush``). Each chain lies in one clock domain, and the scan flops' inverting output makes some chains invert end to end.
 
 .. list-table::
    :header-rows: 1

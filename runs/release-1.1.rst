@@ -1,34 +1,34 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit cbe8f31, tagged ``v1.1``. It is release 1.0 with the memory clock gates of commit 7c7a403 (a gate on each coefficient set and on the write and read clocks of the output buffer and the even-sample delay) and the trunk rule at the LEF's 0.072 µm spacing. Its build is ``full-7b``, the flow of commit 7c7a403 run again on this machine from an empty build folder at 8 threads (``make finish``, 2 h 50 min). No input of any flow stage changed from 7c7a403 to cbe8f31, and full-7b repeated every figure of full-7 that was compared: 275 cells changed by the route ECO, 0 violations after its detailed routing, the clock report at SS and the power listing to the last digit. Every run below read that build folder.
+Release 1.1 is commit 698581d, tagged ``v1.1``. It is release 1.0 with the memory clock gates of commit 7c7a403 (a gate on each coefficient set and on the write and read clocks of the output buffer and the even-sample delay) and the trunk rule at the LEF's 0.072 µm spacing. Its build is ``full-7c``. ``full-7b`` is the flow of commit 7c7a403 run again on this machine from an empty build folder at 8 threads (``make finish``, 2 h 50 min). No input of stages 1 to 5 changed from 7c7a403 to 698581d, and full-7b repeated every figure of full-7 that was compared: 275 cells changed by the route ECO, 0 violations after its detailed routing, the clock report at SS and the power listing to the last digit. full-7c is full-7b with its final stage run again at commit 698581d, whose finish ECO (``flow/finish_eco.tcl``) removes one grid via that an extra DRC draw of full-7b found (below). Signal nets, cells and wires are those of full-7b.
 
 Verdict
 -------
 
-The whole run, ``signoff run signoff/auckland_tic.toml --record`` at eight cores, ended in SIGNOFF PASS in 28 minutes and wrote ``runs/signoff.csv``. The power goal of the release is judged among the goals.
+The whole run on full-7c, ``signoff run signoff/auckland_tic.toml --record`` at six cores, ended in SIGNOFF PASS in 32 minutes and wrote ``runs/signoff.csv``. Every figure equals that of the same run on full-7b at commit cbe8f31, which also passed. The power goal of the release is judged among the goals.
 
 .. code-block:: text
 
-   PASS  slack        39 of 39 items passed, 522 s
-   PASS  power        5 of 5 items passed, 798 s
-   PASS  ir           2 of 2 items passed, 1141 s
-   PASS  drc          3 of 3 items passed, 1604 s
+   PASS  slack        39 of 39 items passed, 608 s
+   PASS  power        5 of 5 items passed, 939 s
+   PASS  ir           2 of 2 items passed, 1320 s
+   PASS  drc          3 of 3 items passed, 1823 s
    PASS  goals        5 of 5 items passed, 0 s
    figures: bench_out_samples_per_cycle=2 bench_latency_cycles=404 synth_cells=1.2682e+05 die_area_um2=43479 core_area_um2=42362 cell_area_um2=18621 wire_length_um=5.9183e+05 power_mw=106.27 period_ns=1 setup_slack_ns=0.013546 hold_slack_ns=0.005747 timed_endpoints=63770 exceptions=24 excepted_endpoints=1314 max_delays_ns=1 latency_spread_cycles=0
    SIGNOFF PASS auckland_tic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``signoff run signoff/auckland_tic.toml --release`` then ran on the same build at commit cbe8f31 with the release bars, into its own folder, at eight cores in 29 minutes. It compared the run's figures with ``runs/signoff.csv`` and passed every check:
+``signoff run signoff/auckland_tic.toml --release`` then ran on the same build at commit 698581d with the release bars, into its own folder, at eight cores in 22 minutes, as it had on full-7b at commit cbe8f31. It compared the run's figures with ``runs/signoff.csv`` and passed every check:
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 1708 s
+   PASS  mutants      2 of 2 items passed, 1315 s
    PASS  goals        5 of 5 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS auckland_tic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The team scripts ran on the same final database as ``make`` targets with ``-o finish``, at four cores beside the sign-off runs.
+The team scripts ran on the final database of full-7c as ``make`` targets with ``-o finish``, at two cores beside the sign-off runs. They had also passed on full-7b, with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,7 @@ The team scripts ran on the same final database as ``make`` targets with ``-o fi
    * - ``make ir-mirrored``
      - ``ir`` passes, 2.09% on VDD and 2.08% on VSS
    * - ``make layout-picture``, ``make block-picture``
-     - ``runs/layout.png`` and ``runs/block.png``, both of full-7b
+     - ``runs/layout.png`` and ``runs/block.png``, both drawn from full-7c
 
 Against release 1.0
 -------------------
@@ -59,7 +59,7 @@ Against release 1.0
    * - Figure
      - Limit or goal
      - Release 1.0 (full-6d)
-     - Release 1.1 (full-7b)
+     - Release 1.1 (full-7c)
    * - workload power at TT
      - at most 115 mW
      - 132.15 mW
@@ -139,7 +139,7 @@ Power split
 DRC draws
 ---------
 
-The sign-off ``drc`` check runs the kit's deck on 93 of the die's 462 windows, drawn by the run. ``make drc-draws`` ran four more draws with ``--seed`` 1 to 4 on the GDS of full-7b, each into its own folder at three cores, and ``flow/drc_windows.py`` counted the windows of the five draws by the centre of each clip.
+The sign-off ``drc`` check runs the kit's deck on 93 of the die's 462 windows, drawn by the run. ``make drc-draws`` ran four more draws with ``--seed`` 1 to 4, each into its own folder, first on the GDS of full-7b at three cores and then on that of full-7c at two. ``flow/drc_windows.py`` counted the windows of the five draws by the centre of each clip, and each seed drew the same windows on both builds.
 
 .. list-table::
    :header-rows: 1
@@ -147,48 +147,62 @@ The sign-off ``drc`` check runs the kit's deck on 93 of the die's 462 windows, d
    * - Draw
      - Windows not in an earlier draw
      - Distinct so far
-     - Result
-     - Markers in the 18 or 19 rules that stock blocks break too, not judged
+     - full-7b
+     - full-7c
+     - Markers in the 18 or 19 rules that stock blocks break too, not judged (full-7c)
    * - sign-off run
      - 93
      - 93
+     - pass
      - pass
      - 88,717
    * - seed 1
      - 64
      - 157
      - pass
+     - pass
      - 89,944
    * - seed 2
      - 52
      - 209
+     - pass
      - pass
      - 92,756
    * - seed 3
      - 44
      - 253
      - pass
+     - pass
      - 88,472
    * - seed 4
      - 26
      - 279
      - fail, 4 markers of V7.AUX.1
-     - 91,128
+     - pass
+     - 91,124
 
-The five draws covered 279 of the 462 windows. The fourth found one fault that the sign-off draw had not covered:
+The five draws covered 279 of the 462 windows. On full-7b the fourth found one fault that the sign-off draw had not covered:
 
 .. code-block:: text
 
    FAIL  drc          3 of 4 items passed, 1336 s
            fail rule/V7.AUX.1: 4 of 'V7 must be inside M7 and M8' at (15.35, 43.08) in auckland_tic, (15.43, 43.08) in auckland_tic, (15.51, 43.08) in auckland_tic and 1 more; stock blocks have none
 
-The four cuts belong to one ``via7_8_288_24_1_4_78_78`` of the grid. The snapshot memory ``u_snapshot.u_ram0`` ends at y = 43.104 µm, its own grid's M7 strap (``VSS``, x = 15.322 to 15.610 µm) ends 4 nm above it, and the block's M8 ``VSS`` strap starts at y = 43.080 µm. The grid generator put a row of 32 nm cuts into the 28 nm overlap, so each cut stands 4 nm below the M8 strap. A search of the whole GDS for V6, V7 and V8 cuts outside their metals (312,258 V7 cuts) found these four and no other. The grid is the same as in release 1.0, whose GDS was not searched for it.
+The four cuts belong to one ``via7_8_288_24_1_4_78_78`` of the grid. The snapshot memory ``u_snapshot.u_ram0`` ends at y = 43.104 µm, its own grid's M7 strap (``VSS``, x = 15.322 to 15.610 µm) ends 4 nm above it, and the block's M8 ``VSS`` strap starts at y = 43.080 µm. The grid generator put a row of 32 nm cuts into the 28 nm overlap, so each cut stands 4 nm below the M8 strap and outside the via's own M8 shape. A search of the whole GDS for V6, V7 and V8 cuts outside their metals (312,258 V7 cuts) found these four and no other. The grid is the same as in release 1.0, whose GDS was not searched for it.
 
+The finish ECO of commit 698581d removes every grid via with a cut outside its own metal before the final database is written. On full-7b it found this via alone:
+
+.. code-block:: text
+
+   [INFO FLW-0975] finish_eco: VSS via via7_8_288_24_1_4_78_78 at (15.466, 43.092) has a cut outside its metal; removed
+   [INFO FLW-0976] finish_eco: 1 grid vias removed
+
+The strap keeps its vias to the other M8 ``VSS`` straps that cross the memory, and the drop at the worst offset reads the same 2.18% and 1.79% on full-7c. The same search of full-7c's GDS finds no V6, V7 or V8 cut outside its metals (312,254 V7 cuts), and all five draws pass. The cause stays in the grid script: a macro grid's strap that ends within a cut's width of a block strap's edge still gets a via, which the finish ECO removes afterwards.
 
 Review findings
 ---------------
 
-The findings G1 to G4 and M1 to M14 are in ``doc/design_review.rst``. G1 is met by the power above and ``make memory-gates``. G2 is met, since the rule asks for 0.072 µm and ``routing`` passes with 0 rule violations. G3 is met by ``runs/layout.png``, drawn from the GDS of full-7b. G4 was run as asked, and its fourth draw found the V7.AUX.1 fault above, which stays open. The clock report at TT and FF on the routed database, open in M6 and M8, passed. The per-head comparison of each memory pin with its head's registers (M6) and the two latent weaknesses of the tree scripts (M9, M10) remain open.
+The findings G1 to G4 and M1 to M14 are in ``doc/design_review.rst``. G1 is met by the power above and ``make memory-gates``. G2 is met, since the rule asks for 0.072 µm and ``routing`` passes with 0 rule violations. G3 is met by ``runs/layout.png``, drawn from the GDS of full-7c. G4 was run as asked, and the fault that its fourth draw found is removed in full-7c. The clock report at TT and FF on the routed database, open in M6 and M8, passed. The per-head comparison of each memory pin with its head's registers (M6) and the two latent weaknesses of the tree scripts (M9, M10) remain open.
 
 What the runs left out
 ----------------------

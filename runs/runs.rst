@@ -380,8 +380,19 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - 133,952 routed
      - 18,621
      - ``release-1.1.rst``
+   * - full-7c
+     - full-7b with its final stage run again at commit 698581d (the finish ECO removes one grid via)
+     - GDS, whole sign-off run at commit 698581d: SIGNOFF PASS
+     - +13.5 at sign-off
+     -
+     - +5.7 at sign-off
+     - 0
+     - 0 after the route ECO
+     - 133,952 routed
+     - 18,621
+     - ``release-1.1.rst``
    * - views-4
-     - the final database of full-7b, views of commit cbe8f31
+     - the final database of full-7c, views of commit 698581d
      - hand-off views and their check
      -
      -
@@ -392,7 +403,7 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      -
      - ``release-1.1.rst``
    * - release-1.1
-     - commit cbe8f31 (tag ``v1.1``), the build of full-7b
+     - commit 698581d (tag ``v1.1``), the build of full-7c
      - ``signoff run --release``: SIGNOFF PASS
      - +13.5 at sign-off
      -

@@ -2,45 +2,45 @@
 
 auckland-tic is the time-interleaved ADC correction block of a four-channel oscilloscope acquisition chip, one copy per input. Two 10-bit sub-converters sample at 1 GS/s each, interleaved. The block removes their offsets, equalizes the 2 GS/s stream with a symmetric FIR, corrects the odd sub-converter's frequency response against the even one through a 256-point forward and a folded 128-point inverse transform, and returns two corrected 12-bit samples per 1.0 GHz core cycle. It is one flat level, `auckland_tic`, in ASAP7 with 19 SRAM macros, built with OpenROAD-flow-scripts and the hooks in `flow/`.
 
-![the final database of full-7b, release 1.1: macros in blue along the north and south edges, each unit's cells in its colour (intake orange, equalizer yellow, forward transform green, correction blue, inverse transform violet, output assembly and registers pink), the regional gates, their copies and the memory gates at the macros' pins in red, and the clock trunk in yellow from the clk_core pin at the west edge](runs/block.png)
+![the final database of full-7c, release 1.1: macros in blue along the north and south edges, each unit's cells in its colour (intake orange, equalizer yellow, forward transform green, correction blue, inverse transform violet, output assembly and registers pink), the regional gates, their copies and the memory gates at the macros' pins in red, and the clock trunk in yellow from the clk_core pin at the west edge](runs/block.png)
 
 The GDS of the same build is drawn in `runs/layout.png`.
 
 ## Targets and results
 
-Each figure names the run that made it, and `runs/runs.rst` gives each run's commit. full-7b is the build of release 1.1: the flow of commit 7c7a403 (the memory clock gates) from an empty build folder, through the route ECO (`runs/release-1.1.rst`). full-6 is the build of commit eae3e4a (RTL with the STATUS handshake, the clock structure of `runs/cts-3.rst`, the grid of `runs/ir-2.rst`) through detailed routing. full-6d is the same routed database with the route ECO of commit 9eda3ef, which balances the clock, repairs the ports, slew and hold, and routes the block again from its guides (`runs/full-6.rst`), the build of release 1.0. full-4 is the first full pass (`runs/full-4.rst`).
+Each figure names the run that made it, and `runs/runs.rst` gives each run's commit. full-7b is the flow of commit 7c7a403 (the memory clock gates) from an empty build folder, through the route ECO, and full-7c, the build of release 1.1, is full-7b with its final stage run again with the finish ECO of commit 698581d, which removes one faulty grid via (`runs/release-1.1.rst`). full-6 is the build of commit eae3e4a (RTL with the STATUS handshake, the clock structure of `runs/cts-3.rst`, the grid of `runs/ir-2.rst`) through detailed routing. full-6d is the same routed database with the route ECO of commit 9eda3ef, which balances the clock, repairs the ports, slew and hold, and routes the block again from its guides (`runs/full-6.rst`), the build of release 1.0. full-4 is the first full pass (`runs/full-4.rst`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained throughput | at least 2.0 samples per cycle | 2.0 | full-7b sign-off, bench `workload` |
-| Latency, port to port | at most 520 cycles | 404 | full-7b sign-off, every bench run |
-| Latency across reset, restart and set switch | equal | equal, spread 0 | full-7b sign-off |
+| Sustained throughput | at least 2.0 samples per cycle | 2.0 | full-7c sign-off, bench `workload` |
+| Latency, port to port | at most 520 cycles | 404 | full-7c sign-off, every bench run |
+| Latency across reset, restart and set switch | equal | equal, spread 0 | full-7c sign-off |
 | Image spur after correction | | -87.4 dBc, from -38.8 dBc | model, workload case |
-| Cells | about 125,000 after synthesis at `EQ_TAPS` 7 (planned 50,000), at most 150,000 | 126,822 after synthesis, 133,952 routed | full-7b sign-off, full-7b clock report |
-| Insertion delay, `clk_core` | at most 350 ps | 321.9 ps at SS, 261.5 at TT, 230.8 at FF (latest sink, macro clock pins behind their gates included), from 579.8 ps at SS (full-4) | full-7b, clock report on the final database |
-| Skew, `clk_core` | at most 80 ps | 76.6 ps at SS, 67.5 at TT, 65.1 at FF (latest late arrival less earliest early one), from 166.9 ps at SS (full-4) | full-7b, clock report |
-| Insertion delay and skew, `clk_adc` | at most 350 and 80 ps | 119.5 and 20.3 ps at SS | full-7b, clock report |
-| `run` enable into every gate copy | one cycle | worst setup slack +323.9 ps at SS; the memory gates' enables +702.9 ps | full-7b, clock report |
-| `clk_core` flops behind a regional gate | at least 90% | 95.6% (13,990 of 14,635) | full-7b, clock report |
-| SLVT share of cells | at most 32% | 8.5% | full-7b, clock report |
-| Utilization | 53% at the start | 52.5% at the floorplan (full-6), 58.2% routed | full-6 floorplan check, full-7b clock report |
-| Outline | 413.964 by 105.030 µm, at most 43,478.7 µm² | 43,478.6 µm² | full-7b sign-off `goals` |
-| Static IR drop, worst bump offset | at most 3% per rail, 2.5% for the block | VDD 2.18%, VSS 1.79%, from 8.93% and 7.28% (full-4); a copy mirrored about x 2.09% and 2.08% | full-7b sign-off `ir`, `make ir-mirrored` |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | full-7b sign-off `mutants` |
-| Coverage of lines and branches | 90% | 92.1% and 92.0% | full-7b sign-off `coverage` |
-| Setup slack, `func` and `shift` | 0 ps | +13.5 ps (worst over SS, TT and FF) | full-7b sign-off `slack` |
-| Hold slack, `func` and `shift` | 0 ps | +5.7 ps (worst over SS, TT and FF) | full-7b sign-off `slack` |
-| Power, workload | at most 115 mW (the project's goal from release 1.1) | 132.2 mW in release 1.0; 106.3 mW in release 1.1 | full-6d sign-off `power`; full-7b sign-off `power` |
-| DRC | no class beyond a stock block's | passes in the sign-off draw and three of four more draws; the fourth finds 4 V7.AUX.1 markers at one grid via | full-7b sign-off `drc`, `make drc-draws` |
-| LVS and routing | clean | 0 opens of 135,177 nets, 0 rule markers | full-7b sign-off `lvs` and `routing` |
-| Scan chains | every chain shifts | 16 chains, all pass | full-7b, `make scan-flush` |
-| Hand-off views | model within tolerance of the netlist with its SPEF | within 0.14 ps at SS, TT and FF in both modes, against 2 ps; abstract and pin order as the database | full-7b, `make views-check` |
+| Cells | about 125,000 after synthesis at `EQ_TAPS` 7 (planned 50,000), at most 150,000 | 126,822 after synthesis, 133,952 routed | full-7c sign-off, full-7c clock report |
+| Insertion delay, `clk_core` | at most 350 ps | 321.9 ps at SS, 261.5 at TT, 230.8 at FF (latest sink, macro clock pins behind their gates included), from 579.8 ps at SS (full-4) | full-7c, clock report on the final database |
+| Skew, `clk_core` | at most 80 ps | 76.6 ps at SS, 67.5 at TT, 65.1 at FF (latest late arrival less earliest early one), from 166.9 ps at SS (full-4) | full-7c, clock report |
+| Insertion delay and skew, `clk_adc` | at most 350 and 80 ps | 119.5 and 20.3 ps at SS | full-7c, clock report |
+| `run` enable into every gate copy | one cycle | worst setup slack +323.9 ps at SS; the memory gates' enables +702.9 ps | full-7c, clock report |
+| `clk_core` flops behind a regional gate | at least 90% | 95.6% (13,990 of 14,635) | full-7c, clock report |
+| SLVT share of cells | at most 32% | 8.5% | full-7c, clock report |
+| Utilization | 53% at the start | 52.5% at the floorplan (full-6), 58.2% routed | full-6 floorplan check, full-7c clock report |
+| Outline | 413.964 by 105.030 µm, at most 43,478.7 µm² | 43,478.6 µm² | full-7c sign-off `goals` |
+| Static IR drop, worst bump offset | at most 3% per rail, 2.5% for the block | VDD 2.18%, VSS 1.79%, from 8.93% and 7.28% (full-4); a copy mirrored about x 2.09% and 2.08% | full-7c sign-off `ir`, `make ir-mirrored` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | full-7c sign-off `mutants` |
+| Coverage of lines and branches | 90% | 92.1% and 92.0% | full-7c sign-off `coverage` |
+| Setup slack, `func` and `shift` | 0 ps | +13.5 ps (worst over SS, TT and FF) | full-7c sign-off `slack` |
+| Hold slack, `func` and `shift` | 0 ps | +5.7 ps (worst over SS, TT and FF) | full-7c sign-off `slack` |
+| Power, workload | at most 115 mW (the project's goal from release 1.1) | 132.2 mW in release 1.0; 106.3 mW in release 1.1 | full-6d sign-off `power`; full-7c sign-off `power` |
+| DRC | no class beyond a stock block's | passes in the sign-off draw and four more draws, 279 of 462 windows; the fourth draw found 4 V7.AUX.1 markers at one grid via in full-7b, which the finish ECO removes | full-7c sign-off `drc`, `make drc-draws` on full-7b and full-7c |
+| LVS and routing | clean | 0 opens of 135,177 nets, 0 rule markers | full-7c sign-off `lvs` and `routing` |
+| Scan chains | every chain shifts | 16 chains, all pass | full-7c, `make scan-flush` |
+| Hand-off views | model within tolerance of the netlist with its SPEF | within 0.14 ps at SS, TT and FF in both modes, against 2 ps; abstract and pin order as the database | full-7c, `make views-check` |
 
 ## Release 1.1
 
-Release 1.1 is commit cbe8f31, tagged `v1.1`. It lowers the workload power from 132.2 mW to 106.3 mW with a clock gate on each coefficient set and on the write and read clocks of the output buffer and the even-sample delay (the specification's clocking and power sections, commit 7c7a403), and it asks the trunk's non-default rule for the LEF's 0.072 µm spacing. Its build, full-7b, passed the whole `signoff` run with SIGNOFF PASS (28 checks passed, 6 not applicable), with `signoff/pending` empty and the power goal of 115 mW among the goals. The reset simulation, the memory-gate testbench, the scan flush, the clock report at SS, TT and FF, the views check and the drop of a mirrored copy passed on the same build. `signoff run --release` on the same build and commit also passed (29 checks passed, 5 not applicable). The runs, the extra DRC draws and the review findings are recorded in `runs/release-1.1.rst`, and `runs/signoff.csv` holds the whole run's figures.
+Release 1.1 is commit 698581d, tagged `v1.1`. It lowers the workload power from 132.2 mW to 106.3 mW with a clock gate on each coefficient set and on the write and read clocks of the output buffer and the even-sample delay (the specification's clocking and power sections, commit 7c7a403), and it asks the trunk's non-default rule for the LEF's 0.072 µm spacing. Its build, full-7c, passed the whole `signoff` run with SIGNOFF PASS (28 checks passed, 6 not applicable), with `signoff/pending` empty and the power goal of 115 mW among the goals. The reset simulation, the memory-gate testbench, the scan flush, the clock report at SS, TT and FF, the views check and the drop of a mirrored copy passed on the same build. `signoff run --release` on the same build and commit also passed (29 checks passed, 5 not applicable). The runs, the extra DRC draws and the review findings are recorded in `runs/release-1.1.rst`, and `runs/signoff.csv` holds the whole run's figures.
 
-Release 1.1 is rebuilt with `git checkout v1.1` (commit cbe8f31) and `make signoff` from an empty build folder.
+Release 1.1 is rebuilt with `git checkout v1.1` (commit 698581d) and `make signoff` from an empty build folder.
 
 ## Release 1.0
 
@@ -56,12 +56,12 @@ One change has been made since, for a review finding on the STATUS crossing: ACT
 
 ## Status
 
-The design is signed off at release 1.1 by the whole `signoff` run and its release run, and `signoff/pending` has no rows. An extra DRC draw found one fault that the sign-off draw did not cover, listed first below. The figures in this README come from the runs of full-7b at commit cbe8f31, apart from those that name full-4, full-6 or full-6d. These limits of what was checked, and weaknesses found, stand open for the chip team:
-- The DRC deck runs on 93 of the die's 462 windows in each draw. Four more draws (`make drc-draws`) covered 279 windows with the sign-off draw, and the fourth found one fault outside the sign-off draw: a row of four V7 cuts of the grid at x = 15.3 to 15.6 µm, y = 43.08 µm, at the north edge of the snapshot memory `u_snapshot.u_ram0`, stands 4 nm outside the M8 strap (V7.AUX.1, `runs/release-1.1.rst`). A search of the whole GDS found no other V6 to V8 cut outside its metals. The grid is unchanged since release 1.0, so release 1.0 is likely to hold the same fault.
+The design is signed off at release 1.1 by the whole `signoff` run and its release run, and `signoff/pending` has no rows. The figures in this README come from the runs of full-7c at commit 698581d, apart from those that name full-4, full-6 or full-6d. These limits of what was checked, and weaknesses found, stand open for the chip team:
+- The DRC deck runs on 93 of the die's 462 windows in each draw, and the sign-off draw with four more (`make drc-draws`) covered 279. The fourth found a row of four V7 cuts of the grid at the north edge of the snapshot memory `u_snapshot.u_ram0`, 4 nm outside the M8 strap (V7.AUX.1), which the sign-off draw had not covered. The finish ECO (`flow/finish_eco.tcl`) removes that via, and a search of the whole GDS finds no other V6 to V8 cut outside its metals, but the grid script that made it is unchanged, and release 1.0, whose grid is the same, is likely to hold the same fault (`runs/release-1.1.rst`).
 - The SRAM macros have typical-only timing views, so the slack of paths through them, their power and the drop are estimates. The power activity comes from a simulation without cell delays, so glitch power is left out.
 - `clk_core` skew at SS is 3.4 ps inside its limit, so a change to the tree's routing needs the clock report again.
 - The route ECO's last estimate of slack, from global-routing parasitics after its second detailed routing, read -22.3 ps of hold where sign-off reads +5.7 ps, so that estimate does not judge the routed block.
-- The claim that each memory clock pin arrives within about 10 ps of its head's registers is not shown head by head (review finding M6). The route ECO's balancing skips the memory gates at head level and takes a buffer's delay step for them, and the heads are split before the memory gates move to their pins (M9, M10). Neither showed in full-7b, whose memory pins arrive 26 ps or more before the latest sink.
+- The claim that each memory clock pin arrives within about 10 ps of its head's registers is not shown head by head (review finding M6). The route ECO's balancing skips the memory gates at head level and takes a buffer's delay step for them, and the heads are split before the memory gates move to their pins (M9, M10). Neither showed in full-7c, whose memory pins arrive 26 ps or more before the latest sink.
 - `make memory-gates` probes the macros' clock pins by name, so it runs on the RTL only.
 - Four of the 30 mutants and four of the 20 in control logic survive, within their limits, the same as in release 1.0. The four drawn over all modules were examined in `runs/mutants-2.rst`: two are proved by SAT to change no output, and two change nothing that the specification defines. The four in control logic (`snap_request`, the intake read's `hold_q` and `read`, and the forward transform's `tag_hold`) were examined by port traces on the mutated design and, for `tag_hold`, a bounded proof (`tests/mutants/evidence.sh`). None changes an output that the specification defines, so the testbench has no check for them (`doc/verification.rst`).
 - The scan stitch connects `scan_in` after the flow has buffered the ports, and the route ECO adds the missing port buffers (`scan_in[13]`, `scan_in[15]`, `scan_en`).
