@@ -18,7 +18,7 @@ The whole run on full-7c, ``signoff run signoff/auckland_tic.toml --record`` at 
    figures: bench_out_samples_per_cycle=2 bench_latency_cycles=404 synth_cells=1.2682e+05 die_area_um2=43479 core_area_um2=42362 cell_area_um2=18621 wire_length_um=5.9183e+05 power_mw=106.27 period_ns=1 setup_slack_ns=0.013546 hold_slack_ns=0.005747 timed_endpoints=63770 exceptions=24 excepted_endpoints=1314 max_delays_ns=1 latency_spread_cycles=0
    SIGNOFF PASS auckland_tic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``signoff run signoff/auckland_tic.toml --release`` then ran on the same build at commit 698581d with the release bars, into its own folder, at eight cores in 22 minutes, as it had on full-7b at commit cbe8f31. It compared the run's figures with ``runs/signoff.csv`` and passed every check:
+``signoff run signoff/auckland_tic.toml --release`` then ran on the same build at commit 698581d with the release bars, into its own folder, at eight cores in 22 minutes. It compared the run's figures with ``runs/signoff.csv`` and passed every check, as it had on full-7b at commit cbe8f31:
 
 .. code-block:: text
 

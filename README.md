@@ -52,7 +52,7 @@ Release 1.0 is rebuilt with `git checkout v1.0` (commit ce80afd) and `make signo
 
 The RTL is frozen at commit 6aeef79, whose `rtl/` the whole run of full-4 read. The outline measured on that run is 413.964 µm by 105.030 µm, a die area of 43,478.6 µm², with a core of 411.804 µm by 102.870 µm (42,362.3 µm²). A later RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`.
 
-One change has been made since, for a review finding on the STATUS crossing: ACTIVE_SET and LOADED now cross to `pclk` as one word held by a handshake (run rtl-1, commit 222a5b7). The bench, the reset simulation and a directed STATUS test pass on it, and full-6 and full-6d are built from it.
+Two changes have been made since. For a review finding on the STATUS crossing, ACTIVE_SET and LOADED cross to `pclk` as one word held by a handshake (run rtl-1, commit 222a5b7). The bench, the reset simulation and a directed STATUS test pass on it, and full-6 and full-6d are built from it. For the power goal of release 1.1, whose reason is the split in `runs/power-1.rst`, the memory clock gates were added (commit 7c7a403, review findings G1 and M1 to M14), and full-7, full-7b and full-7c are built from them.
 
 ## Status
 
