@@ -9,7 +9,19 @@ WORK := $(CURDIR)/build/flow
 RESULTS := $(WORK)/results/asap7/auckland_tic/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all test ci cases lint bench function reset-x memory-gates status-read scan-flush clock-report timing-report picture block-picture layout-picture stamp synth floorplan place cts route finish early check-floorplan views views-check ir-mirrored drc-draws signoff clean
+# release 1.2 is an ECO on release 1.1's final database, with the patched RTL copied into build/eco
+ECO := build/eco
+ECO_CONFIG := signoff/auckland_tic_eco.toml
+ECO_RESULTS := $(WORK)/results/asap7/auckland_tic/eco
+ECO_NETLIST := $(CURDIR)/$(ECO)/flow/results/asap7/auckland_tic/base/1_2_yosys.v
+
+# the RTL and the database that the team scripts read; release 1.1's are RTL=rtl FINAL=$(RESULTS) FINAL_TARGET=finish
+RTL ?= $(ECO)/rtl
+RTL_TARGET ?= $(if $(filter $(ECO)/rtl,$(RTL)),eco-rtl)
+FINAL ?= $(ECO_RESULTS)
+FINAL_TARGET ?= eco
+
+.PHONY: all test ci cases lint bench function reset-x memory-gates status-read scan-flush clock-report timing-report picture block-picture layout-picture stamp synth floorplan place cts route finish early check-floorplan views views-check ir-mirrored drc-draws eco-rtl eco-synth eco eco-function signoff signoff-1.1 clean
 
 all: test
 
@@ -33,26 +45,26 @@ function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(NUM_CORES)
 
 # four-state simulation: no control output unknown after each reset, with run low
-reset-x:
+reset-x: $(RTL_TARGET)
 	mkdir -p build/reset_x
-	iverilog -g2012 -o build/reset_x/sim -s reset_x_tb tests/reset_x_tb.v rtl/*.v tb/macros/*.v \
+	iverilog -g2012 -o build/reset_x/sim -s reset_x_tb tests/reset_x_tb.v $(RTL)/*.v tb/macros/*.v \
 	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 	vvp -n build/reset_x/sim | tee build/reset_x/reset_x.log
 	grep -q '^reset_x: all passed' build/reset_x/reset_x.log
 
 # edges counted on the twelve gated memory clock pins while streaming, in host accesses, set switches, stops, resets and shift
-memory-gates:
+memory-gates: $(RTL_TARGET)
 	mkdir -p build/memory_gates
-	iverilog -g2012 -o build/memory_gates/sim -s memory_gates_tb tests/memory_gates_tb.v rtl/*.v tb/macros/*.v \
+	iverilog -g2012 -o build/memory_gates/sim -s memory_gates_tb tests/memory_gates_tb.v $(RTL)/*.v tb/macros/*.v \
 	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 	vvp -n build/memory_gates/sim | tee build/memory_gates/memory_gates.log
 	grep -q '^memory_gates: all passed' build/memory_gates/memory_gates.log
 
 # status reads across set switches, with each synchronizer's bits skewed as unequal routes would skew them
-status-read:
+status-read: $(RTL_TARGET)
 	mkdir -p build/status_read
 	iverilog -g2012 -o build/status_read/sim -s status_read_tb tests/status_read_tb.v tests/skew_sync.v \
-	  $(filter-out rtl/tic_sync.v,$(wildcard rtl/*.v)) tb/macros/*.v \
+	  $$(ls $(RTL)/*.v | grep -v '/tic_sync\.v$$') tb/macros/*.v \
 	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 	vvp -n build/status_read/sim | tee build/status_read/status_read.log
 	grep -q '^status_read: all passed' build/status_read/status_read.log
@@ -62,9 +74,9 @@ SCAN_FLUSH_LIBS := $(foreach family,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT
 
 # scan shift through every chain of the final netlist
 # the memory models' same-address check fires on shifted data, so their errors do not stop the run
-scan-flush: finish
+scan-flush: $(FINAL_TARGET)
 	mkdir -p $(SCAN_FLUSH)
-	SCAN_FLUSH_ODB=$(RESULTS)/6_final.odb SCAN_FLUSH_DIR=$(SCAN_FLUSH) openroad -no_init -exit tests/scan_flush.tcl
+	SCAN_FLUSH_ODB=$(FINAL)/6_final.odb SCAN_FLUSH_DIR=$(SCAN_FLUSH) openroad -no_init -exit tests/scan_flush.tcl
 	yosys -q -p "read_liberty -ignore_miss_func $(SCAN_FLUSH_LIBS); write_verilog -noattr $(SCAN_FLUSH)/cells.v"
 	verilator --binary -j $(NUM_CORES) -O1 --top-module scan_flush_tb -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	  --Mdir $(SCAN_FLUSH)/obj -o scan_flush_sim tests/scan_flush_tb.v $(SCAN_FLUSH)/auckland_tic.v $(SCAN_FLUSH)/models.v \
@@ -74,9 +86,9 @@ scan-flush: finish
 	grep -q '^scan_flush: all passed' $(SCAN_FLUSH)/scan_flush.log
 
 # clock insertion, skew, gated share, slvt share and utilization of the routed database, at each corner
-clock-report: finish
+clock-report: $(FINAL_TARGET)
 	set -o pipefail; status=0; for corner in SS TT FF; do \
-	  REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SPEF=$(RESULTS)/6_final.spef REPORT_CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) flow/clock_report.tcl \
+	  REPORT_ODB=$(FINAL)/6_final.odb REPORT_SPEF=$(FINAL)/6_final.spef REPORT_CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) flow/clock_report.tcl \
 	    | tee build/flow/clock_report_$$corner.log || status=1; \
 	done; exit $$status
 
@@ -95,14 +107,14 @@ picture: place
 	  $(PYTHON) flow/picture.py
 
 # small picture of the final placement for the README: macros, units by instance name, regional gates and the trunk
-block-picture: finish
+block-picture: $(FINAL_TARGET)
 	mkdir -p build/picture
-	RENDER_ODB=$(RESULTS)/6_final.odb RENDER_TXT=build/picture/final.txt openroad -no_init -exit flow/picture_dump.tcl
+	RENDER_ODB=$(FINAL)/6_final.odb RENDER_TXT=build/picture/final.txt openroad -no_init -exit flow/picture_dump.tcl
 	RENDER_BY_NAME=1 RENDER_TXT=build/picture/final.txt RENDER_PNG=runs/block.png RENDER_PX_PER_UM=2 $(PYTHON) flow/picture.py
 
 # picture of the final layout from the GDS
-layout-picture: finish
-	RENDER_GDS=$(RESULTS)/6_final.gds RENDER_PNG=runs/layout.png $(PYTHON_EXE) flow/render_gds.py
+layout-picture: $(FINAL_TARGET)
+	RENDER_GDS=$(FINAL)/6_final.gds RENDER_PNG=runs/layout.png $(PYTHON_EXE) flow/render_gds.py
 
 stamp:
 	flow/stamp.sh $(WORK)
@@ -138,34 +150,85 @@ include flow/views.mk
 ci:
 	$(MAKE) --no-print-directory reset-x
 	$(MAKE) --no-print-directory memory-gates
-	$(MAKE) --no-print-directory function & \
+	$(MAKE) --no-print-directory eco-function & \
 	function_job=$$!; \
 	$(MAKE) --no-print-directory early check-floorplan; flow_status=$$?; \
 	wait $$function_job; function_status=$$?; \
 	test $$flow_status -eq 0 -a $$function_status -eq 0
 
 # drop check of a copy placed mirrored about x, whose bump rows fall at the block's height less their height
-# the configuration is the project's own with the mirrored feed points of signoff/bumps.py
-ir-mirrored: finish
+# the configuration is the ECO's with the mirrored feed points of signoff/bumps.py in place of the shared ones
+MIRRORED_CONFIG ?= $(ECO_CONFIG)
+ir-mirrored: $(FINAL_TARGET)
 	mkdir -p build/signoff
 	$(PYTHON) signoff/bumps.py --mirrored > build/signoff/mirrored_sources.txt
-	grep -v '^sources\.' $(CONFIG) | sed '/^\[power\]/r build/signoff/mirrored_sources.txt' > build/signoff/auckland_tic_mirrored.toml
+	{ sed 's|^include = .*|include = "signoff/auckland_tic.limits.toml"|' $(MIRRORED_CONFIG); \
+	  grep -v '^sources\.' signoff/auckland_tic_common.toml | sed '/^\[power\]/r build/signoff/mirrored_sources.txt'; } \
+	  > build/signoff/auckland_tic_mirrored.toml
 	signoff run build/signoff/auckland_tic_mirrored.toml --only ir --out build/signoff/ir_mirrored -j $(NUM_CORES)
 
-# four more draws of the DRC deck's sampled windows on the final GDS, each into its own folder
-DRC_SEEDS ?= 1 2 3 4
-drc-draws: finish
-	status=0; for seed in $(DRC_SEEDS); do \
-	  signoff run $(CONFIG) --only drc --seed $$seed --out build/signoff/drc_seed$$seed -j $(NUM_CORES) || status=1; \
-	done; exit $$status
+# more draws of the DRC deck's sampled windows on the final GDS, each into its own folder, three at a time,
+# and the distinct windows that they and the whole run's draw cover
+DRC_CONFIG ?= $(ECO_CONFIG)
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14
+DRC_JOBS ?= 3
+drc-draws: $(FINAL_TARGET)
+	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I SEED sh -c \
+	  'signoff run $(DRC_CONFIG) --only drc --seed SEED --out build/signoff/drc_seedSEED -j 2 > build/signoff/drc_seedSEED.log 2>&1 \
+	   || { echo "drc draw SEED failed"; exit 1; }'
+	$(PYTHON_EXE) flow/drc_windows.py $(wildcard build/signoff/auckland_tic-eco) $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed))
+
+# release 1.2: the patched copy of the RTL, where files of unchanged content keep their dates
+eco-rtl:
+	rm -rf $(ECO)/patched
+	mkdir -p $(ECO)/patched $(ECO)/rtl
+	cp -r rtl $(ECO)/patched/
+	patch -d $(ECO)/patched -p1 --quiet --no-backup-if-mismatch < eco/out_saturated.patch
+	rsync -rc --delete $(ECO)/patched/rtl/ $(ECO)/rtl/
+
+# synthesis of the patched copy with the flow's own settings, again only when its inputs' content changes
+eco-synth: eco-rtl
+	sum=$$(cat $(ECO)/rtl/*.v flow/config.mk flow/auckland_tic.sdc constraints/*.sdc | sha1sum); \
+	if [ "$$sum" != "$$(cat $(ECO)/synth.sha1 2>/dev/null)" ] || [ ! -f $(ECO_NETLIST) ]; then \
+	  rm -rf $(ECO)/flow $(ECO)/synth.sha1; \
+	  $(ORFS) WORK_HOME=$(CURDIR)/$(ECO)/flow VERILOG_FILES="$$(ls $(CURDIR)/$(ECO)/rtl/*.v | tr '\n' ' ')" synth \
+	    && echo "$$sum" > $(ECO)/synth.sha1; \
+	fi
+
+# the ECO on release 1.1's final database, then the flow's final report and GDS for it
+eco: finish eco-synth
+	sum=$$(cat $(RESULTS)/6_final.odb $(ECO_NETLIST) eco/*.tcl flow/config.mk flow/settings/*.mk | sha1sum); \
+	if [ "$$sum" != "$$(cat $(ECO)/eco.sha1 2>/dev/null)" ] || [ ! -f $(ECO_RESULTS)/6_final.gds ]; then \
+	  rm -rf $(ECO_RESULTS) $(ECO)/eco.sha1; \
+	  mkdir -p $(ECO_RESULTS); \
+	  ECO_DIR=$(CURDIR)/$(ECO) ECO_SCRIPTS=$(CURDIR)/eco ECO_NETLIST=$(ECO_NETLIST) \
+	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  && $(ORFS) FLOW_VARIANT=eco do-6_report do-gds \
+	  && echo "$$sum" > $(ECO)/eco.sha1; \
+	fi
+	test -f $(ECO)/eco.sha1
+
+# function checks of the ECO configuration: both benches on the patched RTL, coverage and mutants
+eco-function: eco-rtl
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function -j $(NUM_CORES)
 
 # every team script and the whole run go ahead when one of them fails, and the target fails at the end
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
-signoff: finish
+signoff: eco
 	status=0; \
-	for target in reset-x memory-gates scan-flush clock-report views-check; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	for target in reset-x memory-gates scan-flush clock-report views-check ir-mirrored; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	signoff run $(ECO_CONFIG) --out build/signoff/auckland_tic-eco -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(ECO_CONFIG) --release --out build/signoff/release -j $(NUM_CORES) || status=1; \
+	exit $$status
+
+# release 1.1's checks on the frozen design, with its own configuration
+signoff-1.1: finish
+	status=0; \
+	for target in reset-x memory-gates scan-flush clock-report views-check ir-mirrored; do \
+	  $(MAKE) --no-print-directory $$target RTL=rtl FINAL=$(RESULTS) FINAL_TARGET=finish MIRRORED_CONFIG=$(CONFIG) || status=1; \
+	done; \
 	signoff run $(CONFIG) --out build/signoff/auckland_tic -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff build/views
+	rm -rf build/flow build/signoff build/views build/eco

@@ -273,9 +273,9 @@ The memory clock gates of commit 7c7a403 were reviewed by a reader who had no pa
      - No fault. Each gate's enable is the register on the pin's own enable, and the pins rise 1 in 2 and 1 in 4.
      - ``make memory-gates`` (gating rule)
    * - M8
-     - open
+     - closed
      - The gate enables must be timed like the regional gates' enables.
-     - They are timed endpoints of the ICG cells, with 702.9 ps of setup slack at SS on full-7. Hold into the macro inputs behind the gates had not been read by sign-off.
+     - They are timed endpoints of the ICG cells, with 702.9 ps of setup slack at SS on full-7. The whole sign-off run of full-7c (commit 698581d) read hold at all 1,200 macro input pins at SS, TT and FF, 584 of them on the coefficient sets behind the gates, whose worst was +13.3 ps at FF (``u_correction.g_set[7].u_set.u_ram/addr_in[1]``). The worst of all macro inputs was +6.9 ps at FF, on the frame delay's ``wdata_in[6]``.
      - sign-off ``slack`` on the release 1.1 build; clock report enable slack
    * - M9
      - low
@@ -307,6 +307,56 @@ The memory clock gates of commit 7c7a403 were reviewed by a reader who had no pa
      - The specification and the interface gave ``EQ_TAPS`` a default of 9 and ID 0x5449_0901, where the RTL's default is 7.
      - Text corrected to 7 taps and 0x5449_0701.
      - documents; ``make memory-gates`` reads the tap count from ID
+
+Review of the output-saturation change
+--------------------------------------
+
+STATUS.OUT_SATURATED of release 1.2 was reviewed by a reader who had no part in it and was given the requirements, the specification and ``eco/out_saturated.patch``. The reader worked the change cycle by cycle through the patched RTL and ran six small Icarus testbenches of their own: 200,000 cycles of random stops, restarts and invalid tags against the port values, boundary values on both lanes, a clear meeting an event, reset lengths and release phases, and an APB reset read. The ECO database, its timing and the scan flush were not part of the review. The reader found no fault in the RTL. The cases found correct were a saturated sample with ``out_vld`` low (the first frame after a start, a restart, a stop), both lanes in one cycle, frame A's flag through the output buffer (collisions and unwritten words included), values that round to exactly 0x7ff or 0x800, a clear and an event in one core cycle, each reset alone and the read after the APB reset, the cycle counts, the widths and bit positions, the crossing and scan shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - document
+     - The pair presented at the edge at which ``run_q`` falls has ``out_vld`` high for that cycle and sets the bit if saturated, where the interface and the specification said that a sample at the last edge before a stop sets nothing.
+     - Text corrected to the RTL, which matches the request. The port keeps that pair with ``out_vld`` low while stopped, which sets nothing.
+     - interface, Output saturation; the reviewer's stop testbench
+   * - S2
+     - document
+     - The core reset row asked for four ``pclk`` cycles of reset for the first read to return 0. Resets down to about 22 ns already return 0, and the shortest allowed reset does not.
+     - Rule given in edges: cleared at the second ``clk_core`` edge, and 0 in every read registered at the fourth ``pclk`` edge after that. A reset of three ``pclk`` and two ``clk_core`` cycles suffices.
+     - ``out_saturated_tb`` ``+test=reset_core``
+   * - S3
+     - document
+     - The interface said the core clears the bit before it raises its acknowledge. Both change at the same edge.
+     - Text corrected. A read after the clear's transfer still returns 0, as the acknowledge passes its own synchronizer first.
+     - ``out_saturated_tb`` clear checks
+   * - S4
+     - document
+     - The specification said that the model reports saturated samples, which it did not.
+     - The model's output functions give a flag for each saturated sample, and the new test cases carry them.
+     - ``model/make_cases.py``, ``tests/cases/out_saturated_*``
+   * - S5
+     - document
+     - The integration notes give chain 15 as 315 inverting flops and 15,276 flops in all. The ECO adds three ``pclk`` flops to chain 15 and seven ``clk_core`` flops to chains 0 to 13, which changes lengths and inversion.
+     - Scan table taken from the scan flush of the ECO database.
+     - ``make scan-flush`` on the ECO database
+   * - S6
+     - minor
+     - Attaching each new flop to the nearest leaf with no load check could give a leaf 25 registers, where the specification allows 24.
+     - The ECO takes the nearest flop whose leaf drives fewer than 24 registers, and no leaf grows past 24.
+     - ECO log; clock report
+   * - S7
+     - minor
+     - The ECO configuration named a bench file that did not yet exist.
+     - The bench was added.
+     - sign-off ``bench`` of the ECO configuration
 
 Outcome of DR9 to DR11
 ----------------------

@@ -289,6 +289,31 @@ A read at the moment of a set switch or an apply returns either the old word or 
      - STREAMING
      - state
      - the intake has started and is reading
+   * - 22
+     - OUT_SATURATED
+     - sticky
+     - a pair presented with ``out_vld`` high had a sample saturated by its rounder
+
+Output saturation
+-----------------
+
+OUT_SATURATED is set by a pair presented with ``out_vld`` high in which ``out_d0`` or ``out_d1`` was saturated by its rounder, that is, where the rounded value lay above 2047 or below -2048 and the port shows 0x7ff or 0x800 in its place. Either lane sets it, and both lanes in one cycle set it once. A sample that rounds to exactly 0x7ff or 0x800 does not set it, and neither does a saturated sample in a cycle with ``out_vld`` low, such as one of the first frame after a start. The pair presented at the edge at which ``run_q`` falls still has ``out_vld`` high for that cycle and sets the bit if it was saturated. While the ``out`` region is stopped the port keeps showing that pair with ``out_vld`` low, which sets nothing.
+
+The bit is set in the core at the second rising edge of ``clk_core`` after the edge that presents the pair. It crosses to ``pclk`` through a two-flop synchronizer, as the other sticky bits do. A read's data is registered at the first rising edge of ``pclk`` at which ``apb_psel`` and ``apb_penable`` are both high, so a read registered at the fourth rising edge of ``pclk`` after the core sets the bit, or later, returns 1, and one registered at the third may return either value.
+
+Writing STATUS with bit 22 set clears the bit. The write is a command, and the core clears the bit at the same ``clk_core`` edge at which it raises its acknowledge. The acknowledge then passes its own synchronizer and the register file completes the transfer, so the cleared bit has reached the register file's synchronizer output before the next transfer can register its data. A read that starts after the write has completed therefore returns 0 unless a saturated pair has set the bit again. A saturation whose set reaches the core in the cycle in which the clear is taken leaves the bit set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - OUT_SATURATED
+   * - ``rst_core_n``
+     - Cleared in the core at the second rising edge of ``clk_core`` after ``rst_core_n`` falls, and held at 0 until the first saturated pair after the release, which comes no sooner than the first valid frame (pair 96 after the stream starts). The ``pclk`` side follows through the synchronizer, as for a set, so a read registered at the fourth rising edge of ``pclk`` after the core clears the bit, or later, returns 0, and one registered at the third may return either value. A read in the first ``pclk`` cycle after the release therefore returns 0 whenever ``rst_core_n`` was low for at least three ``pclk`` cycles and two ``clk_core`` cycles (32 ns). After a shorter reset, such as the shortest allowed one of four ``clk_core`` cycles, that read can still return the value from before the reset.
+   * - ``rst_adc_n``
+     - Unchanged. The stream restarts, and its first frame is not valid, so saturated samples in it set nothing.
+   * - ``apb_presetn``
+     - Unchanged in the core, and the synchronizer has no reset. A read in the first ``pclk`` cycle after the release waits until the register file's own reset synchronizer has released, two rising edges of ``pclk`` later, and returns the core's bit as the synchronizer took it two rising edges of ``pclk`` before the read's data is registered.
 
 Commands and their outcomes
 ---------------------------

@@ -10,7 +10,7 @@ views_libs = $(filter %.lib %.lib.gz,$(shell $(ORFS) print-$(VIEWS_KIT_$(1))_NLD
 
 # one session a corner, since a model written with several corners loaded takes the slow clock to output at the fast one
 define views_model
-	set -o pipefail; VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_SPEF=$(VIEWS)/auckland_tic_$(1).spef VIEWS_CORNER=$(1) \
+	set -o pipefail; VIEWS_ODB=$(FINAL)/6_final.odb VIEWS_SPEF=$(VIEWS)/auckland_tic_$(1).spef VIEWS_CORNER=$(1) \
 	  VIEWS_LIBS="$(call views_libs,$(1))" VIEWS_DIR=$(VIEWS) \
 	  openroad -no_init -exit -threads $(NUM_CORES) flow/views.tcl | tee $(VIEWS)/logs/views_$(1).log
 
@@ -24,14 +24,14 @@ define views_timing
 endef
 
 # the kit has one extraction rule set, so the final SPEF serves every corner
-views: finish
+views: $(FINAL_TARGET)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/logs
-	cp $(RESULTS)/6_final.gds $(VIEWS)/auckland_tic.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/auckland_tic.v
-	for corner in $(VIEWS_CORNERS); do cp $(RESULTS)/6_final.spef $(VIEWS)/auckland_tic_$$corner.spef; done
+	cp $(FINAL)/6_final.gds $(VIEWS)/auckland_tic.gds
+	cp $(FINAL)/6_final.v $(VIEWS)/auckland_tic.v
+	for corner in $(VIEWS_CORNERS); do cp $(FINAL)/6_final.spef $(VIEWS)/auckland_tic_$$corner.spef; done
 	$(foreach corner,$(VIEWS_CORNERS),$(call views_model,$(corner)))
-	set -o pipefail; VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) \
+	set -o pipefail; VIEWS_ODB=$(FINAL)/6_final.odb VIEWS_DIR=$(VIEWS) \
 	  openroad -no_init -exit flow/views_layout.tcl | tee $(VIEWS)/logs/views_layout.log
 	set -o pipefail; VIEWS_DIR=$(VIEWS) openroad -no_init -exit flow/views_sdc.tcl | tee $(VIEWS)/logs/views_sdc.log
 
@@ -40,5 +40,5 @@ views-check: views
 	rm -rf $(VIEWS)/check
 	mkdir -p $(VIEWS)/check
 	$(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),$(foreach side,model netlist,$(call views_timing,$(corner),$(side),$(mode)))))
-	set -o pipefail; VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) VIEWS_CHECK_DIR=$(VIEWS)/check \
+	set -o pipefail; VIEWS_ODB=$(FINAL)/6_final.odb VIEWS_DIR=$(VIEWS) VIEWS_CHECK_DIR=$(VIEWS)/check \
 	  openroad -no_init -exit flow/views_compare.tcl | tee $(VIEWS)/logs/views_check.log

@@ -169,6 +169,103 @@ def generate(name, taps, calibration, raw0, raw1, sets, offsets=None):
     return y, even, outputs
 
 
+# output saturation
+
+class Setting:
+    def __init__(self, eq, offsets):
+        self.eq = np.asarray(eq, dtype=np.int64)
+        self.offsets = offsets
+
+
+def centre_equalizer(taps, centre):
+    eq = np.zeros((taps + 1) // 2, dtype=np.int64)
+    eq[-1] = centre
+    return eq
+
+
+def write_saturation(folder, y, weights):
+    # one hex digit a pair: bit 0 even sample clipped, bit 1 odd sample clipped and bit 2 valid frame in
+    # the framing of pair 0, bit 3 odd sample clipped in a valid frame of any framing
+    even, odd, valid = tic_model.output_saturation(y, weights)
+    any_framing = tic_model.odd_clipped_any_framing(y, weights)
+    flags = (even.astype(np.int64) | odd.astype(np.int64) << 1 | valid.astype(np.int64) << 2
+             | any_framing.astype(np.int64) << 3)
+    write(folder, "saturated.hex", hex_lines(flags, 1))
+    info = [
+        "saturated = set0, framing of pair 0",
+        "saturated_first_valid_pair = %d" % tic_model.first_saturated_pair(y, weights),
+        "saturated_even_valid = %d" % np.count_nonzero(even & valid),
+        "saturated_even_invalid = %d" % np.count_nonzero(even & ~valid),
+        "saturated_odd_valid = %d" % np.count_nonzero(odd),
+        "saturated_odd_any_framing = %d" % np.count_nonzero(any_framing),
+    ]
+    with open(os.path.join(folder, "info.txt"), "a") as handle:
+        handle.write("\n".join(info) + "\n")
+    return even, odd, valid
+
+
+def tone_raw(pairs, amplitude, frequency, phase):
+    pair = np.arange(pairs)
+    even = amplitude * np.cos(2 * np.pi * frequency * 2 * pair * converter.PERIOD + phase)
+    odd = amplitude * np.cos(2 * np.pi * frequency * (2 * pair + 1) * converter.PERIOD + phase)
+    return (np.clip(np.floor(even + 0.5), -512, 511).astype(np.int64),
+            np.clip(np.floor(odd + 0.5), -512, 511).astype(np.int64))
+
+
+def saturation_cases(taps, workload_y, workload_weights):
+    # workload flags beside the locked workload case
+    folder = os.path.join(CASES, "out_saturated_workload")
+    os.makedirs(folder, exist_ok=True)
+    write(folder, "info.txt", "case = out_saturated_workload\nstimulus = tests/cases/workload\n")
+    even, odd, valid = write_saturation(folder, workload_y, workload_weights)
+    if np.any(valid & (even | odd)):
+        sys.exit("out_saturated_workload: the workload saturates an output")
+
+    # odd lane: a near-full-scale burst through a flat gain of 1.9, unit equalizer so the even lane cannot clip
+    gain = 1.9
+    gain_set = ("flat gain %.1f on odd samples" % gain, flat_response(gain),
+                tic_model.weights_from_response(flat_response(gain)))
+    source = converter.Converter(seed=31)
+    quiet = (61.5e6, 180.0, 0.4)
+    loud = (61.5e6, 480.0, 0.4)
+    parts = [source.sample([quiet], 1024, first_pair=0), source.sample([loud], 512, first_pair=1024),
+             source.sample([quiet], 1536, first_pair=1536)]
+    raw0 = np.concatenate([part[0] for part in parts])
+    raw1 = np.concatenate([part[1] for part in parts])
+    setting = Setting(centre_equalizer(taps, 16384), (0, 0))
+    y, _, _ = generate("out_saturated_odd", taps, setting, raw0, raw1, [gain_set])
+    even, odd, valid = write_saturation(os.path.join(CASES, "out_saturated_odd"), y, gain_set[2])
+    if np.any(even) or not np.any(odd) or np.any(odd[:1024]):
+        sys.exit("out_saturated_odd: the odd lane alone must clip, and only in the burst")
+
+    # even lane: a centre tap of 24570 (about 1.5) and OFFSET0 of -1 put raw 341 exactly on 0x7ff
+    # and raw 342 above it
+    # y(2m) comes from the even sample of an earlier pair when the centre delay is two or more samples
+    pairs = 4608
+    lag = ((taps - 1) // 2 - (taps - 1) // 2 % 2) // 2
+    raw0, raw1 = tone_raw(pairs, 200.0, 87.3e6, 0.0)
+    raw1 = np.floor(raw1 * 0.4 + 0.5).astype(np.int64)
+    pair = np.arange(pairs)
+    edge = (pair >= 96) & (pair < 800)
+    planned = np.zeros(pairs, dtype=np.int64)
+    planned[edge & (pair % 16 == 5)] = 341
+    planned[edge & (pair % 16 == 13)] = -512
+    for first, last in ((0, 95), (800, 800), (1400, 2100), (2600, 4095)):
+        planned[first:last + 1] = 511
+    chosen = np.flatnonzero(planned)
+    chosen = chosen[chosen >= lag]
+    raw0[chosen - lag] = planned[chosen]
+    unit_set = ("unit response", unit_response(), tic_model.unit_weights())
+    setting = Setting(centre_equalizer(taps, 24570), (-1, 0))
+    y, _, _ = generate("out_saturated_even", taps, setting, raw0, raw1, [unit_set])
+    even, odd, valid = write_saturation(os.path.join(CASES, "out_saturated_even"), y, unit_set[2])
+    rounded = tic_model.even_rounded(y)
+    boundary = edge & (pair % 8 == 5)
+    if (np.any(odd) or np.any(even[96:800]) or np.any(even[801:1400]) or not np.all(even[1400:2101])
+            or not np.all(even[2600:4096]) or not np.all(np.abs(rounded[boundary] + 0.5) == 2047.5)):
+        sys.exit("out_saturated_even: the even lane must clip exactly where planned")
+
+
 def main():
     taps = read_taps()
     rng = np.random.default_rng(2024)
@@ -186,6 +283,7 @@ def main():
     tone = converter.coherent_tone(SPUR_CYCLES, 2 * SPUR_PAIRS, 256.0, 0.4)
     raw0, raw1 = signal.sample([tone], 6016, first_pair=40000)
     y, even, outputs = generate("workload", taps, calibration, raw0, raw1, [host_set])
+    workload_y = y
     tic_model.check_transforms(y)
     uncorrected, _ = tic_model.odd_output(y, tic_model.unit_weights())
     before = image_spur(even, uncorrected, SPUR_CYCLES)
@@ -240,6 +338,9 @@ def main():
     random_weights = rng.integers(-16384, 16385, size=(128, 4))
     random_set = ("random weights up to 1.0", None, random_weights)
     generate("full_scale", taps, calibration, raw0, raw1, [host_set, gain_set, random_set], offsets=(1024, -1024))
+
+    # output saturation, after every locked case so that no shared generator moves
+    saturation_cases(taps, workload_y, calibration.weights)
 
     print("cases written to %s for EQ_TAPS %d" % (CASES, taps))
 

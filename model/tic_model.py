@@ -224,7 +224,8 @@ def transform_frames(y, first_pair, frames):
     return 2 * padded[start], 2 * padded[start - 128]
 
 
-def odd_output(y, weights, first_pair=0, stats=None):
+def odd_rounded(y, weights, first_pair=0, stats=None):
+    # rnd(c, 4) of each odd output before its rounder saturates it
     pairs = len(y) // 2
     frames = (pairs - first_pair) // FRAME_PAIRS
     out = np.zeros(pairs, dtype=np.int64)
@@ -239,8 +240,8 @@ def odd_output(y, weights, first_pair=0, stats=None):
     if stats is not None:
         stats["fold_saturated"] = stats.get("fold_saturated", 0) + saturated
 
-    odd_a = sat(rnd(c_re[:, 32:96], 4), 12)
-    odd_b = sat(rnd(c_im[:, 32:96], 4), 12)
+    odd_a = rnd(c_re[:, 32:96], 4)
+    odd_b = rnd(c_im[:, 32:96], 4)
     for k in range(1, frames):
         base = first_pair + FRAME_PAIRS * k
         out[base - 32:base + 32] = odd_b[k]
@@ -249,8 +250,45 @@ def odd_output(y, weights, first_pair=0, stats=None):
     return out, valid
 
 
+def odd_output(y, weights, first_pair=0, stats=None):
+    rounded, valid = odd_rounded(y, weights, first_pair, stats)
+    return sat(rounded, 12), valid
+
+
+def even_rounded(y):
+    return rnd(y[0::2], 4)
+
+
 def even_output(y):
-    return sat(rnd(y[0::2], 4), 12)
+    return sat(even_rounded(y), 12)
+
+
+# output saturation
+
+def clipped(rounded):
+    return rounded != sat(rounded, 12)
+
+
+def output_saturation(y, weights, first_pair=0):
+    # per pair: even sample clipped, odd sample clipped, pair in a valid frame of this framing
+    # the even flag holds for any framing, the odd flag only inside the valid frames
+    odd, valid = odd_rounded(y, weights, first_pair)
+    return clipped(even_rounded(y)), clipped(odd) & valid, valid
+
+
+def odd_clipped_any_framing(y, weights):
+    # a stream restarted at another pair has another framing, so take every one of them
+    any_clip = np.zeros(len(y) // 2, dtype=bool)
+    for first_pair in range(FRAME_PAIRS):
+        odd, valid = odd_rounded(y, weights, first_pair)
+        any_clip |= clipped(odd) & valid
+    return any_clip
+
+
+def first_saturated_pair(y, weights, first_pair=0):
+    even, odd, valid = output_saturation(y, weights, first_pair)
+    hits = np.flatnonzero(valid & (even | odd))
+    return int(hits[0]) if len(hits) else -1
 
 
 # coefficient words

@@ -54,6 +54,8 @@ Of the 132.15 mW, 10.5 mW is the specification's macro power for the drop analys
      - 121.65, 2.76
      - 95.77, 2.68
 
+The tool's ``power/instances.tsv`` lists every instance of the final database, physical cells included, so the rows add up to 292,441 instances of full-7 against its 133,952 cells. "Other logic" is everything that the rows above it do not take: on full-7 (and full-7c, which has the same cells) 89,569 logic cells besides the flip-flops, clock tree buffers, repair buffers and clock gates, and 158,470 physical cells of no power, namely 76,301 fillers, 76,177 decaps and 5,992 taps. The 133,952 cells, which leave out the 19 macros, are 15,295 flip-flops and latches, 1,002 clock tree buffers, 28,028 repair buffers and inverters, 58 clock gates and those 89,569 logic cells. The split was read from the whole sign-off run of full-7c at commit 698581d.
+
 Leakage at TT is 2.8 mW, 2.4 mW of it in the macros and 0.25 mW in SLVT cells, so Vt recovery could save well under 1 mW and was not taken. The flip-flops' share is mostly their clock pins, which the regional gates already stop with the run. The memory clock gates of the specification's clocking section were therefore the one change (commit 7c7a403).
 
 full-7
