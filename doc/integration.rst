@@ -184,7 +184,7 @@ In the models each reset pin has a setup arc to each clock whose synchronizer it
 Scan
 ----
 
-The block holds 16 chains of ASAP7 scan flops, 15,276 flops in all (``full-7c``, ``make scan-flush``). Each chain lies in one clock domain, and the scan flops' inverting output makes some chains invert end to end.
+The block holds 16 chains of ASAP7 scan flops, 15,286 flops in all in release 1.2 (``eco-1``, ``make scan-flush`` on the ECO database). Each chain lies in one clock domain, and the scan flops' inverting output makes the chains of odd length invert end to end. The ECO put its ten new flops into chains 2, 7, 8, 12 (three), 13 and 15 (three), each of which therefore differs from release 1.1 (15,276 flops) in length and in inversion.
 
 .. list-table::
    :header-rows: 1
@@ -193,22 +193,30 @@ The block holds 16 chains of ASAP7 scan flops, 15,276 flops in all (``full-7c``,
      - Clock
      - Length
      - Inverting
-   * - 0, 2, 4, 7, 9, 11
+   * - 0, 4, 9, 11
      - ``clk_core``
      - 1,042
      - no
-   * - 1, 3, 5, 6, 8, 10, 12, 13
+   * - 1, 2, 3, 5, 6, 7, 10
      - ``clk_core``
      - 1,043
      - yes
+   * - 8, 13
+     - ``clk_core``
+     - 1,044
+     - no
+   * - 12
+     - ``clk_core``
+     - 1,046
+     - no
    * - 14
      - ``clk_adc``
      - 365
      - yes
    * - 15
      - ``pclk``
-     - 315
-     - yes
+     - 318
+     - no
 
 The chains shift with ``scan_en`` and ``test_mode`` held at 1 and all three clocks at 100 MHz. ``scan_en`` selects each flop's scan input and opens every clock gate, and ``test_mode`` holds the reset synchronizers released. In functional operation both must be 0. Each ``scan_out`` is gated by ``scan_en`` in the final netlist and reads 0 while ``scan_en`` is 0 (``full-4``). Every chain of ``full-4`` shifted its pattern through the final netlist.
 

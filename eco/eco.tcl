@@ -83,7 +83,16 @@ foreach line $lines {
             incr net_count
         }
         port {
-            set net [[$block findBTerm $driver] getNet]
+            # a cone meets an input port behind the port's own buffer, as the start's logic does
+            set port_net [[$block findBTerm $driver] getNet]
+            set net NULL
+            foreach iterm [$port_net getITerms] {
+                if {![$iterm isInputSignal] || ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} continue
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal]} { set net [$output getNet] }
+                }
+            }
+            if {$net eq "NULL"} { utl::error FLW 970 "eco: input port $driver has no buffer to meet" }
         }
         driver {
             set inst [$block findInst [db_name $driver]]
@@ -225,7 +234,7 @@ foreach line $lines {
     lappend touched [$leaf getName] [[[$next_flop findITerm SE] getNet] getName] [$chain_net getName]
     lappend sinks $name
     lappend new_endpoints [$chain_in getName] [[$inst findITerm D] getName] [[$inst findITerm SI] getName]
-    utl::info FLW 960 "eco: $name on leaf [$leaf getName], beside and ahead of [$next_flop getName] in its chain, [expr {$best_flop / 1000.0}] um from its first place"
+    utl::info FLW 960 "eco: $name on leaf [$leaf getName] of [expr {[llength [$leaf getITerms]] - 1}] registers, beside and ahead of [$next_flop getName] in its chain, [expr {$best_flop / 1000.0}] um from its first place"
 }
 spread $gates 20
 foreach inst $new_insts {
@@ -303,13 +312,26 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 961 "eco: [llength $fillers_removed] filler cells removed around the new cells"
 
+# two free sites on each side of a new cell, since new cells packed against the start's left the router with
+# pins it could not reach (66 shorts and spacing markers after 30 rounds in the first trial)
 set locked {}
 foreach inst [$block getInsts] {
     if {![info exists start([$inst getName])] || [$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
+set padded {}
+foreach inst $added {
+    set cell [sta::find_instance [$inst getName]]
+    if {$cell eq "NULL" || $cell eq ""} {
+        utl::warn FLW 969 "eco: [$inst getName] is not known to the timer and gets no padding"
+        continue
+    }
+    lappend padded $cell
+}
+set_placement_padding -instances $padded -left 2 -right 2
 detailed_placement
+set_placement_padding -instances $padded -left 0 -right 0
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

@@ -1,6 +1,6 @@
 # auckland-tic
 
-auckland-tic is the time-interleaved ADC correction block of a four-channel oscilloscope acquisition chip, one copy per input. Two 10-bit sub-converters sample at 1 GS/s each, interleaved. The block removes their offsets, equalizes the 2 GS/s stream with a symmetric FIR, corrects the odd sub-converter's frequency response against the even one through a 256-point forward and a folded 128-point inverse transform, and returns two corrected 12-bit samples per 1.0 GHz core cycle. It is one flat level, `auckland_tic`, in ASAP7 with 19 SRAM macros, built with OpenROAD-flow-scripts and the hooks in `flow/`.
+auckland-tic is the time-interleaved ADC correction block of a four-channel oscilloscope acquisition chip, one copy per input. Two 10-bit sub-converters sample at 1 GS/s each, interleaved. The block removes their offsets, equalizes the 2 GS/s stream with a symmetric FIR, corrects the odd sub-converter's frequency response against the even one through a 256-point forward and a folded 128-point inverse transform, and returns two corrected 12-bit samples per 1.0 GHz core cycle. It is one flat level, `auckland_tic`, in ASAP7 with 19 SRAM macros, built with OpenROAD-flow-scripts and the hooks in `flow/`. Release 1.2 adds a sticky STATUS bit, OUT_SATURATED, that reports output samples clipped by the rounders, as an ECO on release 1.1's final database (`eco/`).
 
 ![the final database of full-7c, release 1.1: macros in blue along the north and south edges, each unit's cells in its colour (intake orange, equalizer yellow, forward transform green, correction blue, inverse transform violet, output assembly and registers pink), the regional gates, their copies and the memory gates at the macros' pins in red, and the clock trunk in yellow from the clk_core pin at the west edge](runs/block.png)
 
@@ -81,7 +81,10 @@ Tools: the `signoff` command (the project's sign-off, required), OpenROAD-flow-s
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command that CI runs (`.ci/run`): the four-state reset simulation, the memory-gate testbench, `signoff run --only lock,design,bench,coverage,mutants` (the goals, among them the outline, are judged by the whole run), the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make test` | the test command that CI runs (`.ci/run`): the four-state reset simulation and the memory-gate testbench on the patched RTL, `signoff run signoff/auckland_tic_eco.toml --only lock,design,bench,coverage,mutants` with both testbenches on the patched RTL (the goals, among them the outline, are judged by the whole run), the flow through placement of the frozen design, `signoff run --early` on the placed database and the floorplan check |
+| `make eco-rtl`, `make eco-synth` | release 1.2's RTL, a copy of `rtl/` with `eco/out_saturated.patch` applied, under `build/eco/rtl`, and its synthesis with the flow's settings under `build/eco/flow` |
+| `make eco` | release 1.1's database from the frozen scripts when it is missing, then the ECO (`eco/eco.tcl`) on it, the final report and the GDS, under `build/flow/results/asap7/auckland_tic/eco` |
+| `make eco-function` | `signoff run` of the ECO configuration with `--only lock,design,bench,coverage,mutants` |
 | `make cases` | regenerates the twiddle table and the test cases from the model |
 | `make memory-gates` | edges on the twelve gated memory clock pins while streaming, in host accesses, a set switch, stops, resets and shift; fails on an edge without its enable or an enabled edge missing |
 | `make status-read` | STATUS reads back to back across forced set switches, with the synchronizers' bits skewed; fails on a mixed or stale set |
@@ -91,7 +94,10 @@ Tools: the `signoff` command (the project's sign-off, required), OpenROAD-flow-s
 | `make scan-flush`, `make clock-report` | scan shift through every chain of the final netlist, and insertion, skew, gated share, SLVT share and utilization of the routed database at SS, TT and FF |
 | `make views`, `make views-check` | the hand-off views under `build/views` (GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, pin order), and their check against the netlist with its SPEF and against the database; `signoff` does not judge a block's Liberty against its layout, so this check is the only one of it |
 | `make block-picture` | draw `runs/block.png` from the final database: macros, units, regional gates and the clock trunk |
-| `make drc-draws` | four more draws of the DRC deck's windows on the final GDS (`DRC_SEEDS`, default 1 to 4), each into `build/signoff/drc_seedN`; `flow/drc_windows.py` counts the distinct windows over the draws |
-| `make signoff` | the flow to GDS, the team scripts (reset simulation, memory-gate testbench, scan flush, clock report, views check) and the whole `signoff` run; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
+| `make drc-draws` | 14 more draws of the DRC deck's windows on the final GDS (`DRC_SEEDS`, default 1 to 14), three at a time, each into `build/signoff/drc_seedN`; `flow/drc_windows.py` counts the distinct windows over them and the whole run's draw |
+| `make signoff` | release 1.2: the flow to GDS and the ECO, the team scripts (reset simulation and memory-gate testbench on the patched RTL, scan flush, clock report, views check, mirrored drop) and the whole `signoff` run and the release run of the ECO configuration; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
+| `make signoff-1.1` | release 1.1's team scripts and whole run on the frozen design, with `signoff/auckland_tic.toml` |
+
+The team scripts read release 1.2's patched RTL and ECO database. `RTL=rtl FINAL=build/flow/results/asap7/auckland_tic/base FINAL_TARGET=finish` points them at release 1.1's.
 
 The flow keeps its results while the content of its inputs is unchanged, so a new checkout resumes where the last run stopped.
