@@ -21,7 +21,7 @@ RTL_TARGET ?= $(if $(filter $(ECO)/rtl,$(RTL)),eco-rtl)
 FINAL ?= $(ECO_RESULTS)
 FINAL_TARGET ?= eco
 
-.PHONY: all test ci cases lint bench function reset-x memory-gates status-read scan-flush clock-report timing-report picture block-picture layout-picture stamp synth floorplan place cts route finish early check-floorplan views views-check ir-mirrored drc-draws eco-rtl eco-synth eco eco-function signoff signoff-1.1 clean
+.PHONY: all test ci cases lint bench function reset-x memory-gates status-read scan-flush clock-report timing-report picture block-picture layout-picture stamp synth floorplan place cts route finish early check-floorplan views views-check ir-mirrored drc-draws cut-search eco-rtl eco-synth eco eco-function signoff signoff-1.1 clean
 
 all: test
 
@@ -178,6 +178,10 @@ drc-draws: $(FINAL_TARGET)
 	   || { echo "drc draw SEED failed"; exit 1; }'
 	$(PYTHON_EXE) flow/drc_windows.py $(wildcard build/signoff/auckland_tic-eco) $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed))
 
+# grid cuts outside their own metals in the final GDS, the fault that the finish ECO removes from the database
+cut-search: $(FINAL_TARGET)
+	$(PYTHON_EXE) flow/cut_search.py $(FINAL)/6_final.gds
+
 # release 1.2: the patched copy of the RTL, where files of unchanged content keep their dates
 eco-rtl:
 	rm -rf $(ECO)/patched
@@ -216,7 +220,7 @@ eco-function: eco-rtl
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff: eco
 	status=0; \
-	for target in reset-x memory-gates scan-flush clock-report views-check ir-mirrored; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	for target in reset-x memory-gates scan-flush clock-report views-check ir-mirrored cut-search; do $(MAKE) --no-print-directory $$target || status=1; done; \
 	signoff run $(ECO_CONFIG) --out build/signoff/auckland_tic-eco -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ECO_CONFIG) --release --out build/signoff/release -j $(NUM_CORES) || status=1; \
 	exit $$status

@@ -10,24 +10,119 @@ The cone session read the patched netlist and found ten new registers, 110 gates
    [INFO FLW-0944] eco_cones: 10 new registers, 110 cone cells, 12 endpoints
    [INFO FLW-0957] eco: 120 cells added, 4 removed
    [INFO FLW-0967] eco: hold at u_output.u_buffer.u_rf/wdata_in[12] is -17.7 ps; delay buffer eco_hold_buffer0
-   [INFO FLW-0967] eco: hold at u_regs.cmd_clear\[5\]$_SDFFE_PN0P_/D is -3.2 ps; delay buffer eco_hold_buffer1
-   [INFO FLW-0967] eco: hold at u_output.u_buffer.u_rf/wdata_in[12] is -0.4 ps; delay buffer eco_hold_buffer2
+   [INFO FLW-0967] eco: hold at u_output.u_buffer.u_rf/wdata_in[12] is -0.4 ps; delay buffer eco_hold_buffer1
+   [INFO FLW-0961] eco: 1157 filler cells removed around the new cells
    [INFO FLW-0962] eco: 223 nets routed again
+   [INFO DRT-0199]   Number of violations = 877.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 03:17:32, elapsed time = 00:27:56, memory = 41733.75 (MB), peak = 44074.20 (MB)
+
+The run that the figures below come from, eco-1, is the fourth trial of the script (below), 46 minutes at 8 threads from the start database to GDS, of which 28 minutes are detailed routing. The flow's final report and GDS stream took 7 minutes more, and the finish ECO found no grid via to remove. The new flops' hold was estimated at -17.7 ps before repair only into the output buffer's ``wdata_in[12]``, which got two delay buffers. Fillers do not count as cells in the frozen check: 1,157 were taken off around the new cells and 1,282 put back into the gaps.
 
 Figures
 -------
 
-RESULT_FIGURES
+``frozen`` in the whole sign-off run of eco-1 (commit FINAL_COMMIT):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-1
+     - Bound
+   * - ``cells_added``
+     - 122 (10 registers, 110 cone gates, 2 delay buffers)
+     - at most 240, twice the estimate of 120
+   * - ``cells_removed``
+     - 4 (the old read-data cone of STATUS bit 22)
+     - listed under ``except``
+   * - ``cells_resized``, ``cells_moved``
+     - 0, 0
+     -
+   * - ``nets_rerouted``
+     - 308 (the 223 that the script took off, and neighbours that the router moved)
+     -
+   * - new clock sinks
+     - 10, on leaves of 2 to 16 registers
+     - listed under ``except``; 24 registers a leaf
+
+Ports, pins, pin order, outline, placement, clock tree and the M8, M9, V7 and V8 shapes are unchanged. The block has 134,070 cells after the ECO, against 133,952.
 
 Timing before and after
 -----------------------
 
-RESULT_TIMING
+Worst slack over every mode and corner, from the whole sign-off runs of full-7c (release 1.1) and of eco-1. The worst paths of the block are those of release 1.1 and lie outside the patch.
+
+::
+
+   full-7c  figures: ... setup_slack_ns=0.013546 hold_slack_ns=0.005747 timed_endpoints=63770 ...
+   eco-1    figures: ... setup_slack_ns=0.013543 hold_slack_ns=0.00566 timed_endpoints=63812 ...
+
+On the paths that start or end at a new flop or a changed endpoint, sign-off's ``slack`` listing of eco-1 gives these worst values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst slack
+     - Endpoint
+   * - setup, ``func``, SS
+     - +524.7 ps
+     - ``u_output.sample_even_clip/D``
+   * - setup, ``shift``, SS
+     - +721.4 ps
+     - ``u_core_ctrl.sticky[5]/D``
+   * - hold, ``func`` and ``shift``, FF
+     - +12.0 ps
+     - ``u_regs.status_synchronizer.meta_q[11]/SI``
+   * - hold, ``func``, SS
+     - +43.1 ps
+     - ``u_output.buffer_waddr[5]/SI``, behind ``u_output.buffered_clip`` in its chain
 
 Clock report before and after
 -----------------------------
 
-RESULT_CLOCKS
+``make clock-report`` on full-7c (release 1.1) and on eco-1. The new sinks lie in the ``out`` region (five), on the ungated branch (two) and on ``pclk`` (three). The skew at SS, 3.4 ps inside its limit in release 1.1, is unchanged at 76.6 ps, and the insertion moved by 0.1 ps, so the new sinks did not move the extremes at SS. The per-sink arrivals of the new flops were not listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full-7c
+     - eco-1
+     - Limit
+   * - ``clk_core`` insertion, SS / TT / FF
+     - 321.9 / 261.5 / 230.8 ps
+     - 322.0 / 261.6 / 230.9 ps
+     - 350 ps
+   * - ``clk_core`` skew, SS / TT / FF
+     - 76.6 / 67.5 / 65.1 ps
+     - 76.6 / 67.1 / 64.8 ps
+     - 80 ps
+   * - ``out`` region at FF, sinks and insertion
+     - 352, 203.4 to 219.2 ps
+     - 357, 203.6 to 219.5 ps
+     -
+   * - ``clk_adc`` insertion and skew at SS
+     - 119.5 and 20.3 ps
+     - 119.5 and 20.3 ps
+     - 350 and 80 ps
+   * - ``run`` enable into the regional gates, worst setup at SS
+     - +323.9 ps
+     - +322.6 ps
+     - one cycle
+   * - memory gates' enables, worst setup at SS
+     - +702.9 ps
+     - +702.9 ps
+     -
+   * - gated share of ``clk_core`` flops
+     - 95.6% (13,990 of 14,635)
+     - 95.6% (13,995 of 14,642)
+     - at least 90%
+   * - SLVT share
+     - 8.5%
+     - 8.5%
+     - at most 32%
 
 What failed on the way
 ----------------------

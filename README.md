@@ -8,33 +8,42 @@ The GDS of the same build is drawn in `runs/layout.png`.
 
 ## Targets and results
 
-Each figure names the run that made it, and `runs/runs.rst` gives each run's commit. full-7b is the flow of commit 7c7a403 (the memory clock gates) from an empty build folder, through the route ECO, and full-7c, the build of release 1.1, is full-7b with its final stage run again with the finish ECO of commit 698581d, which removes one faulty grid via (`runs/release-1.1.rst`). full-6 is the build of commit eae3e4a (RTL with the STATUS handshake, the clock structure of `runs/cts-3.rst`, the grid of `runs/ir-2.rst`) through detailed routing. full-6d is the same routed database with the route ECO of commit 9eda3ef, which balances the clock, repairs the ports, slew and hold, and routes the block again from its guides (`runs/full-6.rst`), the build of release 1.0. full-4 is the first full pass (`runs/full-4.rst`).
+Each figure names the run that made it, and `runs/runs.rst` gives each run's commit. eco-1 is release 1.2's build: the ECO of `eco/eco.tcl` on the final database of full-7c (`runs/eco-1.rst`). full-7c, the build of release 1.1, is the flow of commit 7c7a403 (the memory clock gates) from an empty build folder (full-7b) with its final stage run again with the finish ECO of commit 698581d (`runs/release-1.1.rst`). full-6d is the build of release 1.0 (`runs/full-6.rst`), and full-4 the first full pass (`runs/full-4.rst`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained throughput | at least 2.0 samples per cycle | 2.0 | full-7c sign-off, bench `workload` |
-| Latency, port to port | at most 520 cycles | 404 | full-7c sign-off, every bench run |
-| Latency across reset, restart and set switch | equal | equal, spread 0 | full-7c sign-off |
+| Sustained throughput | at least 2.0 samples per cycle | 2.0 | eco-1 sign-off, bench `workload` |
+| Latency, port to port | at most 520 cycles | 404 | eco-1 sign-off, every bench run |
+| Latency across reset, restart and set switch | equal | equal, spread 0 | eco-1 sign-off |
 | Image spur after correction | | -87.4 dBc, from -38.8 dBc | model, workload case |
-| Cells | about 125,000 after synthesis at `EQ_TAPS` 7 (planned 50,000), at most 150,000 | 126,822 after synthesis, 133,952 routed | full-7c sign-off, full-7c clock report |
-| Insertion delay, `clk_core` | at most 350 ps | 321.9 ps at SS, 261.5 at TT, 230.8 at FF (latest sink, macro clock pins behind their gates included), from 579.8 ps at SS (full-4) | full-7c, clock report on the final database |
-| Skew, `clk_core` | at most 80 ps | 76.6 ps at SS, 67.5 at TT, 65.1 at FF (latest late arrival less earliest early one), from 166.9 ps at SS (full-4) | full-7c, clock report |
-| Insertion delay and skew, `clk_adc` | at most 350 and 80 ps | 119.5 and 20.3 ps at SS | full-7c, clock report |
-| `run` enable into every gate copy | one cycle | worst setup slack +323.9 ps at SS; the memory gates' enables +702.9 ps | full-7c, clock report |
-| `clk_core` flops behind a regional gate | at least 90% | 95.6% (13,990 of 14,635) | full-7c, clock report |
-| SLVT share of cells | at most 32% | 8.5% | full-7c, clock report |
-| Utilization | 53% at the start | 52.5% at the floorplan (full-6), 58.2% routed | full-6 floorplan check, full-7c clock report |
-| Outline | 413.964 by 105.030 µm, at most 43,478.7 µm² | 43,478.6 µm² | full-7c sign-off `goals` |
-| Static IR drop, worst bump offset | at most 3% per rail, 2.5% for the block | VDD 2.18%, VSS 1.79%, from 8.93% and 7.28% (full-4); a copy mirrored about x 2.09% and 2.08% | full-7c sign-off `ir`, `make ir-mirrored` |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | full-7c sign-off `mutants` |
-| Coverage of lines and branches | 90% | 92.1% and 92.0% | full-7c sign-off `coverage` |
-| Setup slack, `func` and `shift` | 0 ps | +13.5 ps (worst over SS, TT and FF) | full-7c sign-off `slack` |
-| Hold slack, `func` and `shift` | 0 ps | +5.7 ps (worst over SS, TT and FF) | full-7c sign-off `slack` |
-| Power, workload | at most 115 mW (the project's goal from release 1.1) | 132.2 mW in release 1.0; 106.3 mW in release 1.1 | full-6d sign-off `power`; full-7c sign-off `power` |
-| DRC | no class beyond a stock block's | passes in the sign-off draw and four more draws, 279 of 462 windows; the fourth draw found 4 V7.AUX.1 markers at one grid via in full-7b, which the finish ECO removes | full-7c sign-off `drc`, `make drc-draws` on full-7b and full-7c |
-| LVS and routing | clean | 0 opens of 135,177 nets, 0 rule markers | full-7c sign-off `lvs` and `routing` |
-| Scan chains | every chain shifts | 16 chains, all pass | full-7c, `make scan-flush` |
-| Hand-off views | model within tolerance of the netlist with its SPEF | within 0.14 ps at SS, TT and FF in both modes, against 2 ps; abstract and pin order as the database | full-7c, `make views-check` |
+| Output saturation in STATUS | set by a saturated valid sample on either lane | six testbench runs pass on release 1.2's RTL; five of them fail on release 1.1's | `eco/out_saturated_tb.v` in eco-1 sign-off `coverage` and `mutants` |
+| Cells | about 125,000 after synthesis at `EQ_TAPS` 7 (planned 50,000), at most 150,000 | 126,438 after synthesis of release 1.2's RTL, 134,070 placed (133,952 in release 1.1) | eco-1 sign-off |
+| ECO size | at most 240 cells added, twice the specification's estimate | 122 added, 4 removed, none resized or moved, 308 nets routed again | eco-1 sign-off `frozen` |
+| Insertion delay, `clk_core` | at most 350 ps | 322.0 ps at SS, 261.6 at TT, 230.9 at FF (latest sink, macro clock pins behind their gates included), from 579.8 ps at SS (full-4) | eco-1, clock report on the final database |
+| Skew, `clk_core` | at most 80 ps | 76.6 ps at SS, 67.1 at TT, 64.8 at FF (latest late arrival less earliest early one), from 166.9 ps at SS (full-4) | eco-1, clock report |
+| Insertion delay and skew, `clk_adc` | at most 350 and 80 ps | 119.5 and 20.3 ps at SS | eco-1, clock report |
+| `run` enable into every gate copy | one cycle | worst setup slack +322.6 ps at SS; the memory gates' enables +702.9 ps | eco-1, clock report |
+| `clk_core` flops behind a regional gate | at least 90% | 95.6% (13,995 of 14,642) | eco-1, clock report |
+| SLVT share of cells | at most 32% | 8.5% | eco-1, clock report |
+| Utilization | 53% at the start | 52.5% at the floorplan (full-6), 58.3% routed | full-6 floorplan check, eco-1 clock report |
+| Outline | 413.964 by 105.030 µm, at most 43,478.7 µm² | 43,478.6 µm² | eco-1 sign-off `goals` |
+| Static IR drop, worst bump offset | at most 3% per rail, 2.5% for the block | VDD 2.18%, VSS 1.79%, from 8.93% and 7.28% (full-4); a copy mirrored about x: see Status | eco-1 sign-off `ir` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (one survivor in the new logic), 16 of 20: open | eco-1 sign-off `mutants` |
+| Coverage of lines and branches | 90% | 92.2% and 92.4% | eco-1 sign-off `coverage` |
+| Setup slack, `func` and `shift` | 0 ps | +13.5 ps (worst over SS, TT and FF); +524.7 ps on the new paths | eco-1 sign-off `slack` |
+| Hold slack, `func` and `shift` | 0 ps | +5.7 ps (worst over SS, TT and FF); +12.0 ps on the new paths | eco-1 sign-off `slack` |
+| Power, workload | at most 115 mW (the project's goal from release 1.1) | 106.3 mW (132.2 mW in release 1.0) | eco-1 sign-off `power` |
+| DRC | no class beyond a stock block's | passes in the sign-off draw and in DRC_DRAWS_DONE | eco-1 sign-off `drc`, `make drc-draws` |
+| Grid cuts outside their metals | none | none of 31,143 V6, 311,946 V7 and 332,928 V8 cuts | eco-1, `make cut-search` |
+| LVS and routing | clean | 0 opens of 135,295 nets, 0 rule markers | eco-1 sign-off `lvs` and `routing` |
+| Scan chains | every chain shifts | 16 chains, 15,286 flops, all pass | eco-1, `make scan-flush` |
+| Hand-off views | model within tolerance of the netlist with its SPEF | VIEWS_RESULT | eco-1, `make views-check` |
+
+## Release 1.2
+
+Release 1.2 adds STATUS bit 22, OUT_SATURATED, a sticky bit set when a sample on `out_d0` or `out_d1` was saturated by its rounder in a cycle with `out_vld` high (`doc/interface.rst`, Output saturation). It is made as an ECO on release 1.1's final database, so `rtl/` and the flow scripts stay as release 1.1 froze them and still build that database. The RTL change is `eco/out_saturated.patch`, which make applies to a copy under `build/eco/rtl`. `eco/eco.tcl` copies the changed registers' cones from the patched copy's synthesis into the database, places the new cells among the locked start cells, hangs the new flops on existing clock leaves, stitches them into the scan chains, repairs hold on the new paths and routes the touched nets again (`doc/spec.rst`, Output-saturation ECO). Its configuration is `signoff/auckland_tic_eco.toml`, with the same limits, a `[frozen]` table whose start is release 1.1's final database, and its own goals (`cells_added`, `power_mw`).
+
+RELEASE_12_STATUS
 
 ## Release 1.1
 
