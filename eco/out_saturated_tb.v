@@ -129,6 +129,8 @@ module out_saturated_tb;
     integer hidden_count;
     integer boundary_count;
     integer first_set_pair;
+    reg [11:0] first_set_d0;
+    reg [11:0] first_set_d1;
     integer forbid_lo;
     integer forbid_hi;
     integer stop_edge;
@@ -338,6 +340,8 @@ module out_saturated_tb;
                     boundary_count = boundary_count + 1;
                 if (clip == 2 && first_set_pair < 0) begin
                     first_set_pair = p;
+                    first_set_d0 = out_d0;
+                    first_set_d1 = out_d1;
                     $display("%0.1f ns: pair %0d, the first clipped pair presented valid since the last clear, out_d0 %h out_d1 %h",
                              $realtime, p, out_d0, out_d1);
                 end
@@ -901,6 +905,41 @@ module out_saturated_tb;
         end
     endtask
 
+    // one odd sample clips in each event, frame B then frame A, each positive then negative
+    task run_odd_halves;
+        integer event_index;
+        integer from;
+        integer expected;
+        reg frame_b;
+        reg [11:0] clipped_to;
+        begin
+            boot_stream(1);
+            from = 0;
+            for (event_index = 0; event_index < 4; event_index = event_index + 1) begin
+                expected = model_next(from);
+                if (expected < 0) fail("the case has too few clipped pairs");
+                aim_reads(expected, 1);
+                wait_first_set;
+                check_first_set(expected);
+                frame_b = (expected + 32) % 128 < 64;
+                clipped_to = event_index[0] ? 12'h800 : 12'h7ff;
+                $display("event %0d: pair %0d in frame %0s, out_d0 %h out_d1 %h", event_index, expected, frame_b ? "B" : "A",
+                         first_set_d0, first_set_d1);
+                if (frame_b !== !event_index[1] || first_set_d1 !== clipped_to || flag_mem[expected][0])
+                    fail("the clipped pair is not in the planned half or sign");
+                expect_saturated(1'b1);
+                wait_pair_out(expected + 100);
+                clear_saturated;
+                expect_saturated(1'b0);
+                from = expected + 1;
+            end
+
+            wait_pair_out(model_last);
+            if (model_next(from) >= 0) fail("the case clips after its fourth event");
+            expect_saturated(1'b0);
+        end
+    endtask
+
     task run_workload;
         begin
             boot_stream(1);
@@ -1152,6 +1191,8 @@ module out_saturated_tb;
         hidden_count = 0;
         boundary_count = 0;
         first_set_pair = -1;
+        first_set_d0 = 12'd0;
+        first_set_d1 = 12'd0;
         forbid_lo = NO_PAIR;
         forbid_hi = NO_PAIR;
         stop_edge = -1;
@@ -1209,12 +1250,14 @@ module out_saturated_tb;
     initial begin : main
         #0.001;
         if (test_name == "odd") stimulus_case = "out_saturated_odd";
+        else if (test_name == "odd_halves") stimulus_case = "out_saturated_odd_halves";
         else if (test_name == "workload") stimulus_case = "workload";
         else stimulus_case = "out_saturated_even";
         flag_case = (test_name == "workload") ? "out_saturated_workload" : stimulus_case;
         load_case;
 
         if (test_name == "odd") run_odd;
+        else if (test_name == "odd_halves") run_odd_halves;
         else if (test_name == "even") run_even;
         else if (test_name == "workload") run_workload;
         else if (test_name == "reset_core") run_reset_core;

@@ -265,6 +265,25 @@ def saturation_cases(taps, workload_y, workload_weights):
             or not np.all(even[2600:4096]) or not np.all(np.abs(rounded[boundary] + 0.5) == 2047.5)):
         sys.exit("out_saturated_even: the even lane must clip exactly where planned")
 
+    # odd lane halves: one odd sample past full scale in each of frame B and frame A, either sign,
+    # under a tone that stays below it, so each rounder compare is alone in setting the bit
+    pairs = 3072
+    lag = ((taps - 1) // 2 - (taps - 1) // 2 % 2) // 2
+    raw0, raw1 = tone_raw(pairs, 120.0, 61.5e6, 0.4)
+    events = ((643, 400), (1142, -400), (1714, 400), (2253, -400))
+    for pair, value in events:
+        raw1[pair - lag] = value
+    setting = Setting(centre_equalizer(taps, 16384), (0, 0))
+    y, _, _ = generate("out_saturated_odd_halves", taps, setting, raw0, raw1, [gain_set])
+    even, odd, valid = write_saturation(os.path.join(CASES, "out_saturated_odd_halves"), y, gain_set[2])
+    rounded, _ = tic_model.odd_rounded(y, gain_set[2])
+    hits = np.flatnonzero(valid & (even | odd))
+    planned = [pair for pair, _ in events]
+    frame_b = [(pair + 32) % tic_model.FRAME_PAIRS < 64 for pair in planned]
+    if (np.any(even) or list(hits) != planned or frame_b != [True, True, False, False]
+            or list(np.sign(rounded[hits])) != [1, -1, 1, -1]):
+        sys.exit("out_saturated_odd_halves: the odd lane must clip exactly at the planned pairs")
+
 
 def main():
     taps = read_taps()

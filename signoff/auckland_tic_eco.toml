@@ -13,7 +13,7 @@ gds = "build/flow/results/asap7/auckland_tic/eco/6_final.gds"
 [[extra_bench]]
 top = "out_saturated_tb"
 files = ["eco/out_saturated_tb.v"]
-plusargs = ["+test=odd", "+test=even", "+test=workload", "+test=reset_core", "+test=reset_adc", "+test=reset_apb"]
+plusargs = ["+test=odd", "+test=odd_halves", "+test=even", "+test=workload", "+test=reset_core", "+test=reset_adc", "+test=reset_apb"]
 
 [frozen]
 start = "build/flow/results/asap7/auckland_tic/base/6_final.odb"
