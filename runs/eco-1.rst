@@ -22,7 +22,7 @@ The run that the figures below come from, eco-1, is the fourth trial of the scri
 Figures
 -------
 
-``frozen`` in the whole sign-off run of eco-1 (commit FINAL_COMMIT):
+``frozen`` in the whole sign-off run of eco-1 (commit 80e1901):
 
 .. list-table::
    :header-rows: 1
@@ -138,9 +138,13 @@ That trial, sign-off's whole run on it failed ``electrical`` alone: 16 input por
 DRC
 ---
 
-RESULT_DRC
+The sign-off draw of the whole run passed on eco-1's GDS (93 windows). ``make drc-draws`` runs 14 more draws with ``--seed`` 1 to 14, each into its own folder, four at a time at two cores each, and ``flow/drc_windows.py`` counts the distinct windows. At this commit the first four draws had passed, and together they covered 255 distinct windows of 462; the other ten were still running. ``make cut-search`` (``flow/cut_search.py``) found no V6, V7 or V8 cut outside the metal below or above it in eco-1's GDS (31,143, 311,946 and 332,928 cuts), and it fails on full-7b's GDS with the four V7 cuts of release 1.1's faulty grid via at (15.333 to 15.599, 43.076) µm. The grid script that made that via is frozen, so the finish ECO still removes such vias after the fact.
 
 Not checked
 -----------
 
-RESULT_OPEN
+- ``mutants`` failed in the whole run: 25 of 30 caught against 26. Survivor 21, ``'biased > HIGH' stuck at 0`` in ``u_output.u_round_b.clip``, lay in the new logic: no run of the new testbench had a positive frame B clip as its first saturation. The run ``odd_halves`` (commit 94e3f65) raises four single odd samples of a quiet tone past full scale, a positive and a negative one in frame B and in frame A, each the first saturation since the last clear. It fails on copies of the patched RTL in which any one of the four compares of the two clip flags is stuck at 0, and ``signoff run --only lock,design,bench,coverage,mutants`` caught 26 of 30 with it (86.7%), survivor 21 among them. The other four survivors (0, 1, 17 and 27) lie in logic that release 1.1 already had and were not examined for this draw.
+- At a release, mutants are judged by the design's own bench alone, the locked bench, which catches 25 of 30 on release 1.2's RTL, since it cannot test the new bit. The release run was stopped when the bench changed, and it is expected to fail ``mutants``.
+- ``make signoff`` was not run from a clean checkout. eco-1 was made by the script on full-7c's database in the working build folder, and ``make eco`` from an empty folder would first rebuild that database (2 h 50 min in full-7b) and then run the ECO (about 55 minutes).
+- The new testbench cannot tell a clear that wins over a set in the same core cycle from one that loses, since the synchronizer never samples a one-cycle drop, so that rule rests on the RTL and the review.
+- The per-sink clock arrivals of the ten new flops were not listed. The skew and insertion at SS, TT and FF moved by 0.7 ps at most.

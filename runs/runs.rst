@@ -413,3 +413,36 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - 133,952 routed
      - 18,621
      - ``release-1.1.rst``
+   * - eco-1a
+     - release 1.2's patched RTL, ECO on full-7c's final database
+     - detailed routing of the touched nets, stopped after 30 rounds
+     -
+     -
+     -
+     -
+     - 66 (32 shorts at new cells' pins)
+     - 134,071
+     -
+     - ``eco-1.rst``
+   * - eco-1b
+     - as eco-1a, new cells padded by two sites
+     - GDS, whole sign-off run: ``electrical`` failed on 16 input ports that met the new cones unbuffered
+     - +13.5 at sign-off
+     -
+     - +5.7 at sign-off
+     -
+     - 0
+     - 134,071
+     - 18,634
+     - ``eco-1.rst``
+   * - eco-1
+     - as eco-1b, cones joined behind the port buffers (commit 80e1901)
+     - GDS, whole sign-off run: 28 checks passed, ``mutants`` failed (25 of 30)
+     - +13.5 at sign-off
+     -
+     - +5.7 at sign-off
+     -
+     - 0
+     - 134,070
+     - 18,634
+     - ``eco-1.rst``

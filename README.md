@@ -27,23 +27,23 @@ Each figure names the run that made it, and `runs/runs.rst` gives each run's com
 | SLVT share of cells | at most 32% | 8.5% | eco-1, clock report |
 | Utilization | 53% at the start | 52.5% at the floorplan (full-6), 58.3% routed | full-6 floorplan check, eco-1 clock report |
 | Outline | 413.964 by 105.030 µm, at most 43,478.7 µm² | 43,478.6 µm² | eco-1 sign-off `goals` |
-| Static IR drop, worst bump offset | at most 3% per rail, 2.5% for the block | VDD 2.18%, VSS 1.79%, from 8.93% and 7.28% (full-4); a copy mirrored about x: see Status | eco-1 sign-off `ir` |
+| Static IR drop, worst bump offset | at most 3% per rail, 2.5% for the block | VDD 2.18%, VSS 1.79%, from 8.93% and 7.28% (full-4); a copy mirrored about x had not ended at this commit | eco-1 sign-off `ir` |
 | Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (one survivor in the new logic), 16 of 20: open | eco-1 sign-off `mutants` |
 | Coverage of lines and branches | 90% | 92.2% and 92.4% | eco-1 sign-off `coverage` |
 | Setup slack, `func` and `shift` | 0 ps | +13.5 ps (worst over SS, TT and FF); +524.7 ps on the new paths | eco-1 sign-off `slack` |
 | Hold slack, `func` and `shift` | 0 ps | +5.7 ps (worst over SS, TT and FF); +12.0 ps on the new paths | eco-1 sign-off `slack` |
 | Power, workload | at most 115 mW (the project's goal from release 1.1) | 106.3 mW (132.2 mW in release 1.0) | eco-1 sign-off `power` |
-| DRC | no class beyond a stock block's | passes in the sign-off draw and in DRC_DRAWS_DONE | eco-1 sign-off `drc`, `make drc-draws` |
+| DRC | no class beyond a stock block's | passes in the sign-off draw and in the first four of 14 extra draws (255 distinct windows of 462 in those four); the other ten had not ended at this commit | eco-1 sign-off `drc`, `make drc-draws` |
 | Grid cuts outside their metals | none | none of 31,143 V6, 311,946 V7 and 332,928 V8 cuts | eco-1, `make cut-search` |
 | LVS and routing | clean | 0 opens of 135,295 nets, 0 rule markers | eco-1 sign-off `lvs` and `routing` |
 | Scan chains | every chain shifts | 16 chains, 15,286 flops, all pass | eco-1, `make scan-flush` |
-| Hand-off views | model within tolerance of the netlist with its SPEF | VIEWS_RESULT | eco-1, `make views-check` |
+| Hand-off views | model within tolerance of the netlist with its SPEF | within 0.14 ps at SS, TT and FF in both modes, against 2 ps | eco-1, `make views-check` |
 
 ## Release 1.2
 
 Release 1.2 adds STATUS bit 22, OUT_SATURATED, a sticky bit set when a sample on `out_d0` or `out_d1` was saturated by its rounder in a cycle with `out_vld` high (`doc/interface.rst`, Output saturation). It is made as an ECO on release 1.1's final database, so `rtl/` and the flow scripts stay as release 1.1 froze them and still build that database. The RTL change is `eco/out_saturated.patch`, which make applies to a copy under `build/eco/rtl`. `eco/eco.tcl` copies the changed registers' cones from the patched copy's synthesis into the database, places the new cells among the locked start cells, hangs the new flops on existing clock leaves, stitches them into the scan chains, repairs hold on the new paths and routes the touched nets again (`doc/spec.rst`, Output-saturation ECO). Its configuration is `signoff/auckland_tic_eco.toml`, with the same limits, a `[frozen]` table whose start is release 1.1's final database, and its own goals (`cells_added`, `power_mw`).
 
-RELEASE_12_STATUS
+Release 1.2 is not signed off, and release 1.1 stands. The whole `signoff` run of the ECO configuration on eco-1, at commit 80e1901, passed 28 checks and failed one, `mutants`: 25 of 30 drawn mutants were caught where 26 are required, and one survivor, the frame B rounder's clip flag with its positive compare stuck at 0, lay in the new logic. The testbench run `odd_halves` of commit 94e3f65 makes each rounder's positive and negative clip the first saturation of its own event, and `signoff run --only lock,design,bench,coverage,mutants` with it caught 26 of 30 (86.7%), the survivor among them. A second whole run at that commit had not ended at this commit. The release run judges mutants by the locked bench alone, which catches 25 of 30 on release 1.2's RTL, because the new logic is tested by `eco/out_saturated_tb.v`, an extra bench as the ECO's rules ask, and the locked bench cannot change. `signoff run --release` on release 1.2 is therefore expected to fail `mutants`, and this stands open. `frozen`, `equiv`, `rtl`, `slack`, `clocks`, `power`, `ir`, `drc`, `lvs` and `routing` passed, and the reset simulation, the memory-gate testbench, the scan flush, the clock report at SS, TT and FF, the views check and the cut search passed on the same build. `make signoff` was not run from a clean checkout: eco-1 was made by the ECO script on full-7c's database in the working build folder (`runs/eco-1.rst`).
 
 ## Release 1.1
 
@@ -65,14 +65,17 @@ Two changes have been made since. For a review finding on the STATUS crossing, A
 
 ## Status
 
-The design is signed off at release 1.1 by the whole `signoff` run and its release run, and `signoff/pending` has no rows. The figures in this README come from the runs of full-7c at commit 698581d, apart from those that name full-4, full-6 or full-6d. These limits of what was checked, and weaknesses found, stand open for the chip team:
-- The DRC deck runs on 93 of the die's 462 windows in each draw, and the sign-off draw with four more (`make drc-draws`) covered 279. The fourth found a row of four V7 cuts of the grid at the north edge of the snapshot memory `u_snapshot.u_ram0`, 4 nm outside the M8 strap (V7.AUX.1), which the sign-off draw had not covered. The finish ECO (`flow/finish_eco.tcl`) removes that via, and a search of the whole GDS finds no other V6 to V8 cut outside its metals, but the grid script that made it is unchanged, and release 1.0, whose grid is the same, is likely to hold the same fault (`runs/release-1.1.rst`).
+The design is signed off at release 1.1 by the whole `signoff` run and its release run. Release 1.2 is open on one row of `signoff/pending` (above). The figures in this README come from the runs of eco-1 at commit 80e1901, apart from those that name full-4, full-6, full-6d or full-7c. These limits of what was checked, and weaknesses found, stand open for the chip team:
+- Release 1.2's mutant bar (above), and `make signoff` from a clean checkout, which was not run for release 1.2.
+- Of the five mutants that survive on release 1.2's RTL, four lie in logic that release 1.1 already had (the forward transform's rounding limit, the fold's low sum, the even-sample frame counter's reset value and the intake's tag register). The draw of release 1.2 differs from that of release 1.1, and these four were not examined.
+- The DRC deck runs on 93 of the die's 462 windows in each draw. On eco-1 the sign-off draw and the first four extra draws passed, and ten draws were still running at this commit (`runs/eco-1.rst`). The grid script that made the faulty via of release 1.1 is frozen and unchanged, so the finish ECO still removes such vias afterwards. `make cut-search` finds no V6 to V8 cut outside its metals in eco-1's GDS, and it fails on full-7b's, which holds the four cuts. Release 1.0, whose grid is the same, is likely to hold the same fault, and its GDS was not searched.
+- The ECO's detailed routing works over the whole die, takes about 28 minutes and peaks at 44 to 46.5 GB on this 47 GB machine, so nothing else can run beside it.
 - The SRAM macros have typical-only timing views, so the slack of paths through them, their power and the drop are estimates. The power activity comes from a simulation without cell delays, so glitch power is left out.
-- `clk_core` skew at SS is 3.4 ps inside its limit, so a change to the tree's routing needs the clock report again.
+- `clk_core` skew at SS is 3.4 ps inside its limit, and the ECO left it unchanged, so a change to the tree's routing needs the clock report again.
 - The route ECO's last estimate of slack, from global-routing parasitics after its second detailed routing, read -22.3 ps of hold where sign-off reads +5.7 ps, so that estimate does not judge the routed block.
 - The claim that each memory clock pin arrives within about 10 ps of its head's registers is not shown head by head (review finding M6). The route ECO's balancing skips the memory gates at head level and takes a buffer's delay step for them, and the heads are split before the memory gates move to their pins (M9, M10). Neither showed in full-7c, whose memory pins arrive 26 ps or more before the latest sink.
 - `make memory-gates` probes the macros' clock pins by name, so it runs on the RTL only.
-- Four of the 30 mutants and four of the 20 in control logic survive, within their limits, the same as in release 1.0. The four drawn over all modules were examined in `runs/mutants-2.rst`: two are proved by SAT to change no output, and two change nothing that the specification defines. The four in control logic (`snap_request`, the intake read's `hold_q` and `read`, and the forward transform's `tag_hold`) were examined by port traces on the mutated design and, for `tag_hold`, a bounded proof (`tests/mutants/evidence.sh`). None changes an output that the specification defines, so the testbench has no check for them (`doc/verification.rst`).
+- On release 1.1's RTL, four of the 30 mutants and four of the 20 in control logic survive, within their limits, the same as in release 1.0. The four drawn over all modules were examined in `runs/mutants-2.rst`: two are proved by SAT to change no output, and two change nothing that the specification defines. The four in control logic (`snap_request`, the intake read's `hold_q` and `read`, and the forward transform's `tag_hold`) were examined by port traces on the mutated design and, for `tag_hold`, a bounded proof (`tests/mutants/evidence.sh`). None changes an output that the specification defines, so the testbench has no check for them (`doc/verification.rst`).
 - The scan stitch connects `scan_in` after the flow has buffered the ports, and the route ECO adds the missing port buffers (`scan_in[13]`, `scan_in[15]`, `scan_en`).
 
 Closed:
@@ -83,10 +86,11 @@ Closed:
 - `clk_core` insertion and skew at SS, TT and FF (DR9, DR10), the static drop (DR11), the pclk tree, the port buffers and the route ECO (`runs/cts-3.rst`, `runs/ir-2.rst`, `runs/full-6.rst`).
 - The hand-off views and their check (`make views`, `make views-check`, `runs/views-1.rst`).
 - The memory clock gates and the power goal of release 1.1 (`runs/power-1.rst`, `runs/release-1.1.rst`, `make memory-gates`, review findings G1 to G4 and M1 to M14).
+- STATUS.OUT_SATURATED: its specification, the patch, its testbench and model cases, the review (S1 to S7) and the ECO (`runs/eco-1.rst`), with every check of the ECO configuration but `mutants` passing.
 
 ## Use
 
-Tools: the `signoff` command (the project's sign-off, required), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys, Verilator, Icarus Verilog and Python 3 with NumPy.
+Tools: the `signoff` command (the project's sign-off, required), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout's Python module, Python 3 with NumPy, `patch` and `rsync`.
 
 | Command | What it does |
 |---|---|
@@ -102,9 +106,10 @@ Tools: the `signoff` command (the project's sign-off, required), OpenROAD-flow-s
 | `make picture`, `make layout-picture` | draw `runs/placed.png` from the placed database and `runs/layout.png` from the final GDS |
 | `make scan-flush`, `make clock-report` | scan shift through every chain of the final netlist, and insertion, skew, gated share, SLVT share and utilization of the routed database at SS, TT and FF |
 | `make views`, `make views-check` | the hand-off views under `build/views` (GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, pin order), and their check against the netlist with its SPEF and against the database; `signoff` does not judge a block's Liberty against its layout, so this check is the only one of it |
+| `make cut-search` | V6 to V8 cuts of the final GDS that stand outside the metal below or above them |
 | `make block-picture` | draw `runs/block.png` from the final database: macros, units, regional gates and the clock trunk |
 | `make drc-draws` | 14 more draws of the DRC deck's windows on the final GDS (`DRC_SEEDS`, default 1 to 14), three at a time, each into `build/signoff/drc_seedN`; `flow/drc_windows.py` counts the distinct windows over them and the whole run's draw |
-| `make signoff` | release 1.2: the flow to GDS and the ECO, the team scripts (reset simulation and memory-gate testbench on the patched RTL, scan flush, clock report, views check, mirrored drop) and the whole `signoff` run and the release run of the ECO configuration; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
+| `make signoff` | release 1.2: the flow to GDS and the ECO, the team scripts (reset simulation and memory-gate testbench on the patched RTL, scan flush, clock report, views check, mirrored drop, cut search) and the whole `signoff` run and the release run of the ECO configuration; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make signoff-1.1` | release 1.1's team scripts and whole run on the frozen design, with `signoff/auckland_tic.toml` |
 
 The team scripts read release 1.2's patched RTL and ECO database. `RTL=rtl FINAL=build/flow/results/asap7/auckland_tic/base FINAL_TARGET=finish` points them at release 1.1's.
