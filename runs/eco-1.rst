@@ -144,6 +144,16 @@ Not checked
 -----------
 
 - ``mutants`` failed in the whole run: 25 of 30 caught against 26. Survivor 21, ``'biased > HIGH' stuck at 0`` in ``u_output.u_round_b.clip``, lay in the new logic: no run of the new testbench had a positive frame B clip as its first saturation. The run ``odd_halves`` (commit 94e3f65) raises four single odd samples of a quiet tone past full scale, a positive and a negative one in frame B and in frame A, each the first saturation since the last clear. It fails on copies of the patched RTL in which any one of the four compares of the two clip flags is stuck at 0, and ``signoff run --only lock,design,bench,coverage,mutants`` caught 26 of 30 with it (86.7%), survivor 21 among them. The other four survivors (0, 1, 17 and 27) lie in logic that release 1.1 already had and were not examined for this draw.
+- The whole run of the ECO configuration at commit 94e3f65, with ``odd_halves``, ended in SIGNOFF PASS (29 checks passed, 5 not applicable) on eco-1, with the same figures as the first:
+
+  ::
+
+     PASS  frozen       11 of 11 items passed, 564 s
+     PASS  mutants      2 of 2 items passed, 2498 s
+             note: all: 83.3% by the design's own bench alone, which is what binds at a release
+     PASS  goals        6 of 6 items passed, 0 s
+     SIGNOFF PASS auckland_tic-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 - At a release, mutants are judged by the design's own bench alone, the locked bench, which catches 25 of 30 on release 1.2's RTL, since it cannot test the new bit. The release run was stopped when the bench changed, and it is expected to fail ``mutants``.
 - ``make signoff`` was not run from a clean checkout. eco-1 was made by the script on full-7c's database in the working build folder, and ``make eco`` from an empty folder would first rebuild that database (2 h 50 min in full-7b) and then run the ECO (about 55 minutes).
 - The new testbench cannot tell a clear that wins over a set in the same core cycle from one that loses, since the synchronizer never samples a one-cycle drop, so that rule rests on the RTL and the review.
