@@ -134,6 +134,29 @@ Memory clock gates
 
 The testbench was shown to fail on bad inputs. On the RTL before the gates were added (commit 7c7a403's parent) 23 of the 41 checks failed (``set 0 clk has 512 rising edges ... expected 0``), while its read-back and latency checks passed. With a set gate's enable tied to 1 it printed 145 failures, and with the even-sample delay's read gate on the enable of the cycle before, the gating rule and the output data failed. Those copies of the RTL were made outside the repository and are not kept.
 
+Output saturation
+-----------------
+
+STATUS.OUT_SATURATED of release 1.2 is tested by a testbench of its own, ``eco/out_saturated_tb.v`` (``out_saturated_tb``), which the ECO configuration runs as an extra bench beside the locked one. Its cases are ``tests/cases/out_saturated_*``, from ``model/make_cases.py``: each pair carries the model's flags for an even clip, an odd clip and a valid frame. The bench polls STATUS throughout and holds every read to the interface's timing, so a read registered at the fourth ``pclk`` edge after the predicted set in the core must return 1 and one at the second or earlier must return 0. It also places reads at the first and fourth edges after each predicted first set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``odd``
+     - the odd lane alone sets the bit at the model's first valid saturated pair; the bit clears alone
+   * - ``odd_halves``
+     - four single clips, positive and negative in frame B and frame A, each the first saturation since a clear, so that a stuck compare in either rounder's flag fails
+   * - ``even``
+     - the even lane alone; clips in the first frame and samples of exactly 0x7ff or 0x800 set nothing; a saturated pair at the edge where ``run_q`` falls sets it; clears while every valid pair saturates leave it set
+   * - ``workload``
+     - the locked workload case, which never saturates: 0 in every read
+   * - ``reset_core``, ``reset_adc``, ``reset_apb``
+     - each reset alone in mid-traffic and a read in the first ``pclk`` cycle after each
+
+Five of the runs fail on release 1.1's RTL (``OUT_SATURATED not set``), and ``workload`` passes there as it should. ``odd_halves`` fails on copies of the patched RTL in which any one of the four compares of the two clip flags is stuck at 0. A clear that won over a set in the same core cycle would drop the bit for one core cycle only, which the synchronizer never samples, so no run can tell it from the specified behaviour.
+
 Mutation check
 --------------
 
