@@ -147,10 +147,12 @@ check-floorplan: place
 
 include flow/views.mk
 
+# the function checks take four cores beside the flow's eight: at eight, on a loaded machine, the sign-off tool once
+# failed to start one of its own bench scripts (Text file busy)
 ci:
 	$(MAKE) --no-print-directory reset-x
 	$(MAKE) --no-print-directory memory-gates
-	$(MAKE) --no-print-directory eco-function & \
+	$(MAKE) --no-print-directory eco-function NUM_CORES=4 & \
 	function_job=$$!; \
 	$(MAKE) --no-print-directory early check-floorplan; flow_status=$$?; \
 	wait $$function_job; function_status=$$?; \
