@@ -138,7 +138,7 @@ That trial, sign-off's whole run on it failed ``electrical`` alone: 16 input por
 DRC
 ---
 
-The sign-off draw of the whole run passed on eco-1's GDS (93 windows). ``make drc-draws`` runs 14 more draws with ``--seed`` 1 to 14, each into its own folder, four at a time at two cores each, and ``flow/drc_windows.py`` counts the distinct windows. At this commit the first four draws had passed, and together they covered 255 distinct windows of 462; the other ten were still running. ``make cut-search`` (``flow/cut_search.py``) found no V6, V7 or V8 cut outside the metal below or above it in eco-1's GDS (31,143, 311,946 and 332,928 cuts), and it fails on full-7b's GDS with the four V7 cuts of release 1.1's faulty grid via at (15.333 to 15.599, 43.076) µm. The grid script that made that via is frozen, so the finish ECO still removes such vias after the fact.
+The sign-off draw of the whole run passed on eco-1's GDS (93 windows). ``make drc-draws`` runs 14 more draws with ``--seed`` 1 to 14, each into its own folder, four at a time at two cores each, and ``flow/drc_windows.py`` counts the distinct windows. All 14 draws passed. With the sign-off draw they covered 370 of the die's 462 windows (93, 157, 210, 253, 279, 301, 314, 334, 345, 353, 356, 359, 363, 369 and 370 distinct after each draw), so 92 windows were never checked. Each draw took about 30 minutes at two cores, four at a time beside the sign-off runs. ``make cut-search`` (``flow/cut_search.py``) found no V6, V7 or V8 cut outside the metal below or above it in eco-1's GDS (31,143, 311,946 and 332,928 cuts), and it fails on full-7b's GDS with the four V7 cuts of release 1.1's faulty grid via at (15.333 to 15.599, 43.076) µm. The grid script that made that via is frozen, so the finish ECO still removes such vias after the fact.
 
 Not checked
 -----------
@@ -154,7 +154,16 @@ Not checked
      PASS  goals        6 of 6 items passed, 0 s
      SIGNOFF PASS auckland_tic-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-- At a release, mutants are judged by the design's own bench alone, the locked bench, which catches 25 of 30 on release 1.2's RTL, since it cannot test the new bit. The release run was stopped when the bench changed, and it is expected to fail ``mutants``.
+- At a release, mutants are judged by the design's own bench alone, the locked bench, which catches 25 of 30 on release 1.2's RTL, since it cannot test the new bit. ``signoff run --release`` on eco-1 at commit 94e3f65 failed on that alone:
+
+  ::
+
+     FAIL  mutants      1 of 2 items passed, 2157 s
+             fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent)
+     PASS  record       18 of 18 items passed, 0 s
+     SIGNOFF FAIL auckland_tic-eco (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
+
+  The bar can only be met by a change to the locked bench, so release 1.2 is not signed off and release 1.1 stands.
 - ``make signoff`` was not run from a clean checkout. eco-1 was made by the script on full-7c's database in the working build folder, and ``make eco`` from an empty folder would first rebuild that database (2 h 50 min in full-7b) and then run the ECO (about 55 minutes).
 - The new testbench cannot tell a clear that wins over a set in the same core cycle from one that loses, since the synchronizer never samples a one-cycle drop, so that rule rests on the RTL and the review.
 - The per-sink clock arrivals of the ten new flops were not listed. The skew and insertion at SS, TT and FF moved by 0.7 ps at most.

@@ -33,7 +33,7 @@ Each figure names the run that made it, and `runs/runs.rst` gives each run's com
 | Setup slack, `func` and `shift` | 0 ps | +13.5 ps (worst over SS, TT and FF); +524.7 ps on the new paths | eco-1 sign-off `slack` |
 | Hold slack, `func` and `shift` | 0 ps | +5.7 ps (worst over SS, TT and FF); +12.0 ps on the new paths | eco-1 sign-off `slack` |
 | Power, workload | at most 115 mW (the project's goal from release 1.1) | 106.3 mW (132.2 mW in release 1.0) | eco-1 sign-off `power` |
-| DRC | no class beyond a stock block's | passes in the sign-off draw and in the first four of 14 extra draws (255 distinct windows of 462 in those four); the other ten had not ended at this commit | eco-1 sign-off `drc`, `make drc-draws` |
+| DRC | no class beyond a stock block's | passes in the sign-off draw and in 14 extra draws, which together covered 370 of the die's 462 windows | eco-1 sign-off `drc`, `make drc-draws` |
 | Grid cuts outside their metals | none | none of 31,143 V6, 311,946 V7 and 332,928 V8 cuts | eco-1, `make cut-search` |
 | LVS and routing | clean | 0 opens of 135,295 nets, 0 rule markers | eco-1 sign-off `lvs` and `routing` |
 | Scan chains | every chain shifts | 16 chains, 15,286 flops, all pass | eco-1, `make scan-flush` |
@@ -43,7 +43,7 @@ Each figure names the run that made it, and `runs/runs.rst` gives each run's com
 
 Release 1.2 adds STATUS bit 22, OUT_SATURATED, a sticky bit set when a sample on `out_d0` or `out_d1` was saturated by its rounder in a cycle with `out_vld` high (`doc/interface.rst`, Output saturation). It is made as an ECO on release 1.1's final database, so `rtl/` and the flow scripts stay as release 1.1 froze them and still build that database. The RTL change is `eco/out_saturated.patch`, which make applies to a copy under `build/eco/rtl`. `eco/eco.tcl` copies the changed registers' cones from the patched copy's synthesis into the database, places the new cells among the locked start cells, hangs the new flops on existing clock leaves, stitches them into the scan chains, repairs hold on the new paths and routes the touched nets again (`doc/spec.rst`, Output-saturation ECO). Its configuration is `signoff/auckland_tic_eco.toml`, with the same limits, a `[frozen]` table whose start is release 1.1's final database, and its own goals (`cells_added`, `power_mw`).
 
-Release 1.2 is not signed off, and release 1.1 stands. The whole `signoff` run of the ECO configuration on eco-1, at commit 80e1901, passed 28 checks and failed one, `mutants`: 25 of 30 drawn mutants were caught where 26 are required, and one survivor, the frame B rounder's clip flag with its positive compare stuck at 0, lay in the new logic. The testbench run `odd_halves` of commit 94e3f65 makes each rounder's positive and negative clip the first saturation of its own event, and the whole `signoff` run of the ECO configuration on eco-1 at that commit ended in SIGNOFF PASS (29 checks passed, 5 not applicable), with `mutants` at 26 of 30 (86.7%), `frozen` within its `except` list and `signoff/pending` empty. Its figures equal those of the first whole run and are recorded in `runs/signoff.csv`. The release run judges mutants by the locked bench alone, which catches 25 of 30 on release 1.2's RTL, because the new logic is tested by `eco/out_saturated_tb.v`, an extra bench as the ECO's rules ask, and the locked bench cannot change. `signoff run --release` on release 1.2 is therefore expected to fail `mutants`, and this stands open. `frozen`, `equiv`, `rtl`, `slack`, `clocks`, `power`, `ir`, `drc`, `lvs` and `routing` passed, and the reset simulation, the memory-gate testbench, the scan flush, the clock report at SS, TT and FF, the views check, the mirrored drop and the cut search passed on the same build. `make signoff` was not run from a clean checkout: eco-1 was made by the ECO script on full-7c's database in the working build folder (`runs/eco-1.rst`).
+Release 1.2 is not signed off, and release 1.1 stands. The whole `signoff` run of the ECO configuration on eco-1, at commit 80e1901, passed 28 checks and failed one, `mutants`: 25 of 30 drawn mutants were caught where 26 are required, and one survivor, the frame B rounder's clip flag with its positive compare stuck at 0, lay in the new logic. The testbench run `odd_halves` of commit 94e3f65 makes each rounder's positive and negative clip the first saturation of its own event, and the whole `signoff` run of the ECO configuration on eco-1 at that commit ended in SIGNOFF PASS (29 checks passed, 5 not applicable), with `mutants` at 26 of 30 (86.7%), `frozen` within its `except` list and `signoff/pending` empty. Its figures equal those of the first whole run and are recorded in `runs/signoff.csv`. The release run judges mutants by the locked bench alone, which catches 25 of 30 on release 1.2's RTL, because the new logic is tested by `eco/out_saturated_tb.v`, an extra bench as the ECO's rules ask, and the locked bench cannot change. `signoff run --release` on eco-1 at commit 94e3f65 failed on `mutants` alone (25 of 30 by the locked bench), with 29 checks passed, the record of the whole run's figures among them, and this stands open: the release bar can only be met by a change to the locked bench. `frozen`, `equiv`, `rtl`, `slack`, `clocks`, `power`, `ir`, `drc`, `lvs` and `routing` passed, and the reset simulation, the memory-gate testbench, the scan flush, the clock report at SS, TT and FF, the views check, the mirrored drop and the cut search passed on the same build. `make signoff` was not run from a clean checkout: eco-1 was made by the ECO script on full-7c's database in the working build folder (`runs/eco-1.rst`).
 
 ## Release 1.1
 
@@ -68,7 +68,8 @@ Two changes have been made since. For a review finding on the STATUS crossing, A
 The design is signed off at release 1.1 by the whole `signoff` run and its release run. Release 1.2 is open on one row of `signoff/pending` (above). The figures in this README come from the runs of eco-1 at commits 80e1901 (the ECO, the first whole run, the team scripts) and 94e3f65 (the second whole run), apart from those that name full-4, full-6, full-6d or full-7c. These limits of what was checked, and weaknesses found, stand open for the chip team:
 - Release 1.2's release run and its mutant bar (above), and `make signoff` from a clean checkout, which was not run for release 1.2.
 - Of the five mutants that survive on release 1.2's RTL, four lie in logic that release 1.1 already had (the forward transform's rounding limit, the fold's low sum, the even-sample frame counter's reset value and the intake's tag register). The draw of release 1.2 differs from that of release 1.1, and these four were not examined.
-- The DRC deck runs on 93 of the die's 462 windows in each draw. On eco-1 the sign-off draw and the first four extra draws passed, and ten draws were still running at this commit (`runs/eco-1.rst`). The grid script that made the faulty via of release 1.1 is frozen and unchanged, so the finish ECO still removes such vias afterwards. `make cut-search` finds no V6 to V8 cut outside its metals in eco-1's GDS, and it fails on full-7b's, which holds the four cuts. Release 1.0, whose grid is the same, is likely to hold the same fault, and its GDS was not searched.
+- The DRC deck runs on 93 of the die's 462 windows in each draw. On eco-1 the sign-off draw and 14 extra draws passed, and together they covered 370 of the 462 windows, so 92 were never checked (`runs/eco-1.rst`). The grid script that made the faulty via of release 1.1 is frozen and unchanged, so the finish ECO still removes such vias afterwards. `make cut-search` finds no V6 to V8 cut outside its metals in eco-1's GDS, and it fails on full-7b's, which holds the four cuts. Release 1.0, whose grid is the same, is likely to hold the same fault, and its GDS was not searched.
+- The sign-off tool once failed to start one of its own bench scripts in the mutation check (`Text file busy`) while the machine was loaded and the check ran at eight cores, so CI runs that check at four.
 - The ECO's detailed routing works over the whole die, takes about 28 minutes and peaks at 44 to 46.5 GB on this 47 GB machine, so nothing else can run beside it.
 - The SRAM macros have typical-only timing views, so the slack of paths through them, their power and the drop are estimates. The power activity comes from a simulation without cell delays, so glitch power is left out.
 - `clk_core` skew at SS is 3.4 ps inside its limit, and the ECO left it unchanged, so a change to the tree's routing needs the clock report again.
