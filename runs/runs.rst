@@ -437,7 +437,7 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - ``eco-1.rst``
    * - eco-1
      - as eco-1b, cones joined behind the port buffers (commit 80e1901)
-     - GDS, whole sign-off run: 28 checks passed, ``mutants`` failed (25 of 30)
+     - GDS, whole sign-off run at 80e1901: 28 checks passed, ``mutants`` failed (25 of 30); at 94e3f65 with ``odd_halves``: SIGNOFF PASS; ``--release`` at 94e3f65: ``mutants`` failed by the locked bench alone
      - +13.5 at sign-off
      -
      - +5.7 at sign-off

@@ -65,7 +65,7 @@ Two changes have been made since. For a review finding on the STATUS crossing, A
 
 ## Status
 
-The design is signed off at release 1.1 by the whole `signoff` run and its release run. Release 1.2 is open on one row of `signoff/pending` (above). The figures in this README come from the runs of eco-1 at commits 80e1901 (the ECO, the first whole run, the team scripts) and 94e3f65 (the second whole run), apart from those that name full-4, full-6, full-6d or full-7c. These limits of what was checked, and weaknesses found, stand open for the chip team:
+The design is signed off at release 1.1 by the whole `signoff` run and its release run. Release 1.2's whole run passes with `signoff/pending` empty, and its release run fails on the locked bench's mutant figure (above). The figures in this README come from the runs of eco-1 at commits 80e1901 (the ECO, the first whole run, the team scripts) and 94e3f65 (the second whole run), apart from those that name full-4, full-6, full-6d or full-7c. These limits of what was checked, and weaknesses found, stand open for the chip team:
 - Release 1.2's release run and its mutant bar (above), and `make signoff` from a clean checkout, which was not run for release 1.2.
 - Of the five mutants that survive on release 1.2's RTL, four lie in logic that release 1.1 already had (the forward transform's rounding limit, the fold's low sum, the even-sample frame counter's reset value and the intake's tag register). The draw of release 1.2 differs from that of release 1.1, and these four were not examined.
 - The DRC deck runs on 93 of the die's 462 windows in each draw. On eco-1 the sign-off draw and 14 extra draws passed, and together they covered 370 of the 462 windows, so 92 were never checked (`runs/eco-1.rst`). The grid script that made the faulty via of release 1.1 is frozen and unchanged, so the finish ECO still removes such vias afterwards. `make cut-search` finds no V6 to V8 cut outside its metals in eco-1's GDS, and it fails on full-7b's, which holds the four cuts. Release 1.0, whose grid is the same, is likely to hold the same fault, and its GDS was not searched.
