@@ -2,9 +2,9 @@
 
 auckland-tic is the time-interleaved ADC correction block of a four-channel oscilloscope acquisition chip, one copy per input. Two 10-bit sub-converters sample at 1 GS/s each, interleaved. The block removes their offsets, equalizes the 2 GS/s stream with a symmetric FIR, corrects the odd sub-converter's frequency response against the even one through a 256-point forward and a folded 128-point inverse transform, and returns two corrected 12-bit samples per 1.0 GHz core cycle. It is one flat level, `auckland_tic`, in ASAP7 with 19 SRAM macros, built with OpenROAD-flow-scripts and the hooks in `flow/`. Release 1.2 adds a sticky STATUS bit, OUT_SATURATED, that reports output samples clipped by the rounders, as an ECO on release 1.1's final database (`eco/`).
 
-![the final database of full-7c, release 1.1: macros in blue along the north and south edges, each unit's cells in its colour (intake orange, equalizer yellow, forward transform green, correction blue, inverse transform violet, output assembly and registers pink), the regional gates, their copies and the memory gates at the macros' pins in red, and the clock trunk in yellow from the clk_core pin at the west edge](runs/block.png)
+![the final database of eco-1, release 1.2: macros in blue along the north and south edges, each unit's cells in its colour (intake orange, equalizer yellow, forward transform green, correction blue, inverse transform violet, output assembly and registers pink), the regional gates, their copies and the memory gates at the macros' pins in red, and the clock trunk in yellow from the clk_core pin at the west edge](runs/block.png)
 
-The GDS of the same build is drawn in `runs/layout.png`.
+The GDS of the same build is drawn in `runs/layout.png`. Both pictures were drawn from eco-1 (`make block-picture`, `make layout-picture`), and they differ from release 1.1's only in the few cells and wires of the ECO.
 
 ## Targets and results
 
