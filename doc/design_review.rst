@@ -326,7 +326,7 @@ STATUS.OUT_SATURATED of release 1.2 was reviewed by a reader who had no part in 
      - document
      - The pair presented at the edge at which ``run_q`` falls has ``out_vld`` high for that cycle and sets the bit if saturated, where the interface and the specification said that a sample at the last edge before a stop sets nothing.
      - Text corrected to the RTL, which matches the request. The port keeps that pair with ``out_vld`` low while stopped, which sets nothing.
-     - interface, Output saturation; the reviewer's stop testbench
+     - ``out_saturated_tb`` ``+test=even`` (a saturated pair at the edge at which ``run_q`` falls)
    * - S2
      - document
      - The core reset row asked for four ``pclk`` cycles of reset for the first read to return 0. Resets down to about 22 ns already return 0, and the shortest allowed reset does not.
