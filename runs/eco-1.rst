@@ -135,6 +135,25 @@ In the next trial the router stopped in its third round on a scan input of the i
 
 That trial, sign-off's whole run on it failed ``electrical`` alone: 16 input ports (``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[22]``) met the copied cones with no buffer between. The cones had been joined to the port nets, ahead of the ports' own buffers. The script now joins a cone to the output of the port's buffer, as the start's logic is joined. Its frozen check also listed the four removed gates of the old read-data cone and the ten new clock sinks, which now stand under ``except`` in ``signoff/auckland_tic_eco.toml``. The first run of the corrected script was killed by the kernel for memory while the sign-off run still held 11 GB, and it was run again alone.
 
+Detailed routing and its memory
+-------------------------------
+
+The router is given the whole database, with the wires of the 223 touched nets taken off and the global route's guides of every net (1,157,021 guides), at 8 threads and at most 30 rounds. Nets that keep their wires keep them, and track assignment and the first round still cover the whole die. ``detailed_route`` has no option for a region or a batch size, only for layers, rounds and outputs.
+
+The peak is set by the first round. The router cuts the die into tiles of 7 by 7 global-route cells (726 by 184 cells, so about 2,800 tiles) and routes them in four checkerboard sets. Each tile's worker keeps its data until its set ends, so memory grows with the tiles of the first set, whether or not a touched net passes through them, and not with the thread count or the number of nets:
+
+::
+
+   [INFO DRT-0267] cpu time = 00:00:01, elapsed time = 00:00:01, memory = 6838.27 (MB), peak = 6868.04 (MB)
+   [INFO DRT-0195] Start 0th optimization iteration.
+       elapsed time = 00:01:13, memory = 21257.25 (MB).
+       elapsed time = 00:02:25, memory = 34730.71 (MB).
+       elapsed time = 00:03:46, memory = 42662.60 (MB).
+       elapsed time = 00:05:00, memory = 42831.70 (MB).
+   [INFO DRT-0199]   Number of violations = 877.
+
+The memory rises by about 50 MB a tile over the first quarter of the round and then stays at 42 to 44 GB for every later round. Fewer threads would route each set more slowly and hold the same tiles, and fewer rounds would not lower a peak that the first round reaches. Neither was tried, and the script keeps 8 threads and 30 rounds, so that a rebuild repeats eco-1 exactly. The rounds after the second cover only the tiles around markers and take under a minute each. Nothing else may run beside this step.
+
 DRC
 ---
 
