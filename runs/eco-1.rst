@@ -140,7 +140,7 @@ Detailed routing and its memory
 
 The router is given the whole database, with the wires of the 223 touched nets taken off and the global route's guides of every net (1,157,021 guides), at 8 threads and at most 30 rounds. Nets that keep their wires keep them, and track assignment and the first round still cover the whole die. ``detailed_route`` has no option for a region or a batch size, only for layers, rounds and outputs.
 
-The peak is set by the first round. The router cuts the die into tiles of 7 by 7 global-route cells (726 by 184 cells, so about 2,800 tiles) and routes them in four checkerboard sets. Each tile's worker keeps its data until its set ends, so memory grows with the tiles of the first set, whether or not a touched net passes through them, and not with the thread count or the number of nets:
+The peak is set by the first round, as the router's source and this log show. The router cuts the die into tiles of 7 by 7 global-route cells (726 by 184 cells, so about 2,800 tiles) and routes them in four checkerboard sets. Each tile's worker keeps its data until its set ends, so memory grows with the tiles of the first set, whether or not a touched net passes through them, and not with the thread count or the number of nets:
 
 ::
 
