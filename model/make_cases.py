@@ -183,16 +183,16 @@ def centre_equalizer(taps, centre):
     return eq
 
 
-def write_saturation(folder, y, weights):
+def write_saturation(folder, y, weights, index=0):
     # one hex digit a pair: bit 0 even sample clipped, bit 1 odd sample clipped and bit 2 valid frame in
     # the framing of pair 0, bit 3 odd sample clipped in a valid frame of any framing
     even, odd, valid = tic_model.output_saturation(y, weights)
     any_framing = tic_model.odd_clipped_any_framing(y, weights)
     flags = (even.astype(np.int64) | odd.astype(np.int64) << 1 | valid.astype(np.int64) << 2
              | any_framing.astype(np.int64) << 3)
-    write(folder, "saturated.hex", hex_lines(flags, 1))
+    write(folder, "saturated.hex" if index == 0 else "saturated_set%d.hex" % index, hex_lines(flags, 1))
     info = [
-        "saturated = set0, framing of pair 0",
+        "saturated = set%d, framing of pair 0" % index,
         "saturated_first_valid_pair = %d" % tic_model.first_saturated_pair(y, weights),
         "saturated_even_valid = %d" % np.count_nonzero(even & valid),
         "saturated_even_invalid = %d" % np.count_nonzero(even & ~valid),
@@ -212,14 +212,19 @@ def tone_raw(pairs, amplitude, frequency, phase):
             np.clip(np.floor(odd + 0.5), -512, 511).astype(np.int64))
 
 
-def saturation_cases(taps, workload_y, workload_weights):
-    # workload flags beside the locked workload case
-    folder = os.path.join(CASES, "out_saturated_workload")
+def locked_flags(name, y, weights):
+    # flags beside a locked case, one file for each of its sets
+    folder = os.path.join(CASES, "out_saturated_" + name)
     os.makedirs(folder, exist_ok=True)
-    write(folder, "info.txt", "case = out_saturated_workload\nstimulus = tests/cases/workload\n")
-    even, odd, valid = write_saturation(folder, workload_y, workload_weights)
-    if np.any(valid & (even | odd)):
-        sys.exit("out_saturated_workload: the workload saturates an output")
+    write(folder, "info.txt", "case = out_saturated_%s\nstimulus = tests/cases/%s\n" % (name, name))
+    return [write_saturation(folder, y, set_weights, index) for index, set_weights in enumerate(weights)]
+
+
+def saturation_cases(taps, locked):
+    for name, y, weights in locked:
+        flags = locked_flags(name, y, weights)
+        if name != "full_scale" and any(np.any(valid & (even | odd)) for even, odd, valid in flags):
+            sys.exit("out_saturated_%s: the case saturates an output" % name)
 
     # odd lane: a near-full-scale burst through a flat gain of 1.9, unit equalizer so the even lane cannot clip
     gain = 1.9
@@ -302,7 +307,7 @@ def main():
     tone = converter.coherent_tone(SPUR_CYCLES, 2 * SPUR_PAIRS, 256.0, 0.4)
     raw0, raw1 = signal.sample([tone], 6016, first_pair=40000)
     y, even, outputs = generate("workload", taps, calibration, raw0, raw1, [host_set])
-    workload_y = y
+    locked = [("workload", y, [calibration.weights])]
     tic_model.check_transforms(y)
     uncorrected, _ = tic_model.odd_output(y, tic_model.unit_weights())
     before = image_spur(even, uncorrected, SPUR_CYCLES)
@@ -325,7 +330,8 @@ def main():
     # resets, switches, boot, snapshot
     for name, seed_pair, count in (("reset_core", 60000, 2), ("reset_adc", 70000, 3), ("reset_apb", 80000, 4)):
         raw0, raw1 = signal.sample(random_tones(rng, count, 200.0 / count), 3584, first_pair=seed_pair)
-        generate(name, taps, calibration, raw0, raw1, [host_set])
+        y, _, _ = generate(name, taps, calibration, raw0, raw1, [host_set])
+        locked.append((name, y, [calibration.weights]))
 
     raw0, raw1 = signal.sample(random_tones(rng, 3, 80.0), 3584, first_pair=90000)
     generate("coef_switch", taps, calibration, raw0, raw1, [host_set, unit_set, smoothing_set])
@@ -356,10 +362,12 @@ def main():
     # random weights up to 1.0 in every field reach every bit of the fold and its saturation
     random_weights = rng.integers(-16384, 16385, size=(128, 4))
     random_set = ("random weights up to 1.0", None, random_weights)
-    generate("full_scale", taps, calibration, raw0, raw1, [host_set, gain_set, random_set], offsets=(1024, -1024))
+    full_scale_sets = [host_set, gain_set, random_set]
+    y, _, _ = generate("full_scale", taps, calibration, raw0, raw1, full_scale_sets, offsets=(1024, -1024))
+    locked.append(("full_scale", y, [weights for _, _, weights in full_scale_sets]))
 
     # output saturation, after every locked case so that no shared generator moves
-    saturation_cases(taps, workload_y, calibration.weights)
+    saturation_cases(taps, locked)
 
     print("cases written to %s for EQ_TAPS %d" % (CASES, taps))
 
