@@ -184,13 +184,16 @@ drc-draws: $(FINAL_TARGET)
 cut-search: $(FINAL_TARGET)
 	$(PYTHON_EXE) flow/cut_search.py $(FINAL)/6_final.gds
 
-# release 1.2: the patched copy of the RTL, where files of unchanged content keep their dates
+# release 1.2: the patched copies of the RTL and of the locked bench, where files of unchanged content keep their dates
 eco-rtl:
 	rm -rf $(ECO)/patched
-	mkdir -p $(ECO)/patched $(ECO)/rtl
+	mkdir -p $(ECO)/patched/tb $(ECO)/rtl $(ECO)/tb
 	cp -r rtl $(ECO)/patched/
+	cp tb/auckland_tic_tb.v $(ECO)/patched/tb/
 	patch -d $(ECO)/patched -p1 --quiet --no-backup-if-mismatch < eco/out_saturated.patch
+	patch -d $(ECO)/patched -p1 --quiet --no-backup-if-mismatch < eco/auckland_tic_tb.patch
 	rsync -rc --delete $(ECO)/patched/rtl/ $(ECO)/rtl/
+	rsync -rc --delete $(ECO)/patched/tb/ $(ECO)/tb/
 
 # synthesis of the patched copy with the flow's own settings, again only when its inputs' content changes
 eco-synth: eco-rtl
@@ -214,7 +217,7 @@ eco: finish eco-synth
 	fi
 	test -f $(ECO)/eco.sha1
 
-# function checks of the ECO configuration: both benches on the patched RTL, coverage and mutants
+# function checks of the ECO configuration: the patched bench on the patched RTL, coverage and mutants
 eco-function: eco-rtl
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function -j $(NUM_CORES)
 

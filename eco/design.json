@@ -14,12 +14,13 @@
   ],
   "bench": {
     "top": "auckland_tic_tb",
-    "files": ["tb/auckland_tic_tb.v"],
+    "files": ["build/eco/tb/auckland_tic_tb.v"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_adc", "+test=reset_apb", "+test=coef_switch",
-                 "+test=boot", "+test=snapshot", "+test=fifo", "+test=full_scale"]
+                 "+test=boot", "+test=snapshot", "+test=fifo", "+test=full_scale", "+test=odd", "+test=odd_halves",
+                 "+test=even"]
   },
   "spec": "doc/spec.rst",
   "model": "model/tic_model.py",

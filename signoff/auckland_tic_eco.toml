@@ -10,11 +10,6 @@ synth = "build/eco/flow/results/asap7/auckland_tic/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/auckland_tic/eco/6_final.odb"
 gds = "build/flow/results/asap7/auckland_tic/eco/6_final.gds"
 
-[[extra_bench]]
-top = "out_saturated_tb"
-files = ["eco/out_saturated_tb.v"]
-plusargs = ["+test=odd", "+test=odd_halves", "+test=even", "+test=workload", "+test=reset_core", "+test=reset_adc", "+test=reset_apb"]
-
 [frozen]
 start = "build/flow/results/asap7/auckland_tic/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
