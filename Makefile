@@ -21,7 +21,7 @@ RTL_TARGET ?= $(if $(filter $(ECO)/rtl,$(RTL)),eco-rtl)
 FINAL ?= $(ECO_RESULTS)
 FINAL_TARGET ?= eco
 
-.PHONY: all test ci cases lint bench function reset-x memory-gates status-read scan-flush clock-report timing-report picture block-picture layout-picture stamp synth floorplan place cts route finish early check-floorplan views views-check ir-mirrored drc-draws cut-search eco-rtl eco-synth eco eco-function signoff signoff-1.1 clean
+.PHONY: all test ci cases lint bench function reset-x memory-gates status-read scan-flush clock-report timing-report picture block-picture layout-picture stamp synth floorplan place cts route finish early check-floorplan views views-check ir-mirrored drc-draws cut-search eco-rtl eco-synth eco eco-function locked-bench signoff signoff-1.1 clean
 
 all: test
 
@@ -152,7 +152,10 @@ include flow/views.mk
 ci:
 	$(MAKE) --no-print-directory reset-x
 	$(MAKE) --no-print-directory memory-gates
-	$(MAKE) --no-print-directory eco-function NUM_CORES=4 & \
+	{ status=0; \
+	  $(MAKE) --no-print-directory eco-function NUM_CORES=4 || status=1; \
+	  $(MAKE) --no-print-directory locked-bench NUM_CORES=4 || status=1; \
+	  exit $$status; } & \
 	function_job=$$!; \
 	$(MAKE) --no-print-directory early check-floorplan; flow_status=$$?; \
 	wait $$function_job; function_status=$$?; \
@@ -221,11 +224,24 @@ eco: finish eco-synth
 eco-function: eco-rtl
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function -j $(NUM_CORES)
 
+# release 1.1's bench and its nine runs, unchanged, on the patched RTL
+# the design file is eco/design.json with the bench of design.json put back, and the configuration names it
+LOCKED_DESIGN := $(ECO)/locked_design.json
+LOCKED_CONFIG := $(ECO)/auckland_tic_locked.toml
+locked-bench: eco-rtl
+	$(PYTHON) -c 'import json, sys; design = json.load(open("eco/design.json")); \
+	  design["bench"] = json.load(open("design.json"))["bench"]; json.dump(design, sys.stdout, indent=2)' > $(LOCKED_DESIGN)
+	printf '%s\n' 'include = ["signoff/auckland_tic.limits.toml", "signoff/auckland_tic_common.toml"]' \
+	  'name = "auckland_tic-locked"' 'patience = 3' 'design = "$(LOCKED_DESIGN)"' > $(LOCKED_CONFIG)
+	signoff run $(LOCKED_CONFIG) --only lock,design,bench --out build/signoff/locked_bench -j $(NUM_CORES)
+
 # every team script and the whole run go ahead when one of them fails, and the target fails at the end
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff: eco
 	status=0; \
-	for target in reset-x memory-gates scan-flush clock-report views-check ir-mirrored cut-search; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	for target in reset-x memory-gates locked-bench scan-flush clock-report views-check ir-mirrored cut-search; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
 	signoff run $(ECO_CONFIG) --out build/signoff/auckland_tic-eco -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ECO_CONFIG) --release --out build/signoff/release -j $(NUM_CORES) || status=1; \
 	exit $$status
