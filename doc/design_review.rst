@@ -326,17 +326,17 @@ STATUS.OUT_SATURATED of release 1.2 was reviewed by a reader who had no part in 
      - document
      - The pair presented at the edge at which ``run_q`` falls has ``out_vld`` high for that cycle and sets the bit if saturated, where the interface and the specification said that a sample at the last edge before a stop sets nothing.
      - Text corrected to the RTL, which matches the request. The port keeps that pair with ``out_vld`` low while stopped, which sets nothing.
-     - ``out_saturated_tb`` ``+test=even`` (a saturated pair at the edge at which ``run_q`` falls)
+     - release 1.2 bench ``+test=even`` (a saturated pair at the edge at which ``run_q`` falls)
    * - S2
      - document
      - The core reset row asked for four ``pclk`` cycles of reset for the first read to return 0. Resets down to about 22 ns already return 0, and the shortest allowed reset does not.
      - Rule given in edges: cleared at the second ``clk_core`` edge, and 0 in every read registered at the fourth ``pclk`` edge after that. A reset of three ``pclk`` and two ``clk_core`` cycles suffices.
-     - ``out_saturated_tb`` ``+test=reset_core``
+     - release 1.2 bench ``+test=reset_core``
    * - S3
      - document
      - The interface said the core clears the bit before it raises its acknowledge. Both change at the same edge.
      - Text corrected. A read after the clear's transfer still returns 0, as the acknowledge passes its own synchronizer first.
-     - ``out_saturated_tb`` clear checks
+     - release 1.2 bench, clear checks of ``odd``, ``odd_halves`` and ``even``
    * - S4
      - document
      - The specification said that the model reports saturated samples, which it did not.
@@ -357,6 +357,8 @@ STATUS.OUT_SATURATED of release 1.2 was reviewed by a reader who had no part in 
      - The ECO configuration named a bench file that did not yet exist.
      - The bench was added.
      - sign-off ``bench`` of the ECO configuration
+
+Release 1.2's bench is ``eco/auckland_tic_tb.patch`` on the locked ``tb/auckland_tic_tb.v``, since a release counts mutants with the design's own bench alone. The patch changes no line of the locked bench. Its lines go after the declarations, ahead of the case files and of ``main``, and in ``main`` around ``load_case``, in the run dispatch, after it and ahead of the verdict. For ``odd``, ``odd_halves`` and ``even``, ``main`` gives ``load_case`` the folder ``out_saturated_RUN`` in place of the run's name and restores the name afterwards, and the reset runs load ``out_saturated_even`` the same way after their locked steps.
 
 Outcome of DR9 to DR11
 ----------------------

@@ -137,25 +137,91 @@ The testbench was shown to fail on bad inputs. On the RTL before the gates were 
 Output saturation
 -----------------
 
-STATUS.OUT_SATURATED of release 1.2 is tested by a testbench of its own, ``eco/out_saturated_tb.v`` (``out_saturated_tb``), which the ECO configuration runs as an extra bench beside the locked one. Its cases are ``tests/cases/out_saturated_*``, from ``model/make_cases.py``: each pair carries the model's flags for an even clip, an odd clip and a valid frame. The bench polls STATUS throughout and holds every read to the interface's timing, so a read registered at the fourth ``pclk`` edge after the predicted set in the core must return 1 and one at the second or earlier must return 0. It also places reads at the first and fourth edges after each predicted first set.
+Release 1.2's testbench is the locked bench with ``eco/auckland_tic_tb.patch`` applied. ``make eco-rtl`` writes the patched copy to ``build/eco/tb/auckland_tic_tb.v``, and ``eco/design.json`` names it with twelve runs, the nine of release 1.1 and ``odd``, ``odd_halves`` and ``even``. The patch adds lines and changes none, so every check and ``FIGURE`` line of the locked runs stays. Its steps come after each locked run's own steps, and its monitors only read. ``make locked-bench`` runs the unpatched bench with its nine runs on the patched RTL (``build/eco/locked_design.json``, made from ``eco/design.json`` with the bench of ``design.json``).
+
+The model's flags are in ``tests/cases/out_saturated_RUN/saturated.hex``, one hex digit a pair, from ``model/make_cases.py``. The three new runs take their stimulus from the same folder. For ``workload``, the reset runs and ``full_scale`` the folder holds only the flags of the locked case, and ``full_scale`` has a file for each of its three sets (``saturated_set1.hex`` and ``saturated_set2.hex`` beside set 0's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Set when
+   * - 0
+     - the even sample is saturated
+   * - 1
+     - the odd sample is saturated, in a valid frame of the framing of pair 0
+   * - 2
+     - the pair is in a valid frame of the framing of pair 0
+   * - 3
+     - the odd sample is saturated in a valid frame of some framing
+
+In the runs that have flags, the bench classes every pair presented with ``out_vld`` high as saturated, not saturated or unknown to the model. A pair of the last 32 of its case is unknown, and so is an odd sample that the flags do not decide: one of the last 160 pairs or past the last valid frame, one saturated in some other framing after a restart, or one on which the possible sets disagree. Where a frame may have been weighted by more than one set (``full_scale``), only the sets whose odd sample equals ``out_d1`` are taken. The core sets the bit at the second ``clk_core`` edge after the edge that presents the pair, and core reset clears it at the second edge after its fall, so the bench keeps the times of the definite and possible sets and of the last clear. Every STATUS read that completes at the port is judged by the interface's timing, including the locked steps' reads:
+
+- a read registered at the fourth ``pclk`` edge after a definite set, or later, returns 1,
+- a read registered at the second edge or earlier after every possible set, and at the fourth or later after a core reset, returns 0,
+- a set during a clear's transfer leaves either value, and bits 31 to 23 read 0.
+
+The runs also place two reads back to back at the first or second edge after a predicted first set and three edges later, which must return 0 and 1, and make a STATUS read the first access after each release. Each judged run must judge at least 20 reads as 0 and, apart from ``workload``, 3 as 1.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - What it shows
-   * - ``odd``
-     - the odd lane alone sets the bit at the model's first valid saturated pair; the bit clears alone
-   * - ``odd_halves``
-     - four single clips, positive and negative in frame B and frame A, each the first saturation since a clear, so that a stuck compare in either rounder's flag fails
-   * - ``even``
-     - the even lane alone; clips in the first frame and samples of exactly 0x7ff or 0x800 set nothing; a saturated pair at the edge where ``run_q`` falls sets it; clears while every valid pair saturates leave it set
+     - What it shows of OUT_SATURATED
    * - ``workload``
-     - the locked workload case, which never saturates: 0 in every read
+     - the case never saturates, so every read of the run returns 0, the last after the model's last valid pair (5983)
    * - ``reset_core``, ``reset_adc``, ``reset_apb``
-     - each reset alone in mid-traffic and a read in the first ``pclk`` cycle after each
+     - after the locked steps the converter is held in reset while set 1 takes the case ``out_saturated_even`` with its equalizer and offsets, the bit is cleared and the stream starts again at its pair 0; pair 800 sets the bit, then each reset alone in mid-traffic, with a STATUS read as the first access after each release
+   * - ``reset_core``
+     - a core reset of 150 cycles with the bit set reads 0 during the reset and in the first read; unloaded and invalid frames that saturate set nothing, and the first valid frame after the apply sets it; after a core reset of 32 ns the first read returns 0
+   * - ``reset_adc``
+     - a converter reset leaves the bit set; saturated pairs in flight at a converter reset set nothing; a restart into saturated pairs sets it at its first valid frame (pair 2696)
+   * - ``reset_apb``
+     - the first read after an APB reset returns the bit, 1 and after a clear 0, and a set during an APB reset reads 1 at once
+   * - ``full_scale``
+     - every read against the flags of the three sets: 0 while the host set weights the frames, and 1 after the first saturated pair of the gain set (2017)
+   * - ``odd``
+     - the odd lane alone sets the bit at the model's first valid saturated pair (1025); clears of CMD_ERROR and OUT_SATURATED leave each other's bit
+   * - ``odd_halves``
+     - four single saturated odd samples, positive and negative in frame B and frame A, each the first since a clear
+   * - ``even``
+     - the even lane alone; saturated samples in the first frame and samples of exactly 0x7ff or 0x800 set nothing; a saturated pair at the edge at which ``run_q`` falls sets it, and pairs held over the stop do not; clears while every valid pair saturates leave it set
 
-Five of the runs fail on release 1.1's RTL (``OUT_SATURATED not set``), and ``workload`` passes there as it should. ``odd_halves`` fails on copies of the patched RTL in which any one of the four compares of the two clip flags is stuck at 0. A clear that won over a set in the same core cycle would drop the bit for one core cycle only, which the synchronizer never samples, so no run can tell it from the specified behaviour.
+On release 1.1's RTL (a design file in the build folder naming ``rtl/*.v``) seven runs fail: ``reset_core``, ``reset_adc``, ``reset_apb``, ``full_scale``, ``odd``, ``odd_halves`` and ``even``, each at the first read that must return 1 (``OUT_SATURATED reads 0, expected 1``). ``workload`` passes there, because its case never saturates and the model then asks for 0 in every read, which is what release 1.1 returns in bit 22. ``coef_switch``, ``boot``, ``snapshot`` and ``fifo`` have no flags and leave the bit unjudged.
+
+Of the runs that judge the bit, only ``odd_halves`` fails on a copy of the patched RTL with the rounders' positive compare of the clip flag stuck at 0 (mutant 21 of the release draw). In ``odd`` and ``full_scale`` a negative saturation follows the first positive one within a few pairs, and the case of ``even`` and the reset runs never saturates an odd sample. A clear that won over a set in the same core cycle would drop the bit for one core cycle only, which the synchronizer never samples, so no run can tell it from the specified behaviour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seconds
+   * - ``workload``
+     - 0.42
+   * - ``reset_core``
+     - 0.60
+   * - ``reset_adc``
+     - 0.58
+   * - ``reset_apb``
+     - 0.54
+   * - ``coef_switch``
+     - 0.70
+   * - ``boot``
+     - 0.37
+   * - ``snapshot``
+     - 0.45
+   * - ``fifo``
+     - 0.35
+   * - ``full_scale``
+     - 0.67
+   * - ``odd``
+     - 0.27
+   * - ``odd_halves``
+     - 0.26
+   * - ``even``
+     - 0.28
+
+The times are Verilator's wall times of the runs in ``build/signoff/func``, 5.5 s together against the 40 s of ``eco/design.json``.
 
 Mutation check
 --------------

@@ -1,6 +1,6 @@
 diff -ruN a/tb/auckland_tic_tb.v b/tb/auckland_tic_tb.v
---- a/tb/auckland_tic_tb.v	2026-12-23 08:50:24.144886613 +0000
-+++ b/tb/auckland_tic_tb.v	2026-12-23 08:50:24.146540045 +0000
+--- a/tb/auckland_tic_tb.v	2026-12-23 08:58:46.205870545 +0000
++++ b/tb/auckland_tic_tb.v	2026-12-23 08:58:46.207747466 +0000
 @@ -269,6 +269,53 @@
      reg [7:0] loaded_sets;
      integer snap_start;
@@ -584,7 +584,7 @@ diff -ruN a/tb/auckland_tic_tb.v b/tb/auckland_tic_tb.v
 +        end
 +    endtask
 +
-+    // release a nanosecond after a pclk edge; rewind is two pairs before the first one taken
++    // release at the first clk_adc fall after a pclk edge; the first pair taken is two after rewind
 +    task saturation_adc_release;
 +        input integer rewind;
 +        input value;

@@ -16,7 +16,7 @@ Each figure names the run that made it, and `runs/runs.rst` gives each run's com
 | Latency, port to port | at most 520 cycles | 404 | eco-1 sign-off, every bench run |
 | Latency across reset, restart and set switch | equal | equal, spread 0 | eco-1 sign-off |
 | Image spur after correction | | -87.4 dBc, from -38.8 dBc | model, workload case |
-| Output saturation in STATUS | set by a saturated valid sample on either lane | six testbench runs pass on release 1.2's RTL; five of them fail on release 1.1's | `eco/out_saturated_tb.v` in eco-1 sign-off `coverage` and `mutants` |
+| Output saturation in STATUS | set by a saturated valid sample on either lane | the twelve runs of release 1.2's bench pass on its RTL; on release 1.1's RTL the seven that see the bit set fail, and `workload`, whose case never saturates, passes | release 1.2's bench (`eco/auckland_tic_tb.patch`) at commit 7395020, sign-off `bench` and `coverage` |
 | Cells | about 125,000 after synthesis at `EQ_TAPS` 7 (planned 50,000), at most 150,000 | 126,438 after synthesis of release 1.2's RTL, 134,070 placed (133,952 in release 1.1) | eco-1 sign-off |
 | ECO size | at most 240 cells added, twice the specification's estimate | 122 added, 4 removed, none resized or moved, 308 nets routed again | eco-1 sign-off `frozen` |
 | Insertion delay, `clk_core` | at most 350 ps | 322.0 ps at SS, 261.6 at TT, 230.9 at FF (latest sink, macro clock pins behind their gates included), from 579.8 ps at SS (full-4) | eco-1, clock report on the final database |
@@ -95,10 +95,11 @@ Tools: the `signoff` command (the project's sign-off, required), OpenROAD-flow-s
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command that CI runs (`.ci/run`): the four-state reset simulation and the memory-gate testbench on the patched RTL, `signoff run signoff/auckland_tic_eco.toml --only lock,design,bench,coverage,mutants` with both testbenches on the patched RTL (the goals, among them the outline, are judged by the whole run), the flow through placement of the frozen design, `signoff run --early` on the placed database and the floorplan check |
-| `make eco-rtl`, `make eco-synth` | release 1.2's RTL, a copy of `rtl/` with `eco/out_saturated.patch` applied, under `build/eco/rtl`, and its synthesis with the flow's settings under `build/eco/flow` |
+| `make test` | the test command that CI runs (`.ci/run`): the four-state reset simulation and the memory-gate testbench on the patched RTL, `signoff run signoff/auckland_tic_eco.toml --only lock,design,bench,coverage,mutants` with release 1.2's bench on the patched RTL, `make locked-bench` (the goals, among them the outline, are judged by the whole run), the flow through placement of the frozen design, `signoff run --early` on the placed database and the floorplan check |
+| `make eco-rtl`, `make eco-synth` | release 1.2's RTL, a copy of `rtl/` with `eco/out_saturated.patch` applied, under `build/eco/rtl`, and its bench, a copy of `tb/auckland_tic_tb.v` with `eco/auckland_tic_tb.patch` applied, under `build/eco/tb`, and its synthesis with the flow's settings under `build/eco/flow` |
 | `make eco` | release 1.1's database from the frozen scripts when it is missing, then the ECO (`eco/eco.tcl`) on it, the final report and the GDS, under `build/flow/results/asap7/auckland_tic/eco` |
 | `make eco-function` | `signoff run` of the ECO configuration with `--only lock,design,bench,coverage,mutants` |
+| `make locked-bench` | `signoff run --only lock,design,bench` of release 1.1's bench and its nine runs, unchanged, on the patched RTL, with a design file and configuration made under `build/eco` |
 | `make cases` | regenerates the twiddle table and the test cases from the model |
 | `make memory-gates` | edges on the twelve gated memory clock pins while streaming, in host accesses, a set switch, stops, resets and shift; fails on an edge without its enable or an enabled edge missing |
 | `make status-read` | STATUS reads back to back across forced set switches, with the synchronizers' bits skewed; fails on a mixed or stale set |
@@ -110,7 +111,7 @@ Tools: the `signoff` command (the project's sign-off, required), OpenROAD-flow-s
 | `make cut-search` | V6 to V8 cuts of the final GDS that stand outside the metal below or above them |
 | `make block-picture` | draw `runs/block.png` from the final database: macros, units, regional gates and the clock trunk |
 | `make drc-draws` | 14 more draws of the DRC deck's windows on the final GDS (`DRC_SEEDS`, default 1 to 14), three at a time, each into `build/signoff/drc_seedN`; `flow/drc_windows.py` counts the distinct windows over them and the whole run's draw |
-| `make signoff` | release 1.2: the flow to GDS and the ECO, the team scripts (reset simulation and memory-gate testbench on the patched RTL, scan flush, clock report, views check, mirrored drop, cut search) and the whole `signoff` run and the release run of the ECO configuration; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
+| `make signoff` | release 1.2: the flow to GDS and the ECO, the team scripts (reset simulation, memory-gate testbench and locked bench on the patched RTL, scan flush, clock report, views check, mirrored drop, cut search) and the whole `signoff` run and the release run of the ECO configuration; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make signoff-1.1` | release 1.1's team scripts and whole run on the frozen design, with `signoff/auckland_tic.toml` |
 
 The team scripts read release 1.2's patched RTL and ECO database. `RTL=rtl FINAL=build/flow/results/asap7/auckland_tic/base FINAL_TARGET=finish` points them at release 1.1's.
