@@ -235,15 +235,22 @@ locked-bench: eco-rtl
 	  'name = "auckland_tic-locked"' 'patience = 3' 'design = "$(LOCKED_DESIGN)"' > $(LOCKED_CONFIG)
 	signoff run $(LOCKED_CONFIG) --only lock,design,bench --out build/signoff/locked_bench -j $(NUM_CORES)
 
-# every team script and the whole run go ahead when one of them fails, and the target fails at the end
+# the team scripts, the whole run and the release run go side by side, each with its own log under build/signoff,
+# and the target fails at the end when any of them failed
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+TEAM_SCRIPTS := reset-x memory-gates locked-bench scan-flush clock-report views-check ir-mirrored cut-search
+TEAM_CORES ?= 2
+RUN_CORES ?= 6
 signoff: eco
+	mkdir -p build/signoff
+	{ status=0; for target in $(TEAM_SCRIPTS); do \
+	    echo "=== $$target"; $(MAKE) --no-print-directory $$target NUM_CORES=$(TEAM_CORES) || { echo "FAILED $$target"; status=1; }; \
+	  done; exit $$status; } > build/signoff/team.log 2>&1 & team_job=$$!; \
+	signoff run $(ECO_CONFIG) --out build/signoff/auckland_tic-eco -j $(RUN_CORES) $(SIGNOFF_ARGS) > build/signoff/whole.log 2>&1 & whole_job=$$!; \
+	signoff run $(ECO_CONFIG) --release --out build/signoff/release -j $(RUN_CORES) > build/signoff/release.log 2>&1 & release_job=$$!; \
 	status=0; \
-	for target in reset-x memory-gates locked-bench scan-flush clock-report views-check ir-mirrored cut-search; do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
-	done; \
-	signoff run $(ECO_CONFIG) --out build/signoff/auckland_tic-eco -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	signoff run $(ECO_CONFIG) --release --out build/signoff/release -j $(NUM_CORES) || status=1; \
+	wait $$team_job || status=1; wait $$whole_job || status=1; wait $$release_job || status=1; \
+	grep -E '^=== |^FAILED' build/signoff/team.log; tail -n 1 build/signoff/whole.log build/signoff/release.log; \
 	exit $$status
 
 # release 1.1's checks on the frozen design, with its own configuration
