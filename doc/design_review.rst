@@ -357,6 +357,21 @@ STATUS.OUT_SATURATED of release 1.2 was reviewed by a reader who had no part in 
      - The ECO configuration named a bench file that did not yet exist.
      - The bench was added.
      - sign-off ``bench`` of the ECO configuration
+   * - S8
+     - major
+     - The output-saturation checks stood in an extra bench, which a release run does not count, so at a release the mutants were judged by the locked bench alone, which cannot test the new bit (25 of 30 caught).
+     - Release 1.2 has its own bench, a patch on the locked one that ``eco/design.json`` names, with the extra bench folded in. The locked bench still runs unchanged on the patched RTL (``make locked-bench``).
+     - release run ``mutants`` of the ECO configuration
+   * - S9
+     - minor
+     - Four survivors of release 1.2's draw lay in release 1.1's logic and were not examined (the forward transform's rounding limit, the fold's low sum, the even-sample frame number's reset value and the intake's tag register).
+     - Examined in ``runs/mutants-3.rst``. Three change no output (two proved, one by a bounded proof of 300 cycles). The frame number's reset value shows only at ``out_d0`` with ``out_vld`` low, where the specification gives no value, so no check was added.
+     - proofs in ``tests/mutants``, mutated copies with the locked bench
+   * - S10
+     - minor
+     - The ECO's detailed routing peaks at 44 to 46.5 GB on a 47 GB machine, and one trial was killed for memory.
+     - The peak is set by the router's first round, which holds one checkerboard set of tiles over the whole die, not by the thread count or the 223 touched nets, and the router has no option for a region (``runs/eco-1.rst``). The script is unchanged, and nothing large runs beside this step.
+     - ECO log of the release build
 
 Release 1.2's bench is ``eco/auckland_tic_tb.patch`` on the locked ``tb/auckland_tic_tb.v``, since a release counts mutants with the design's own bench alone. The patch changes no line of the locked bench. Its lines go after the declarations, ahead of the case files and of ``main``, and in ``main`` around ``load_case``, in the run dispatch, after it and ahead of the verdict. For ``odd``, ``odd_halves`` and ``even``, ``main`` gives ``load_case`` the folder ``out_saturated_RUN`` in place of the run's name and restores the name afterwards, and the reset runs load ``out_saturated_even`` the same way after their locked steps.
 
