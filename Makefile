@@ -235,8 +235,9 @@ locked-bench: eco-rtl
 	  'name = "auckland_tic-locked"' 'patience = 3' 'design = "$(LOCKED_DESIGN)"' > $(LOCKED_CONFIG)
 	signoff run $(LOCKED_CONFIG) --only lock,design,bench --out build/signoff/locked_bench -j $(NUM_CORES)
 
-# the team scripts, the whole run and the release run go side by side, each with its own log under build/signoff,
+# the team scripts go beside the whole run and then the release run, each with its own log under build/signoff,
 # and the target fails at the end when any of them failed
+# the two sign-off runs go one after the other: side by side with the team scripts, one was killed for memory
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 TEAM_SCRIPTS := reset-x memory-gates locked-bench scan-flush clock-report views-check ir-mirrored cut-search
 TEAM_CORES ?= 2
@@ -246,10 +247,10 @@ signoff: eco
 	{ status=0; for target in $(TEAM_SCRIPTS); do \
 	    echo "=== $$target"; $(MAKE) --no-print-directory $$target NUM_CORES=$(TEAM_CORES) || { echo "FAILED $$target"; status=1; }; \
 	  done; exit $$status; } > build/signoff/team.log 2>&1 & team_job=$$!; \
-	signoff run $(ECO_CONFIG) --out build/signoff/auckland_tic-eco -j $(RUN_CORES) $(SIGNOFF_ARGS) > build/signoff/whole.log 2>&1 & whole_job=$$!; \
-	signoff run $(ECO_CONFIG) --release --out build/signoff/release -j $(RUN_CORES) > build/signoff/release.log 2>&1 & release_job=$$!; \
 	status=0; \
-	wait $$team_job || status=1; wait $$whole_job || status=1; wait $$release_job || status=1; \
+	signoff run $(ECO_CONFIG) --out build/signoff/auckland_tic-eco -j $(RUN_CORES) $(SIGNOFF_ARGS) > build/signoff/whole.log 2>&1 || status=1; \
+	signoff run $(ECO_CONFIG) --release --out build/signoff/release -j $(RUN_CORES) > build/signoff/release.log 2>&1 || status=1; \
+	wait $$team_job || status=1; \
 	grep -E '^=== |^FAILED' build/signoff/team.log; tail -n 1 build/signoff/whole.log build/signoff/release.log; \
 	exit $$status
 

@@ -43,13 +43,13 @@ Each figure names the run that made it, and `runs/runs.rst` gives each run's com
 
 Release 1.2 adds STATUS bit 22, OUT_SATURATED, a sticky bit set when a sample on `out_d0` or `out_d1` was saturated by its rounder in a cycle with `out_vld` high (`doc/interface.rst`, Output saturation). It is made as an ECO on release 1.1's final database, so `rtl/` and the flow scripts stay as release 1.1 froze them and still build that database. The RTL change is `eco/out_saturated.patch`, which make applies to a copy under `build/eco/rtl`. `eco/eco.tcl` copies the changed registers' cones from the patched copy's synthesis into the database, places the new cells among the locked start cells, hangs the new flops on existing clock leaves, stitches them into the scan chains, repairs hold on the new paths and routes the touched nets again (`doc/spec.rst`, Output-saturation ECO). Its configuration is `signoff/auckland_tic_eco.toml`, with the same limits, a `[frozen]` table whose start is release 1.1's final database, and its own goals (`cells_added`, `power_mw`).
 
-Release 1.2 is not signed off, and release 1.1 stands. The whole `signoff` run of the ECO configuration on eco-1, at commit 80e1901, passed 28 checks and failed one, `mutants`: 25 of 30 drawn mutants were caught where 26 are required, and one survivor, the frame B rounder's clip flag with its positive compare stuck at 0, lay in the new logic. The testbench run `odd_halves` of commit 94e3f65 makes each rounder's positive and negative clip the first saturation of its own event, and the whole `signoff` run of the ECO configuration on eco-1 at that commit ended in SIGNOFF PASS (29 checks passed, 5 not applicable), with `mutants` at 26 of 30 (86.7%), `frozen` within its `except` list and `signoff/pending` empty. Its figures equal those of the first whole run and are recorded in `runs/signoff.csv`. The release run judges mutants by the locked bench alone, which catches 25 of 30 on release 1.2's RTL, because the new logic is tested by `eco/out_saturated_tb.v`, an extra bench as the ECO's rules ask, and the locked bench cannot change. `signoff run --release` on eco-1 at commit 94e3f65 failed on `mutants` alone (25 of 30 by the locked bench), with 29 checks passed, the record of the whole run's figures among them, and this stands open: the release bar can only be met by a change to the locked bench. `frozen`, `equiv`, `rtl`, `slack`, `clocks`, `power`, `ir`, `drc`, `lvs` and `routing` passed, and the reset simulation, the memory-gate testbench, the scan flush, the clock report at SS, TT and FF, the views check, the mirrored drop and the cut search passed on the same build. `make signoff` was not run from a clean checkout: eco-1 was made by the ECO script on full-7c's database in the working build folder (`runs/eco-1.rst`).
+Release 1.2's build, release-1, was made from a clean checkout with an empty build folder: release 1.1's rebuild (2 h 36 min), then `make signoff` at commit 18cd0e7 (`runs/release-1.2.rst`). The rebuild and the ECO repeat full-7c and eco-1, with equal report figures and GDS streams equal apart from their dates. Release 1.2 has its own testbench, `eco/auckland_tic_tb.patch` on the locked bench, which adds the output-saturation checks to the workload, reset and full-scale runs and three runs of its own (`odd`, `odd_halves`, `even`). The locked bench still runs unchanged on the patched RTL (`make locked-bench`). `signoff run --release` on release-1 ended in SIGNOFF PASS (29 checks passed), with 26 of 30 and 16 of 20 mutants caught by release 1.2's bench and `frozen` within its `except` list, and every team script passed on the same build. The whole run beside them was killed for memory and was run again alone (`runs/release-1.2.rst`).
 
 ## Release 1.1
 
 Release 1.1 is commit 698581d, tagged `v1.1`. It lowers the workload power from 132.2 mW to 106.3 mW with a clock gate on each coefficient set and on the write and read clocks of the output buffer and the even-sample delay (the specification's clocking and power sections, commit 7c7a403), and it asks the trunk's non-default rule for the LEF's 0.072 µm spacing. Its build, full-7c, passed the whole `signoff` run with SIGNOFF PASS (28 checks passed, 6 not applicable), with `signoff/pending` empty and the power goal of 115 mW among the goals. The reset simulation, the memory-gate testbench, the scan flush, the clock report at SS, TT and FF, the views check and the drop of a mirrored copy passed on the same build. `signoff run --release` on the same build and commit also passed (29 checks passed, 5 not applicable). The runs, the extra DRC draws and the review findings are recorded in `runs/release-1.1.rst`, and `runs/signoff.csv` holds the whole run's figures.
 
-Release 1.1 is rebuilt with `git checkout v1.1` (commit 698581d) and `make signoff` from an empty build folder.
+Release 1.1 is rebuilt with `git checkout v1.1` (commit 698581d) and `make signoff` from an empty build folder, or at later commits with `make signoff-1.1`.
 
 ## Release 1.0
 
@@ -65,10 +65,10 @@ Two changes have been made since. For a review finding on the STATUS crossing, A
 
 ## Status
 
-The design is signed off at release 1.1 by the whole `signoff` run and its release run. Release 1.2's whole run passes with `signoff/pending` empty, and its release run fails on the locked bench's mutant figure (above). The figures in this README come from the runs of eco-1 at commits 80e1901 (the ECO, the first whole run, the team scripts) and 94e3f65 (the second whole run), apart from those that name full-4, full-6, full-6d or full-7c. These limits of what was checked, and weaknesses found, stand open for the chip team:
-- Release 1.2's release run and its mutant bar (above), and `make signoff` from a clean checkout, which was not run for release 1.2.
-- Of the five mutants that survive on release 1.2's RTL, four lie in logic that release 1.1 already had (the forward transform's rounding limit, the fold's low sum, the even-sample frame counter's reset value and the intake's tag register). The draw of release 1.2 differs from that of release 1.1, and these four were not examined.
-- The DRC deck runs on 93 of the die's 462 windows in each draw. On eco-1 the sign-off draw and 14 extra draws passed, and together they covered 370 of the 462 windows, so 92 were never checked (`runs/eco-1.rst`). The grid script that made the faulty via of release 1.1 is frozen and unchanged, so the finish ECO still removes such vias afterwards. `make cut-search` finds no V6 to V8 cut outside its metals in eco-1's GDS, and it fails on full-7b's, which holds the four cuts. Release 1.0, whose grid is the same, is likely to hold the same fault, and its GDS was not searched.
+The design is signed off at release 1.1 by the whole `signoff` run and its release run. Release 1.2's release run passes on release-1, built from a clean checkout, and its whole run on release-1 runs again alone after the first was killed for memory (above), so release 1.2 is not yet signed off and release 1.1 stands. The figures in this README come from the runs of eco-1 at commits 80e1901 (the ECO, the first whole run, the team scripts) and 94e3f65 (the second whole run), apart from those that name full-4, full-6, full-6d or full-7c. These limits of what was checked, and weaknesses found, stand open for the chip team:
+- The whole run of release-1, killed for memory beside the release run and the team scripts, runs again alone (`runs/release-1.2.rst`). `make signoff` now runs the two sign-off runs one after the other, as eco-1's were.
+- Of the five mutants that survive on release 1.2's RTL, four lie in logic that release 1.1 already had (the forward transform's rounding limit, the fold's low sum, the even-sample frame counter's reset value and the intake's tag register). They are examined in `runs/mutants-3.rst`: three change no output (two proved, one by a bounded proof of 300 cycles), and the frame counter's reset value shows only at `out_d0` with `out_vld` low, where the specification gives no value.
+- The DRC deck runs on 93 of the die's 462 windows in each draw. On eco-1, whose GDS equals release-1's apart from dates, the sign-off draw and 14 extra draws passed, and together they covered 370 of the 462 windows, so 92 were never checked (`runs/eco-1.rst`). The grid script that made the faulty via of release 1.1 is frozen and unchanged, so the finish ECO still removes such vias afterwards. `make cut-search` finds no V6 to V8 cut outside its metals in eco-1's GDS, and it fails on full-7b's, which holds the four cuts. Release 1.0, whose grid is the same, is likely to hold the same fault, and its GDS was not searched.
 - The sign-off tool once failed to start one of its own bench scripts in the mutation check (`Text file busy`) while the machine was loaded and the check ran at eight cores, so CI runs that check at four.
 - The ECO's detailed routing works over the whole die, takes about 28 minutes and peaks at 44 to 46.5 GB on this 47 GB machine, so nothing else can run beside it.
 - The SRAM macros have typical-only timing views, so the slack of paths through them, their power and the drop are estimates. The power activity comes from a simulation without cell delays, so glitch power is left out.
