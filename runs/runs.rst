@@ -446,3 +446,14 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - 134,070
      - 18,634
      - ``eco-1.rst``
+   * - release-1
+     - as eco-1, from a clean checkout: release 1.1 rebuilt at 2c5c066, ``make signoff`` at 18cd0e7 with release 1.2's own bench
+     - GDS equal to eco-1's apart from dates; ``--release``: SIGNOFF PASS, mutants 26 of 30 by release 1.2's bench; whole run killed for memory beside it, then run again alone
+     - +13.5 at sign-off
+     -
+     - +5.7 at sign-off
+     -
+     - 0
+     - 134,070
+     - 18,634
+     - ``release-1.2.rst``
