@@ -26,7 +26,7 @@ auckland_tic-eco,hold_slack_ns,0.00566
 auckland_tic-eco,latency_spread_cycles,0
 auckland_tic-eco,max_delays_ns,1
 auckland_tic-eco,period_ns,1
-auckland_tic-eco,power_mw,106.291
+auckland_tic-eco,power_mw,106.292
 auckland_tic-eco,setup_slack_ns,0.013543
 auckland_tic-eco,synth_cells,126438
 auckland_tic-eco,timed_endpoints,63812

@@ -43,7 +43,7 @@ Each figure names the run that made it, and `runs/runs.rst` gives each run's com
 
 Release 1.2 adds STATUS bit 22, OUT_SATURATED, a sticky bit set when a sample on `out_d0` or `out_d1` was saturated by its rounder in a cycle with `out_vld` high (`doc/interface.rst`, Output saturation). It is made as an ECO on release 1.1's final database, so `rtl/` and the flow scripts stay as release 1.1 froze them and still build that database. The RTL change is `eco/out_saturated.patch`, which make applies to a copy under `build/eco/rtl`. `eco/eco.tcl` copies the changed registers' cones from the patched copy's synthesis into the database, places the new cells among the locked start cells, hangs the new flops on existing clock leaves, stitches them into the scan chains, repairs hold on the new paths and routes the touched nets again (`doc/spec.rst`, Output-saturation ECO). Its configuration is `signoff/auckland_tic_eco.toml`, with the same limits, a `[frozen]` table whose start is release 1.1's final database, and its own goals (`cells_added`, `power_mw`).
 
-Release 1.2's build, release-1, was made from a clean checkout with an empty build folder: release 1.1's rebuild (2 h 36 min), then `make signoff` at commit 18cd0e7 (`runs/release-1.2.rst`). The rebuild and the ECO repeat full-7c and eco-1, with equal report figures and GDS streams equal apart from their dates. Release 1.2 has its own testbench, `eco/auckland_tic_tb.patch` on the locked bench, which adds the output-saturation checks to the workload, reset and full-scale runs and three runs of its own (`odd`, `odd_halves`, `even`). The locked bench still runs unchanged on the patched RTL (`make locked-bench`). `signoff run --release` on release-1 ended in SIGNOFF PASS (29 checks passed), with 26 of 30 and 16 of 20 mutants caught by release 1.2's bench and `frozen` within its `except` list, and every team script passed on the same build. The whole run beside them was killed for memory and was run again alone (`runs/release-1.2.rst`).
+Release 1.2's build, release-1, was made from a clean checkout with an empty build folder: release 1.1's rebuild (2 h 36 min), then `make signoff` at commit 18cd0e7 (`runs/release-1.2.rst`). The rebuild and the ECO repeat full-7c and eco-1, with equal report figures and GDS streams equal apart from their dates. Release 1.2 has its own testbench, `eco/auckland_tic_tb.patch` on the locked bench, which adds the output-saturation checks to the workload, reset and full-scale runs and three runs of its own (`odd`, `odd_halves`, `even`). The locked bench still runs unchanged on the patched RTL (`make locked-bench`). `signoff run --release` on release-1 ended in SIGNOFF PASS (29 checks passed), with 26 of 30 and 16 of 20 mutants caught by release 1.2's bench and `frozen` within its `except` list, and every team script passed on the same build. The whole run beside them was killed for memory, and run again alone on the same build and commit it ended in SIGNOFF PASS (28 checks passed) and wrote `runs/signoff.csv` (`runs/release-1.2.rst`). Release 1.2 is signed off at commit 18cd0e7, tagged `v1.2`, and is rebuilt with `make signoff` from an empty build folder.
 
 ## Release 1.1
 
@@ -65,8 +65,8 @@ Two changes have been made since. For a review finding on the STATUS crossing, A
 
 ## Status
 
-The design is signed off at release 1.1 by the whole `signoff` run and its release run. Release 1.2's release run passes on release-1, built from a clean checkout, and its whole run on release-1 runs again alone after the first was killed for memory (above), so release 1.2 is not yet signed off and release 1.1 stands. The figures in this README come from the runs of eco-1 at commits 80e1901 (the ECO, the first whole run, the team scripts) and 94e3f65 (the second whole run), apart from those that name full-4, full-6, full-6d or full-7c. These limits of what was checked, and weaknesses found, stand open for the chip team:
-- The whole run of release-1, killed for memory beside the release run and the team scripts, runs again alone (`runs/release-1.2.rst`). `make signoff` now runs the two sign-off runs one after the other, as eco-1's were.
+The design is signed off at release 1.2 on release-1, built from a clean checkout, by the whole `signoff` run and its release run (above). The figures in this README come from the runs of eco-1 at commits 80e1901 (the ECO, the first whole run, the team scripts) and 94e3f65 (the second whole run), which release-1 at commit 18cd0e7 repeats (`runs/release-1.2.rst`), apart from those that name full-4, full-6, full-6d or full-7c. These limits of what was checked, and weaknesses found, stand open for the chip team:
+- The first whole run of release-1 was killed for memory beside the release run and the team scripts, and passed when run again alone. `make signoff` now runs the two sign-off runs one after the other, as eco-1's were, and that order was not run again in full.
 - Of the five mutants that survive on release 1.2's RTL, four lie in logic that release 1.1 already had (the forward transform's rounding limit, the fold's low sum, the even-sample frame counter's reset value and the intake's tag register). They are examined in `runs/mutants-3.rst`: three change no output (two proved, one by a bounded proof of 300 cycles), and the frame counter's reset value shows only at `out_d0` with `out_vld` low, where the specification gives no value.
 - The DRC deck runs on 93 of the die's 462 windows in each draw. On eco-1, whose GDS equals release-1's apart from dates, the sign-off draw and 14 extra draws passed, and together they covered 370 of the 462 windows, so 92 were never checked (`runs/eco-1.rst`). The grid script that made the faulty via of release 1.1 is frozen and unchanged, so the finish ECO still removes such vias afterwards. `make cut-search` finds no V6 to V8 cut outside its metals in eco-1's GDS, and it fails on full-7b's, which holds the four cuts. Release 1.0, whose grid is the same, is likely to hold the same fault, and its GDS was not searched.
 - The sign-off tool once failed to start one of its own bench scripts in the mutation check (`Text file busy`) while the machine was loaded and the check ran at eight cores, so CI runs that check at four.
