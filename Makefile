@@ -4,24 +4,22 @@ NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 PYTHON_EXE ?= python3
-CONFIG := signoff/auckland_tic.toml
+# release 2.0 is built at the 1.1 GHz grade and the same database is judged at both grades; the team scripts that read
+# the constraints read them at the grade's fast period in ps
+export FAST_PERIOD_PS ?= 909
+CONFIG := signoff/auckland_tic_1100.toml
+CONFIG_1000 := signoff/auckland_tic.toml
 WORK := $(CURDIR)/build/flow
 RESULTS := $(WORK)/results/asap7/auckland_tic/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-# release 1.2 is an ECO on release 1.1's final database, with the patched RTL copied into build/eco
-ECO := build/eco
-ECO_CONFIG := signoff/auckland_tic_eco.toml
-ECO_RESULTS := $(WORK)/results/asap7/auckland_tic/eco
-ECO_NETLIST := $(CURDIR)/$(ECO)/flow/results/asap7/auckland_tic/base/1_2_yosys.v
+# the RTL and the database that the team scripts read
+RTL ?= rtl
+RTL_TARGET ?=
+FINAL ?= $(RESULTS)
+FINAL_TARGET ?= finish
 
-# the RTL and the database that the team scripts read; release 1.1's are RTL=rtl FINAL=$(RESULTS) FINAL_TARGET=finish
-RTL ?= $(ECO)/rtl
-RTL_TARGET ?= $(if $(filter $(ECO)/rtl,$(RTL)),eco-rtl)
-FINAL ?= $(ECO_RESULTS)
-FINAL_TARGET ?= eco
-
-.PHONY: all test ci cases lint bench function reset-x memory-gates status-read scan-flush clock-report timing-report picture block-picture layout-picture stamp synth floorplan place cts route finish early check-floorplan views views-check ir-mirrored drc-draws cut-search eco-rtl eco-synth eco eco-function locked-bench signoff signoff-1.1 clean
+.PHONY: all test ci cases lint bench function reset-x memory-gates status-read scan-flush clock-report timing-report picture block-picture layout-picture stamp synth floorplan place cts route finish early check-floorplan views views-check ir-mirrored drc-draws cut-search design-1000 signoff signoff-1.2 signoff-1.1 clean
 
 all: test
 
@@ -152,116 +150,79 @@ include flow/views.mk
 ci:
 	$(MAKE) --no-print-directory reset-x
 	$(MAKE) --no-print-directory memory-gates
-	{ status=0; \
-	  $(MAKE) --no-print-directory eco-function NUM_CORES=4 || status=1; \
-	  $(MAKE) --no-print-directory locked-bench NUM_CORES=4 || status=1; \
-	  exit $$status; } & \
-	function_job=$$!; \
+	$(MAKE) --no-print-directory function NUM_CORES=4 & function_job=$$!; \
 	$(MAKE) --no-print-directory early check-floorplan; flow_status=$$?; \
 	wait $$function_job; function_status=$$?; \
 	test $$flow_status -eq 0 -a $$function_status -eq 0
 
+# the 1.0 GHz grade's design file: design.json with the fast clocks at 1.0 ns, so that the bench, and the workload
+# power that signoff/auckland_tic.toml judges against its 115 mW goal, run at 1.0 GHz
+DESIGN_1000 := build/signoff/design_1000.json
+design-1000:
+	mkdir -p build/signoff
+	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
+	  [clock.update(period_ns=1.0, target_ns=1.0) for clock in design["clocks"] if clock["port"] in ("clk_core", "clk_adc")]; \
+	  json.dump(design, sys.stdout, indent=2)' > $(DESIGN_1000)
+
 # drop check of a copy placed mirrored about x, whose bump rows fall at the block's height less their height
-# the configuration is the ECO's with the mirrored feed points of signoff/bumps.py in place of the shared ones
-MIRRORED_CONFIG ?= $(ECO_CONFIG)
+# the configuration is the 1.1 GHz one with the mirrored feed points of signoff/bumps.py in place of the shared ones
 ir-mirrored: $(FINAL_TARGET)
 	mkdir -p build/signoff
 	$(PYTHON) signoff/bumps.py --mirrored > build/signoff/mirrored_sources.txt
-	{ sed 's|^include = .*|include = "signoff/auckland_tic.limits.toml"|' $(MIRRORED_CONFIG); \
+	{ sed 's|, "signoff/auckland_tic_common.toml"||' $(CONFIG); \
 	  grep -v '^sources\.' signoff/auckland_tic_common.toml | sed '/^\[power\]/r build/signoff/mirrored_sources.txt'; } \
 	  > build/signoff/auckland_tic_mirrored.toml
 	signoff run build/signoff/auckland_tic_mirrored.toml --only ir --out build/signoff/ir_mirrored -j $(NUM_CORES)
 
 # more draws of the DRC deck's sampled windows on the final GDS, each into its own folder, three at a time,
 # and the distinct windows that they and the whole run's draw cover
-DRC_CONFIG ?= $(ECO_CONFIG)
+DRC_CONFIG ?= $(CONFIG)
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14
 DRC_JOBS ?= 3
 drc-draws: $(FINAL_TARGET)
 	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I SEED sh -c \
 	  'signoff run $(DRC_CONFIG) --only drc --seed SEED --out build/signoff/drc_seedSEED -j 2 > build/signoff/drc_seedSEED.log 2>&1 \
 	   || { echo "drc draw SEED failed"; exit 1; }'
-	$(PYTHON_EXE) flow/drc_windows.py $(wildcard build/signoff/auckland_tic-eco) $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed))
+	$(PYTHON_EXE) flow/drc_windows.py $(wildcard build/signoff/auckland_tic_1100) $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed))
 
 # grid cuts outside their own metals in the final GDS, the fault that the finish ECO removes from the database
 cut-search: $(FINAL_TARGET)
 	$(PYTHON_EXE) flow/cut_search.py $(FINAL)/6_final.gds
 
-# release 1.2: the patched copies of the RTL and of the locked bench, where files of unchanged content keep their dates
-eco-rtl:
-	rm -rf $(ECO)/patched
-	mkdir -p $(ECO)/patched/tb $(ECO)/rtl $(ECO)/tb
-	cp -r rtl $(ECO)/patched/
-	cp tb/auckland_tic_tb.v $(ECO)/patched/tb/
-	patch -d $(ECO)/patched -p1 --quiet --no-backup-if-mismatch < eco/out_saturated.patch
-	patch -d $(ECO)/patched -p1 --quiet --no-backup-if-mismatch < eco/auckland_tic_tb.patch
-	rsync -rc --delete $(ECO)/patched/rtl/ $(ECO)/rtl/
-	rsync -rc --delete $(ECO)/patched/tb/ $(ECO)/tb/
-
-# synthesis of the patched copy with the flow's own settings, again only when its inputs' content changes
-eco-synth: eco-rtl
-	sum=$$(cat $(ECO)/rtl/*.v flow/config.mk flow/auckland_tic.sdc constraints/*.sdc | sha1sum); \
-	if [ "$$sum" != "$$(cat $(ECO)/synth.sha1 2>/dev/null)" ] || [ ! -f $(ECO_NETLIST) ]; then \
-	  rm -rf $(ECO)/flow $(ECO)/synth.sha1; \
-	  $(ORFS) WORK_HOME=$(CURDIR)/$(ECO)/flow VERILOG_FILES="$$(ls $(CURDIR)/$(ECO)/rtl/*.v | tr '\n' ' ')" synth \
-	    && echo "$$sum" > $(ECO)/synth.sha1; \
-	fi
-
-# the ECO on release 1.1's final database, then the flow's final report and GDS for it
-eco: finish eco-synth
-	sum=$$(cat $(RESULTS)/6_final.odb $(ECO_NETLIST) eco/*.tcl flow/config.mk flow/settings/*.mk | sha1sum); \
-	if [ "$$sum" != "$$(cat $(ECO)/eco.sha1 2>/dev/null)" ] || [ ! -f $(ECO_RESULTS)/6_final.gds ]; then \
-	  rm -rf $(ECO_RESULTS) $(ECO)/eco.sha1; \
-	  mkdir -p $(ECO_RESULTS); \
-	  ECO_DIR=$(CURDIR)/$(ECO) ECO_SCRIPTS=$(CURDIR)/eco ECO_NETLIST=$(ECO_NETLIST) \
-	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  && $(ORFS) FLOW_VARIANT=eco do-6_report do-gds \
-	  && echo "$$sum" > $(ECO)/eco.sha1; \
-	fi
-	test -f $(ECO)/eco.sha1
-
-# function checks of the ECO configuration: the patched bench on the patched RTL, coverage and mutants
-eco-function: eco-rtl
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function -j $(NUM_CORES)
-
-# release 1.1's bench and its nine runs, unchanged, on the patched RTL
-# the design file is eco/design.json with the bench of design.json put back, and the configuration names it
-LOCKED_DESIGN := $(ECO)/locked_design.json
-LOCKED_CONFIG := $(ECO)/auckland_tic_locked.toml
-locked-bench: eco-rtl
-	$(PYTHON) -c 'import json, sys; design = json.load(open("eco/design.json")); \
-	  design["bench"] = json.load(open("design.json"))["bench"]; json.dump(design, sys.stdout, indent=2)' > $(LOCKED_DESIGN)
-	printf '%s\n' 'include = ["signoff/auckland_tic.limits.toml", "signoff/auckland_tic_common.toml"]' \
-	  'name = "auckland_tic-locked"' 'patience = 3' 'design = "$(LOCKED_DESIGN)"' > $(LOCKED_CONFIG)
-	signoff run $(LOCKED_CONFIG) --only lock,design,bench --out build/signoff/locked_bench -j $(NUM_CORES)
-
-# the team scripts go beside the whole run and then the release run, each with its own log under build/signoff,
-# and the target fails at the end when any of them failed
-# the two sign-off runs go one after the other: side by side with the team scripts, one was killed for memory
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
-TEAM_SCRIPTS := reset-x memory-gates locked-bench scan-flush clock-report views-check ir-mirrored cut-search
+# release 2.0: the flow to GDS, then the whole runs at 1.1 and 1.0 GHz and the release run at 1.1 GHz one after the
+# other, with the team scripts and the views beside them, each with its own log under build/signoff; the target fails at
+# the end when any of them failed
+# side by side with the team scripts, two sign-off runs were once killed for memory, so they go one at a time
+# SIGNOFF_ARGS=--record writes the 1.1 GHz whole run's figures to runs/signoff.csv
+TEAM_SCRIPTS := reset-x memory-gates status-read scan-flush clock-report views-check ir-mirrored cut-search
 TEAM_CORES ?= 2
 RUN_CORES ?= 6
-signoff: eco
+signoff: finish design-1000
 	mkdir -p build/signoff
 	{ status=0; for target in $(TEAM_SCRIPTS); do \
 	    echo "=== $$target"; $(MAKE) --no-print-directory $$target NUM_CORES=$(TEAM_CORES) || { echo "FAILED $$target"; status=1; }; \
 	  done; exit $$status; } > build/signoff/team.log 2>&1 & team_job=$$!; \
 	status=0; \
-	signoff run $(ECO_CONFIG) --out build/signoff/auckland_tic-eco -j $(RUN_CORES) $(SIGNOFF_ARGS) > build/signoff/whole.log 2>&1 || status=1; \
-	signoff run $(ECO_CONFIG) --release --out build/signoff/release -j $(RUN_CORES) > build/signoff/release.log 2>&1 || status=1; \
+	signoff run $(CONFIG) --out build/signoff/auckland_tic_1100 -j $(RUN_CORES) $(SIGNOFF_ARGS) > build/signoff/whole_1100.log 2>&1 || status=1; \
+	signoff run $(CONFIG_1000) --out build/signoff/auckland_tic -j $(RUN_CORES) > build/signoff/whole_1000.log 2>&1 || status=1; \
+	signoff run $(CONFIG) --release --out build/signoff/release -j $(RUN_CORES) > build/signoff/release.log 2>&1 || status=1; \
 	wait $$team_job || status=1; \
-	grep -E '^=== |^FAILED' build/signoff/team.log; tail -n 1 build/signoff/whole.log build/signoff/release.log; \
+	grep -E '^=== |^FAILED' build/signoff/team.log; \
+	tail -n 1 build/signoff/whole_1100.log build/signoff/whole_1000.log build/signoff/release.log; \
 	exit $$status
 
-# release 1.1's checks on the frozen design, with its own configuration
-signoff-1.1: finish
-	status=0; \
-	for target in reset-x memory-gates scan-flush clock-report views-check ir-mirrored; do \
-	  $(MAKE) --no-print-directory $$target RTL=rtl FINAL=$(RESULTS) FINAL_TARGET=finish MIRRORED_CONFIG=$(CONFIG) || status=1; \
-	done; \
-	signoff run $(CONFIG) --out build/signoff/auckland_tic -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	exit $$status
+# earlier releases, each built and signed off by its own release commit's make signoff in a worktree of that commit
+# under build/, with a build folder of its own; release 1.2 rebuilds release 1.1 and then runs its ECO
+RELEASE_1_2 := 18cd0e7c86d717432b3d56437a175f27bce88856
+RELEASE_1_1 := 698581d89d442c7c3e931c379cf79f26331218ea
+release_tree = test -d build/release-$(1) || git worktree add --detach build/release-$(1) $(2)
+signoff-1.2:
+	$(call release_tree,1.2,$(RELEASE_1_2))
+	$(MAKE) -C build/release-1.2 signoff NUM_CORES=$(NUM_CORES) SIGNOFF_ARGS=
+
+signoff-1.1:
+	$(call release_tree,1.1,$(RELEASE_1_1))
+	$(MAKE) -C build/release-1.1 signoff NUM_CORES=$(NUM_CORES) SIGNOFF_ARGS=
 
 clean:
-	rm -rf build/flow build/signoff build/views build/eco
+	rm -rf build/flow build/signoff build/views

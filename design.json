@@ -3,8 +3,8 @@
   "files": ["rtl/*.v"],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_adc", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk_core", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "clk_adc", "period_ns": 0.909, "target_ns": 0.909},
     {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
@@ -19,7 +19,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_adc", "+test=reset_apb", "+test=coef_switch",
-                 "+test=boot", "+test=snapshot", "+test=fifo", "+test=full_scale"]
+                 "+test=boot", "+test=snapshot", "+test=fifo", "+test=full_scale", "+test=odd", "+test=odd_halves",
+                 "+test=even"]
   },
   "spec": "doc/spec.rst",
   "model": "model/tic_model.py",

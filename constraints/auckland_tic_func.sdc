@@ -1,8 +1,12 @@
 set_units -time ps -capacitance fF
 
+# speed grade: the fast clocks' period in ps, 909 at 1.1 GHz or 1000 at 1.0 GHz, from the environment variable
+# FAST_PERIOD_PS that the sign-off mode and the flow set; the crossings' bound is one fast period
+set fast_period $::env(FAST_PERIOD_PS)
+
 # clocks
-create_clock -name clk_core -period 1000 [get_ports clk_core]
-create_clock -name clk_adc -period 1000 [get_ports clk_adc]
+create_clock -name clk_core -period $fast_period [get_ports clk_core]
+create_clock -name clk_adc -period $fast_period [get_ports clk_adc]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_adc}]
@@ -76,21 +80,21 @@ set_input_delay {*}$core 0 [get_ports rst_core_n]
 set_input_delay {*}$adc 0 [get_ports rst_adc_n]
 set_input_delay {*}$apb 0 [get_ports apb_presetn]
 # each reset asserts asynchronously and is released through a two-flop synchronizer in every domain it reaches, so it is bounded to one fast period and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n apb_presetn}]
+set_max_delay $fast_period -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_core_n rst_adc_n apb_presetn}]
 
 # clk_adc and clk_core
 # the intake fifo words are qualified by gray pointers through two-flop synchronizers, so the crossing is bounded to one period without a hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_core]
+set_max_delay $fast_period -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_core]
 # the gray read pointer and the core reset reach clk_adc through two-flop synchronizers.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_adc]
+set_max_delay $fast_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_adc]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_adc]
 
 # pclk and clk_core
 # commands cross by a four-phase handshake through a synchronizer, with opcode and data held stable by it.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay $fast_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 # acknowledge and status cross through synchronizers, and read data is held until the next command.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay $fast_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]

@@ -137,7 +137,7 @@ The testbench was shown to fail on bad inputs. On the RTL before the gates were 
 Output saturation
 -----------------
 
-Release 1.2's testbench is the locked bench with ``eco/auckland_tic_tb.patch`` applied. ``make eco-rtl`` writes the patched copy to ``build/eco/tb/auckland_tic_tb.v``, and ``eco/design.json`` names it with twelve runs, the nine of release 1.1 and ``odd``, ``odd_halves`` and ``even``. The patch adds lines and changes none, so every check and ``FIGURE`` line of the locked runs stays. Its steps come after each locked run's own steps, and its monitors only read. ``make locked-bench`` runs the unpatched bench with its nine runs on the patched RTL (``build/eco/locked_design.json``, made from ``eco/design.json`` with the bench of ``design.json``).
+The testbench, ``tb/auckland_tic_tb.v``, is release 1.2's: the bench of release 1.1 with the output-saturation checks added to ``workload``, the three reset runs and ``full_scale``, and the runs ``odd``, ``odd_halves`` and ``even``. ``design.json`` names it with its twelve runs. The additions changed no line of release 1.1's bench, so every check and ``FIGURE`` line of those runs stays. Their steps come after each run's own steps, and their monitors only read. Release 1.2 kept these additions as a patch on the locked bench, which its release commit holds.
 
 The model's flags are in ``tests/cases/out_saturated_RUN/saturated.hex``, one hex digit a pair, from ``model/make_cases.py``. The three new runs take their stimulus from the same folder. For ``workload``, the reset runs and ``full_scale`` the folder holds only the flags of the locked case, and ``full_scale`` has a file for each of its three sets (``saturated_set1.hex`` and ``saturated_set2.hex`` beside set 0's).
 
@@ -221,12 +221,12 @@ Of the runs that judge the bit, only ``odd_halves`` fails on a copy of the patch
    * - ``even``
      - 0.28
 
-The times are Verilator's wall times of the runs in ``build/signoff/func``, 5.5 s together against the 40 s of ``eco/design.json``.
+The times are Verilator's wall times of the runs in release 1.2's ``build/signoff/func``, 5.5 s together against the 40 s of ``design.json``.
 
 Mutation check
 --------------
 
-The mutation check of the sign-off tool (``signoff run signoff/auckland_tic.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/function -j 4``) draws 30 mutants over all modules and 20 more in control logic, and needs 26 and 14 of them caught.
+The mutation check of the sign-off tool (``signoff run signoff/auckland_tic_1100.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4``, ``make function``) draws 30 mutants over all modules and 20 more in control logic, and needs 26 and 14 of them caught.
 
 .. list-table::
    :header-rows: 1

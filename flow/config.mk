@@ -12,6 +12,8 @@ export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
 export SDC_FILE = $(FLOW_DIR)/auckland_tic.sdc
 export FUNC_SDC = $(PROJECT_DIR)/constraints/auckland_tic_func.sdc
 export FLOW_SDC = $(FLOW_DIR)/auckland_tic.sdc
+# release 2.0 is built at the 1.1 GHz grade, whose fast period the constraints take from here
+export FAST_PERIOD_PS ?= 909
 
 # memories
 MEMORIES = fakeram7_128x64 fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46 fakeregfile_128x64
@@ -31,7 +33,7 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 # the flow constraints source the project's constraints, so abc takes the core period from here
-export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ABC_CLOCK_PERIOD_IN_PS = $(FAST_PERIOD_PS)
 
 # yosys maps every flop to DFFHQx4, which has no scan twin, and the platform resets this list after this file
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*

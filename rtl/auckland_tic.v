@@ -72,6 +72,7 @@ module auckland_tic #(
     wire                 stream_restart;
     wire                 overflow_pulse;
     wire                 underflow_pulse;
+    wire                 out_saturated;
     wire                 phase_falling;
 
     wire [15:0]          eq_d0;
@@ -108,7 +109,7 @@ module auckland_tic #(
     wire                 cmd_req;
     wire [1:0]           cmd_opcode;
     wire                 cmd_mem_write;
-    wire [4:0]           cmd_clear;
+    wire [5:0]           cmd_clear;
     wire [2:0]           cmd_set;
     wire [11:0]          cmd_offset0;
     wire [11:0]          cmd_offset1;
@@ -118,7 +119,7 @@ module auckland_tic #(
     wire [63:0]          cmd_mem_wdata;
     wire                 cmd_ack;
     wire                 cmd_refused;
-    wire [10:0]          status;
+    wire [11:0]          status;
     wire [10:0]          status_held;
     wire                 status_req;
     wire                 status_ack;
@@ -393,22 +394,23 @@ module auckland_tic #(
 
     // output assembly
     tic_output u_output (
-        .clk         (gclk_out),
-        .clk_free    (clk_core),
-        .rst_n       (output_rst_n),
-        .test_enable (scan_en),
-        .restart     (restart),
-        .out_enable  (out_enable),
-        .ifft_re     (ifft_re),
-        .ifft_im     (ifft_im),
-        .ifft_sof    (ifft_sof),
-        .ifft_tag    (ifft_tag),
-        .even_in     (ifft_even),
-        .even_sof_in (ifft_even_sof),
-        .even_tag_in (ifft_even_tag),
-        .out_d0      (out_d0),
-        .out_d1      (out_d1),
-        .out_vld     (out_vld)
+        .clk           (gclk_out),
+        .clk_free      (clk_core),
+        .rst_n         (output_rst_n),
+        .test_enable   (scan_en),
+        .restart       (restart),
+        .out_enable    (out_enable),
+        .ifft_re       (ifft_re),
+        .ifft_im       (ifft_im),
+        .ifft_sof      (ifft_sof),
+        .ifft_tag      (ifft_tag),
+        .even_in       (ifft_even),
+        .even_sof_in   (ifft_even_sof),
+        .even_tag_in   (ifft_even_tag),
+        .out_d0        (out_d0),
+        .out_d1        (out_d1),
+        .out_vld       (out_vld),
+        .out_saturated (out_saturated)
     );
 
     // snapshot
@@ -500,6 +502,7 @@ module auckland_tic #(
         .streaming          (streaming),
         .overflow_pulse     (overflow_pulse),
         .underflow_pulse    (underflow_pulse),
+        .out_saturated      (out_saturated),
         .phase_falling      (phase_falling),
         .active_set         (active_set),
         .cor_acc_req        (cor_acc_req),

@@ -9,7 +9,7 @@ module tic_core_ctrl #(
     input cmd_req,
     input [1:0] cmd_opcode,
     input cmd_mem_write,
-    input [4:0] cmd_clear,
+    input [5:0] cmd_clear,
     input [2:0] cmd_set,
     input [11:0] cmd_offset0,
     input [11:0] cmd_offset1,
@@ -19,7 +19,7 @@ module tic_core_ctrl #(
     input [63:0] cmd_mem_wdata,
     output reg cmd_ack,
     output reg cmd_refused,
-    output [10:0] status,
+    output [11:0] status,
     output reg [10:0] status_held,
     output reg status_req,
     input status_ack,
@@ -35,6 +35,7 @@ module tic_core_ctrl #(
     input streaming,
     input overflow_pulse,
     input underflow_pulse,
+    input out_saturated,
     input phase_falling,
 
     input [2:0] active_set,
@@ -328,14 +329,14 @@ module tic_core_ctrl #(
     assign snap_region_enable = snap_req | snap_ack_q | snap_active_q | snap_acc_req | snap_acc_ack_q;
 
     // sticky status
-    reg [4:0] sticky;
+    reg [5:0] sticky;
 
-    wire [4:0] sticky_set = {snap_abort, snap_done, command & refused, underflow_pulse, overflow_pulse};
-    wire [4:0] sticky_clear = clear_accept ? cmd_clear : 5'd0;
+    wire [5:0] sticky_set = {out_saturated, snap_abort, snap_done, command & refused, underflow_pulse, overflow_pulse};
+    wire [5:0] sticky_clear = clear_accept ? cmd_clear : 6'd0;
 
     always @(posedge clk) begin
         if (!rst_n)
-            sticky <= 5'd0;
+            sticky <= 6'd0;
         else
             sticky <= (sticky & ~sticky_clear) | sticky_set;
     end
@@ -363,7 +364,7 @@ module tic_core_ctrl #(
         in_reset <= ~rst_n;
     end
 
-    assign status = {streaming_q, phase_falling_q, in_reset, apply_pending, mem_busy, snap_busy, sticky};
+    assign status = {sticky[5], streaming_q, phase_falling_q, in_reset, apply_pending, mem_busy, snap_busy, sticky[4:0]};
 
     // active set and loaded flags, held for pclk by a four-phase handshake
     // the handshake takes the apb reset only, and the held word has no reset, so

@@ -16,7 +16,8 @@ module tic_output (
     // verilator lint_on UNUSEDSIGNAL
     output [11:0] out_d0,
     output [11:0] out_d1,
-    output        out_vld
+    output        out_vld,
+    output        out_saturated
 );
 
     // inverse transform output and its position in the frame
@@ -70,14 +71,17 @@ module tic_output (
     // odd samples, rounded by 4 and saturated to 12 bits
     wire [11:0] odd_a;
     wire [11:0] odd_b;
+    wire        clip_a;
+    wire        clip_b;
 
     tic_output_round #(
         .WIDTH (24),
         .SHIFT (4)
     ) u_round_a (
         .clk    (clk),
-        .value  (point_re),
-        .result (odd_a)
+        .value   (point_re),
+        .result  (odd_a),
+        .clipped (clip_a)
     );
 
     tic_output_round #(
@@ -85,11 +89,13 @@ module tic_output (
         .SHIFT (4)
     ) u_round_b (
         .clk    (clk),
-        .value  (point_im),
-        .result (odd_b)
+        .value   (point_im),
+        .result  (odd_b),
+        .clipped (clip_b)
     );
 
     // output buffer for frame a's centre half, positions 32 to 95 written, then read in the next 64 slots
+    // bit 12 carries the sample's clip flag to its output slot
     wire [6:0] slot_next = position + 7'd1;
     wire       buffer_wen_next = position_d[6] ^ position_d[5];
     wire [5:0] buffer_waddr_next = {~position_d[5], position_d[4:0]};
@@ -143,16 +149,18 @@ module tic_output (
         .rclk  (buffer_rclk),
         .wen   (buffer_wen),
         .waddr (buffer_waddr),
-        .wdata ({52'd0, odd_a}),
+        .wdata ({51'd0, clip_a, odd_a}),
         .ren   (buffer_ren),
         .raddr (buffer_raddr),
         .rdata (buffer_rdata)
     );
 
     reg [11:0] buffered;
+    reg        buffered_clip;
 
     always @(posedge clk) begin
         buffered <= buffer_rdata[11:0];
+        buffered_clip <= buffer_rdata[12];
     end
 
     // even samples in, four to a word, addressed by frame number and pair count
@@ -251,13 +259,20 @@ module tic_output (
     wire        a_slot = a_slot_pipe[1];
     wire [12:0] even_rounded = {even_sample[12], even_sample[12:1]} + {12'd0, even_sample[0]};
 
+    wire        even_clip = (even_rounded[12:11] == 2'b01);
+
     reg [11:0] sample_even;
     reg [11:0] sample_odd;
+    reg        sample_even_clip;
+    reg        sample_odd_clip;
     reg        valid;
+    reg        saturated;
 
     always @(posedge clk) begin
-        sample_even <= (even_rounded[12:11] == 2'b01) ? 12'h7ff : even_rounded[11:0];
+        sample_even <= even_clip ? 12'h7ff : even_rounded[11:0];
         sample_odd <= a_slot ? buffered : odd_b;
+        sample_even_clip <= even_clip;
+        sample_odd_clip <= a_slot ? buffered_clip : clip_b;
     end
 
     // the slot flag is stale at the first edge after a stop, until restart clears it
@@ -269,8 +284,18 @@ module tic_output (
         end
     end
 
+    // a clipped sample in a valid cycle, one cycle after it stood on the outputs
+    always @(posedge clk_free) begin
+        if (!rst_n) begin
+            saturated <= 1'b0;
+        end else begin
+            saturated <= valid & (sample_even_clip | sample_odd_clip);
+        end
+    end
+
     assign out_d0 = sample_even;
     assign out_d1 = sample_odd;
     assign out_vld = valid;
+    assign out_saturated = saturated;
 
 endmodule

@@ -4,7 +4,8 @@ module tic_output_round #(
 ) (
     input              clk,
     input  [WIDTH-1:0] value,
-    output [11:0]      result
+    output [11:0]      result,
+    output             clipped
 );
 
     localparam signed [WIDTH:0] HIGH = (2048 << SHIFT) - 1;
@@ -20,6 +21,7 @@ module tic_output_round #(
 
     // saturate before the shift
     reg [11:0] saturated;
+    reg        clip;
 
     always @(posedge clk) begin
         if (biased > HIGH) begin
@@ -31,6 +33,11 @@ module tic_output_round #(
         end
     end
 
+    always @(posedge clk) begin
+        clip <= (biased > HIGH) | (biased < LOW);
+    end
+
     assign result = saturated;
+    assign clipped = clip;
 
 endmodule

@@ -17,7 +17,7 @@ module tic_regs #(
     output reg cmd_req,
     output reg [1:0] cmd_opcode,
     output reg cmd_mem_write,
-    output reg [4:0] cmd_clear,
+    output reg [5:0] cmd_clear,
     output reg [2:0] cmd_set,
     output reg [11:0] cmd_offset0,
     output reg [11:0] cmd_offset1,
@@ -27,7 +27,7 @@ module tic_regs #(
     output reg [63:0] cmd_mem_wdata,
     input cmd_ack,
     input cmd_refused,
-    input [10:0] status,
+    input [11:0] status,
     input [10:0] status_held,
     input status_req,
     output reg status_ack,
@@ -61,7 +61,7 @@ module tic_regs #(
 
     // crossings from the core
     wire ack_sync;
-    wire [10:0] level_sync;
+    wire [11:0] level_sync;
     wire status_req_sync;
     reg core_reset_seen;
 
@@ -71,7 +71,7 @@ module tic_regs #(
         .q(ack_sync)
     );
 
-    tic_sync #(.WIDTH(11)) status_synchronizer (
+    tic_sync #(.WIDTH(12)) status_synchronizer (
         .clk(pclk),
         .d(status),
         .q(level_sync)
@@ -102,7 +102,7 @@ module tic_regs #(
             status_held_q <= status_held;
     end
 
-    wire [21:0] status_sync = {level_sync[10:9], status_held_q, level_sync[8:0]};
+    wire [22:0] status_sync = {level_sync[11:9], status_held_q, level_sync[8:0]};
 
     // one more flop so that the asynchronous assertion never reaches the apb outputs
     always @(posedge pclk) begin
@@ -177,11 +177,11 @@ module tic_regs #(
         if (!rst_n) begin
             cmd_opcode <= OP_CLEAR;
             cmd_mem_write <= 1'b0;
-            cmd_clear <= 5'd0;
+            cmd_clear <= 6'd0;
         end else if (command_start) begin
             cmd_opcode <= opcode;
             cmd_mem_write <= apb_pwdata[0];
-            cmd_clear <= apb_pwdata[4:0];
+            cmd_clear <= {apb_pwdata[22], apb_pwdata[4:0]};
         end
     end
 
@@ -271,7 +271,7 @@ module tic_regs #(
         case (apb_paddr)
             ADDR_ID: read_value = ID;
             ADDR_CONTROL: read_value = {29'd0, cmd_set};
-            ADDR_STATUS: read_value = {10'd0, status_sync};
+            ADDR_STATUS: read_value = {9'd0, status_sync};
             ADDR_OFFSET0: read_value = {20'd0, cmd_offset0};
             ADDR_OFFSET1: read_value = {20'd0, cmd_offset1};
             ADDR_MEM_SELECT: read_value = {28'd0, cmd_mem_select};

@@ -110,3 +110,144 @@ Not checked
 
 - The ECO's memory peak was not lowered. It is set by the router's first round (``runs/eco-1.rst``), and the script was left unchanged so that the ECO repeats eco-1.
 - The clone was made at commit 2c5c066 for the rebuild and brought to 18cd0e7 before ``make signoff``. The files that changed between them are the testbench patch, the Makefile's ECO and sign-off targets, documents and test cases, none of them an input of the rebuild.
+
+Targets and results at release 1.2
+----------------------------------
+
+The README's table at release 1.2. eco-1 is release 1.2's build, which release-1 repeats, and the other runs are named in each row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result
+     - Run
+   * - Sustained throughput
+     - at least 2.0 samples per cycle
+     - 2.0
+     - eco-1 sign-off, bench ``workload``
+   * - Latency, port to port
+     - at most 520 cycles
+     - 404
+     - eco-1 sign-off, every bench run
+   * - Latency across reset, restart and set switch
+     - equal
+     - equal, spread 0
+     - eco-1 sign-off
+   * - Image spur after correction
+     - | -87.4 dBc, from -38.8 dBc
+     - model, workload case
+   * - Output saturation in STATUS
+     - set by a saturated valid sample on either lane
+     - the twelve runs of release 1.2's bench pass on its RTL; on release 1.1's RTL the seven that see the bit set fail, and ``workload``, whose case never saturates, passes
+     - release-1 sign-off ``bench`` at commit 18cd0e7; release 1.1's RTL at commit 7395020
+   * - Cells
+     - about 125,000 after synthesis at ``EQ_TAPS`` 7 (planned 50,000), at most 150,000
+     - 126,438 after synthesis of release 1.2's RTL, 134,070 placed (133,952 in release 1.1)
+     - eco-1 sign-off
+   * - ECO size
+     - at most 240 cells added, twice the specification's estimate
+     - 122 added, 4 removed, none resized or moved, 308 nets routed again
+     - eco-1 sign-off ``frozen``
+   * - Insertion delay, ``clk_core``
+     - at most 350 ps
+     - 322.0 ps at SS, 261.6 at TT, 230.9 at FF (latest sink, macro clock pins behind their gates included), from 579.8 ps at SS (full-4)
+     - eco-1, clock report on the final database
+   * - Skew, ``clk_core``
+     - at most 80 ps
+     - 76.6 ps at SS, 67.1 at TT, 64.8 at FF (latest late arrival less earliest early one), from 166.9 ps at SS (full-4)
+     - eco-1, clock report
+   * - Insertion delay and skew, ``clk_adc``
+     - at most 350 and 80 ps
+     - 119.5 and 20.3 ps at SS
+     - eco-1, clock report
+   * - ``run`` enable into every gate copy
+     - one cycle
+     - worst setup slack +322.6 ps at SS; the memory gates' enables +702.9 ps
+     - eco-1, clock report
+   * - ``clk_core`` flops behind a regional gate
+     - at least 90%
+     - 95.6% (13,995 of 14,642)
+     - eco-1, clock report
+   * - SLVT share of cells
+     - at most 32%
+     - 8.5%
+     - eco-1, clock report
+   * - Utilization
+     - 53% at the start
+     - 52.5% at the floorplan (full-6), 58.3% routed
+     - full-6 floorplan check, eco-1 clock report
+   * - Outline
+     - 413.964 by 105.030 µm, at most 43,478.7 µm²
+     - 43,478.6 µm²
+     - eco-1 sign-off ``goals``
+   * - Static IR drop, worst bump offset
+     - at most 3% per rail, 2.5% for the block
+     - VDD 2.18%, VSS 1.79%, from 8.93% and 7.28% (full-4); a copy mirrored about x 2.09% and 2.08%
+     - eco-1 sign-off ``ir``, ``make ir-mirrored``
+   * - Mutants
+     - 26 of 30, 14 of 20 in control logic
+     - 26 of 30 and 16 of 20 by release 1.2's bench
+     - release-1 ``--release`` run at commit 18cd0e7
+   * - Coverage of lines and branches
+     - 90%
+     - 92.2% and 92.4%
+     - eco-1 sign-off ``coverage``
+   * - Setup slack, ``func`` and ``shift``
+     - 0 ps
+     - +13.5 ps (worst over SS, TT and FF); +524.7 ps on the new paths
+     - eco-1 sign-off ``slack``
+   * - Hold slack, ``func`` and ``shift``
+     - 0 ps
+     - +5.7 ps (worst over SS, TT and FF); +12.0 ps on the new paths
+     - eco-1 sign-off ``slack``
+   * - Power, workload
+     - at most 115 mW (the project's goal from release 1.1)
+     - 106.3 mW (132.2 mW in release 1.0)
+     - eco-1 sign-off ``power``
+   * - DRC
+     - no class beyond a stock block's
+     - passes in the sign-off draw and in 14 extra draws, which together covered 370 of the die's 462 windows
+     - eco-1 sign-off ``drc``, ``make drc-draws``
+   * - Grid cuts outside their metals
+     - none
+     - none of 31,143 V6, 311,946 V7 and 332,928 V8 cuts
+     - eco-1, ``make cut-search``
+   * - LVS and routing
+     - clean
+     - 0 opens of 135,295 nets, 0 rule markers
+     - eco-1 sign-off ``lvs`` and ``routing``
+   * - Scan chains
+     - every chain shifts
+     - 16 chains, 15,286 flops, all pass
+     - eco-1, ``make scan-flush``
+   * - Hand-off views
+     - model within tolerance of the netlist with its SPEF
+     - within 0.14 ps at SS, TT and FF in both modes, against 2 ps
+     - eco-1, ``make views-check``
+
+Open at release 1.2
+-------------------
+
+These limits of what was checked, and weaknesses found, stood open at release 1.2.
+
+- The first whole run of release-1 was killed for memory beside the release run and the team scripts, and passed when run again alone. ``make signoff`` now runs the two sign-off runs one after the other, as eco-1's were, and that order was not run again in full.
+- Of the five mutants that survive on release 1.2's RTL, four lie in logic that release 1.1 already had (the forward transform's rounding limit, the fold's low sum, the even-sample frame counter's reset value and the intake's tag register). They are examined in ``runs/mutants-3.rst``: three change no output (two proved, one by a bounded proof of 300 cycles), and the frame counter's reset value shows only at ``out_d0`` with ``out_vld`` low, where the specification gives no value.
+- The DRC deck runs on 93 of the die's 462 windows in each draw. On eco-1, whose GDS equals release-1's apart from dates, the sign-off draw and 14 extra draws passed, and together they covered 370 of the 462 windows, so 92 were never checked (``runs/eco-1.rst``). The grid script that made the faulty via of release 1.1 is frozen and unchanged, so the finish ECO still removes such vias afterwards. ``make cut-search`` finds no V6 to V8 cut outside its metals in eco-1's GDS, and it fails on full-7b's, which holds the four cuts. Release 1.0, whose grid is the same, is likely to hold the same fault, and its GDS was not searched.
+- The sign-off tool once failed to start one of its own bench scripts in the mutation check (``Text file busy``) while the machine was loaded and the check ran at eight cores, so CI runs that check at four.
+- The ECO's detailed routing works over the whole die, takes about 28 minutes and peaks at 44 to 46.5 GB on this 47 GB machine, so nothing else can run beside it.
+- The SRAM macros have typical-only timing views, so the slack of paths through them, their power and the drop are estimates. The power activity comes from a simulation without cell delays, so glitch power is left out.
+- ``clk_core`` skew at SS is 3.4 ps inside its limit, and the ECO left it unchanged, so a change to the tree's routing needs the clock report again.
+- The route ECO's last estimate of slack, from global-routing parasitics after its second detailed routing, read -22.3 ps of hold where sign-off reads +5.7 ps, so that estimate does not judge the routed block.
+- The claim that each memory clock pin arrives within about 10 ps of its head's registers is not shown head by head (review finding M6). The route ECO's balancing skips the memory gates at head level and takes a buffer's delay step for them, and the heads are split before the memory gates move to their pins (M9, M10). Neither showed in full-7c, whose memory pins arrive 26 ps or more before the latest sink.
+- ``make memory-gates`` probes the macros' clock pins by name, so it runs on the RTL only.
+- On release 1.1's RTL, four of the 30 mutants and four of the 20 in control logic survive, within their limits, the same as in release 1.0. The four drawn over all modules were examined in ``runs/mutants-2.rst``: two are proved by SAT to change no output, and two change nothing that the specification defines. The four in control logic (``snap_request``, the intake read's ``hold_q`` and ``read``, and the forward transform's ``tag_hold``) were examined by port traces on the mutated design and, for ``tag_hold``, a bounded proof (``tests/mutants/evidence.sh``). None changes an output that the specification defines, so the testbench has no check for them (``doc/verification.rst``).
+- The scan stitch connects ``scan_in`` after the flow has buffered the ports, and the route ECO adds the missing port buffers (``scan_in[13]``, ``scan_in[15]``, ``scan_en``).
+
+RTL freeze of release 1.0 to 1.2
+--------------------------------
+
+The RTL is frozen at commit 6aeef79, whose ``rtl/`` the whole run of full-4 read. The outline measured on that run is 413.964 µm by 105.030 µm, a die area of 43,478.6 µm², with a core of 411.804 µm by 102.870 µm (42,362.3 µm²). A later RTL change needs a reason from a report, a review or a failing test, recorded in ``runs/``.
+
+Two changes have been made since. For a review finding on the STATUS crossing, ACTIVE_SET and LOADED cross to ``pclk`` as one word held by a handshake (run rtl-1, commit 222a5b7). The bench, the reset simulation and a directed STATUS test pass on it, and full-6 and full-6d are built from it. For the power goal of release 1.1, whose reason is the split in ``runs/power-1.rst``, the memory clock gates were added (commit 7c7a403, review findings G1 and M1 to M14), and full-7, full-7b and full-7c are built from them.
