@@ -19,7 +19,7 @@ RTL_TARGET ?=
 FINAL ?= $(RESULTS)
 FINAL_TARGET ?= finish
 
-.PHONY: all test ci cases lint bench function reset-x memory-gates status-read scan-flush clock-report timing-report picture block-picture layout-picture stamp synth floorplan place cts route finish early check-floorplan views views-check ir-mirrored drc-draws cut-search design-1000 signoff signoff-1.2 signoff-1.1 clean
+.PHONY: all test ci cases lint bench function reset-x memory-gates status-read scan-flush clock-report timing-report picture block-picture layout-picture stamp synth floorplan place cts grt route finish early check-floorplan views views-check ir-mirrored drc-draws cut-search design-1000 signoff signoff-1.2 signoff-1.1 clean
 
 all: test
 
@@ -94,7 +94,7 @@ clock-report: $(FINAL_TARGET)
 REPORT_STAGE ?= 3_place
 timing-report:
 	set -o pipefail; $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE) \
-	  REPORT_STAGE=$(REPORT_STAGE) | grep -E '^(corner|tns|u_)'
+	  REPORT_STAGE=$(REPORT_STAGE) | grep -E '^(corner|tns|u_|group)'
 
 # picture of the placed layout, cells coloured by the unit guide they had in global placement
 picture: place
@@ -128,6 +128,10 @@ place: floorplan
 
 cts: place
 	$(ORFS) cts
+
+# global route alone, where ideas are judged before detailed routing
+grt: cts
+	$(ORFS) grt
 
 route: cts
 	$(ORFS) route
@@ -164,6 +168,9 @@ design-1000:
 	  [clock.update(period_ns=1.0, target_ns=1.0) for clock in design["clocks"] if clock["port"] in ("clk_core", "clk_adc")]; \
 	  json.dump(design, sys.stdout, indent=2)' > $(DESIGN_1000)
 
+# the block's share of the 3% per rail, which the configurations hold as a goal that a run with --only does not judge
+DROP_SHARE ?= 2.5
+
 # drop check of a copy placed mirrored about x, whose bump rows fall at the block's height less their height
 # the configuration is the 1.1 GHz one with the mirrored feed points of signoff/bumps.py in place of the shared ones
 ir-mirrored: $(FINAL_TARGET)
@@ -173,6 +180,7 @@ ir-mirrored: $(FINAL_TARGET)
 	  grep -v '^sources\.' signoff/auckland_tic_common.toml | sed '/^\[power\]/r build/signoff/mirrored_sources.txt'; } \
 	  > build/signoff/auckland_tic_mirrored.toml
 	signoff run build/signoff/auckland_tic_mirrored.toml --only ir --out build/signoff/ir_mirrored -j $(NUM_CORES)
+	$(PYTHON) flow/drop_share.py build/signoff/ir_mirrored/report.json $(DROP_SHARE)
 
 # more draws of the DRC deck's sampled windows on the final GDS, each into its own folder, three at a time,
 # and the distinct windows that they and the whole run's draw cover

@@ -389,3 +389,33 @@ On full-4 DR11 was not met. With the feed points of the worst bump offset, sign-
 After the redesign, DR9 and DR10 are met on the final database of ``full-6b`` (``runs/full-6.rst``): the clock report reads 324.0 ps of ``clk_core`` insertion and 74.9 ps of skew at SS, 263.3 and 67.0 ps at TT and 233.1 and 64.7 ps at FF. The trunk on M6 and M7 and the two buffer levels below every gate copy (``runs/cts-3.rst``) took the insertion from 580 to 327 ps after detailed routing, and the route ECO's clock balancing, which slows the buffers above the earliest registers by their LVT and RVT twins, took the skew from 89.6 to 74.9 ps. DR11 is met in a trial: the grid built on the routed database of ``full-4`` reads 2.20% on VDD and 2.06% on VSS (``runs/ir-2.rst``).
 
 The release build ``full-6d`` (``runs/full-6.rst``) routes the block again in its route ECO, after the clock balancing and the repair, and passed the whole sign-off run. On its final database the clock report reads 328.2 ps of ``clk_core`` insertion and 78.8 ps of skew at SS, 264.7 and 68.2 ps at TT and 233.7 and 65.1 ps at FF, so DR9 and DR10 are met there too, with the skew 1.2 ps inside its limit. DR11 is met at sign-off: ``ir`` reads 2.23% on VDD and 2.04% on VSS, and a copy mirrored about x reads 2.09% and 2.13%.
+
+Review of the 1.1 GHz grade
+---------------------------
+
+The plan for release 2.0, with its budgets at 909 ps, was read against the requirements by one reader for about ten minutes. Nothing was run for the review. The reader found the following, and found within limits at 909 ps the register-to-register estimate of about -77 ps before new stages, ``run_q`` to every gate enable (about +231 ps), the memory-gate enables, the reset ports, the memory reads at their 10% derate, the falling-edge flop's half cycle, the latency (at most 461 cycles against 520) and the cell count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - serious
+     - The static drop grows with power. Release 1.2's 2.18% at 106.3 mW becomes about 2.37% at 1.1 GHz with no added stage, 2.52% with 3,000 added flops and 2.59% at the 126.5 mW power goal, against the block's share of 2.5% of the 3% per rail. The plan compared it with 3%.
+     - The block keeps its 2.5% share, set as a tighter ``ir`` limit in the configurations. The grid is strengthened, in the same change as the grid script's via fix, before the first full build, to read at most 2.5% at the goal's power.
+     - sign-off ``ir`` at the worst bump offset and ``make ir-mirrored``, each at most 2.5%
+   * - K2
+     - minor
+     - The plan gave ``run`` about 600 ps and ``adc_*`` about 540 ps, counting the capture clock's insertion, but the port delays count from the mean clock arrival of the port registers, so the budgets are 329 ps and 429 ps less setup and the register's offset.
+     - The budgets restated from the mean arrival in the specification (Timing plan, Speed grades).
+     - sign-off ``ports`` and ``slack`` at 909 ps
+   * - K3
+     - minor
+     - Sign-off holds each port register within the larger of 5% of the period and 30 ps of the mean arrival, 45.5 ps at 909 ps against 50 ps at 1.0 GHz. The plan put the ``out_*`` registers on the earliest leaf, which that window punishes, and an early arrival also eats hold margin against the 0 ps minimum output delay.
+     - Port registers placed near the mean arrival. The clock report prints each port register's offset against the window and fails outside it.
+     - ``make clock-report`` at SS, TT and FF; sign-off ``clocks``

@@ -118,6 +118,70 @@ foreach port {clk_core clk_adc} {
     }
 }
 
+# registers behind a port's buffers, toward its loads or toward its driver
+proc port_registers {net direction} {
+    set registers {}
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[$inst findITerm CLK] ne "NULL"} {
+                lappend registers $inst
+                continue
+            }
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            foreach next [$inst getITerms] {
+                if {($direction eq "INPUT" ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
+                    lappend nets [$next getNet]
+                }
+            }
+        }
+    }
+    return $registers
+}
+
+# port registers against the mean clock arrival of their clock's port registers, which the port budgets count from
+# the window is the larger of 5% of the period and 30 ps
+foreach port {clk_core clk_adc} {
+    set period [get_property [get_clocks $port] period]
+    set window [expr {max(0.05 * $period, 30.0)}]
+    set clock_pins [dict create]
+    foreach sink [dict get $sinks $port] { dict set clock_pins [lindex $sink 0] 1 }
+    set registers {}
+    foreach bterm [$block getBTerms] {
+        if {![string match {adc_*} [$bterm getName]] && ![string match {out_*} [$bterm getName]] && [$bterm getName] ne "run"} continue
+        foreach inst [port_registers [$bterm getNet] [$bterm getIoType]] {
+            set name [$inst getName]/CLK
+            if {![dict exists $clock_pins $name]} continue
+            dict set registers $name [get_property [get_pins $name] arrival_max_rise]
+        }
+    }
+    if {![dict size $registers]} {
+        if {$port eq "clk_core"} { fail "no port register found on $port" }
+        continue
+    }
+    set arrivals [dict values $registers]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set outside 0
+    dict for {pin arrival} $registers {
+        set offset [expr {$arrival - $mean}]
+        if {abs($offset) > $window} {
+            fail [format "%s port register %s offset %+.1f ps from the mean %.1f ps, window %.1f ps" $port $pin $offset $mean $window]
+            incr outside
+        } else {
+            puts [format "  %s port register %s offset %+.1f ps" $port $pin $offset]
+        }
+    }
+    puts [format "%s %s port registers: %d, mean arrival %.1f ps, offsets %+.1f to %+.1f ps, window %.1f ps" \
+        [expr {$outside ? "FAIL" : "pass"}] $port [dict size $registers] $mean \
+        [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}] $window]
+}
+
 # run enable path into every copy of the regional gates, and the enables of the memory gates
 set enable_pins {}
 set memory_enable_pins {}

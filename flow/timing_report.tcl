@@ -38,3 +38,25 @@ foreach unit {u_intake u_equalizer u_fft u_correction u_ifft u_output u_snapshot
     puts [format "%s: worst %.1f ps from %s to %s" $unit [get_property $path slack] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
+
+# endpoints under REPORT_SLACK (default 0 ps) by register group, with the worst path of each, for REPORT_GROUPS endpoints at most
+if {[info exists ::env(REPORT_GROUPS)]} {
+    set groups [dict create]
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max [expr {[info exists ::env(REPORT_SLACK)] ? $::env(REPORT_SLACK) : 0}] -group_path_count $::env(REPORT_GROUPS) -endpoint_path_count 1] {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        set group [regsub -all {\[[0-9]+\]} [regsub {/[^/]*$} $endpoint {}] {[*]}]
+        set group [regsub {_reg.*$|\$_.*$} $group {}]
+        set slack [get_property $path slack]
+        if {![dict exists $groups $group]} {
+            dict set groups $group [list 0 $slack [get_full_name [get_property $path startpoint]]]
+        }
+        lassign [dict get $groups $group] count worst start
+        incr count
+        if {$slack < $worst} { set worst $slack; set start [get_full_name [get_property $path startpoint]] }
+        dict set groups $group [list $count $worst $start]
+    }
+    dict for {group info} $groups {
+        lassign $info count worst start
+        puts [format "group %8.1f ps %6d endpoints %s from %s" $worst $count $group $start]
+    }
+}
