@@ -191,7 +191,7 @@ drc-draws: $(FINAL_TARGET)
 	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I SEED sh -c \
 	  'signoff run $(DRC_CONFIG) --only drc --seed SEED --out build/signoff/drc_seedSEED -j 2 > build/signoff/drc_seedSEED.log 2>&1 \
 	   || { echo "drc draw SEED failed"; exit 1; }'
-	$(PYTHON_EXE) flow/drc_windows.py $(wildcard build/signoff/auckland_tic_1100) $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed))
+	$(PYTHON_EXE) flow/drc_windows.py --def $(FINAL)/6_final.def $(wildcard build/signoff/auckland_tic_1100) $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed))
 
 # grid cuts outside their own metals in the final GDS, the fault that the finish ECO removes from the database
 cut-search: $(FINAL_TARGET)

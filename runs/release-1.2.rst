@@ -105,6 +105,26 @@ DRC
 
 The sign-off draw passed on 93 windows. Since the release GDS equals eco-1's apart from dates, the 14 seeded draws made on eco-1 apply to it, and the windows checked stay at 370 of 462. No new seeded draw was run in this session, because the rebuild's and the ECO's detailed routing and then the sign-off runs held the machine, so 92 windows were never checked.
 
+The draws stalled at 363, 369 and 370 distinct windows. To find where the rest lie, ``flow/drc_windows.py --def`` places every drawn window on the die cut into 42 by 11 windows of 9.86 by 9.55 µm, which is how the drawn windows line up, and sorts the windows never drawn by the share that the 19 macros cover (from eco-1's DEF and the macros' LEF sizes). The 370 drawn windows fall into 364 of those cells, so the count of windows never drawn reads 98 this way rather than 92.
+
+.. list-table:: Windows never drawn on eco-1 (``flow/drc_windows.py --def`` on the sign-off draw and the 14 seeded draws)
+   :header-rows: 1
+
+   * - Where
+     - On the die edge
+     - Inside
+   * - half or more over macros
+     - 18
+     - 25
+   * - partly over macros
+     - 13
+     - 11
+   * - clear of macros
+     - 20
+     - 11
+
+Only 9 of the 364 drawn cells are half or more over macros, against 43 of the 98 never drawn. The draw therefore seldom picks a window over the macros along the north and south edges, or on the die's edge rows and columns, and more seeded draws of the same kind would not reach them.
+
 Not checked
 -----------
 
