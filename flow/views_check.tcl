@@ -42,9 +42,9 @@ if {$side eq "model"} {
     read_spef $dir/auckland_tic_$corner.spef
 }
 
-# the model was written with the scan controls free, so both sides are timed so
+# the model was written with the scan controls free, so both sides are timed so, at the 1.1 GHz grade the block is built for
 set ::auckland_tic_corner $corner
-read_sdc $dir/auckland_tic_$mode.sdc
+read_sdc $dir/auckland_tic_${mode}_1100.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # the model's reset arcs are recovery checks at the synchronizers, from the clock at the block's pin

@@ -457,3 +457,36 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - 134,070
      - 18,634
      - ``release-1.2.rst``
+   * - f20-1
+     - release 2.0's ``rtl/`` (output saturation folded in), commit 7570a34
+     - ``signoff run signoff/auckland_tic_1100.toml --only lock,design,bench,coverage,mutants``: all pass, 26 of 30 and 16 of 20 mutants, latency 404
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - README
+   * - place-9 P0
+     - as f20-1, at 909 ps
+     - global route; -77.6 ps before the repair there
+     - +0.1 (global route)
+     - 0.0
+     - +15.0
+     - 0
+     -
+     - 126,457 synthesized
+     -
+     - ``place-9.rst``
+   * - place-9 P1
+     - P0 with a product register in ``tic_cmul`` (trial branch, not in ``rtl/``)
+     - global route; -59.8 ps before the repair there
+     - +0.0 (global route)
+     - 0.0
+     - +15.0
+     - 0
+     -
+     - 126,160 synthesized
+     -
+     - ``place-9.rst``
