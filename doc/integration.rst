@@ -3,7 +3,7 @@ auckland-tic integration
 
 The chip places four copies of ``auckland_tic``, one for each input, as strips that abut north to south. Every copy is built from one set of views. The block is 413.964 µm wide and 105.030 µm tall (``full-4``), its signal pins are on the west and east edges, and its supply is reached on M9. The converter back-end abuts the west edge and the acquisition block the east edge.
 
-Every figure below names the run that made it. Run ``full-4`` is the first full build through sign-off, ``full-6d`` the build of release 1.0 (``runs/full-6.rst``) and ``full-7c`` the build of release 1.1 (``runs/release-1.1.rst``), each of which passed sign-off. ``views-1`` is the views build and its check on the final database of ``full-4``, ``views-3`` the same on ``full-6d`` and ``views-4`` on ``full-7c`` (``runs/views-1.rst``, ``runs/release-1.1.rst``). The pins and the grid are the same in both releases, so their figures from ``views-3`` and ``full-6d`` stand for release 1.1. Figures that name ``full-4`` or ``views-1`` are still those of the first build.
+Every figure below names the run that made it. Run ``full-4`` is the first full build through sign-off, ``full-6d`` the build of release 1.0 (``runs/full-6.rst``) and ``full-7c`` the build of release 1.1 (``runs/release-1.1.rst``), each of which passed sign-off. ``views-1`` is the views build and its check on the final database of ``full-4``, ``views-3`` the same on ``full-6d`` and ``views-4`` on ``full-7c`` (``runs/views-1.rst``, ``runs/release-1.1.rst``). The pins and the grid are the same in both releases, so their figures from ``views-3`` and ``full-6d`` stand for release 1.1. Figures that name ``full-4`` or ``views-1`` are still those of the first build. Release 2.0's views are not yet written, so the figures here are release 1.1's. Its pins, outline and clock structure are those of release 1.1, and its constraints by grade are below.
 
 Placement and orientation
 -------------------------
@@ -154,7 +154,22 @@ Each budget counts from the insertion delay above, for a ``BUFx4_ASAP7_75t_R`` d
      - held at 1
      -
 
-In ``func`` the clocks ``clk_core`` and ``clk_adc`` run at 1.0 GHz and ``pclk`` at 100 MHz, and in ``shift`` all three run at 100 MHz. Clock uncertainty is 30 ps for setup and 10 ps for hold on ``clk_core`` and ``clk_adc``, and 300 ps and 10 ps on ``pclk``. Each reset port (``rst_core_n``, ``rst_adc_n``, ``apb_presetn``) reaches its synchronizers within 1.0 ns of the port, clock latency ignored, and has no hold check.
+Release 2.0 is one database in two speed grades. In ``func`` the clocks ``clk_core`` and ``clk_adc`` run at 1.1 GHz (909 ps) in the 1.1 GHz grade and at 1.0 GHz in the 1.0 GHz grade, and ``pclk`` runs at 100 MHz in both. In ``shift`` all three run at 100 MHz. Clock uncertainty is 30 ps for setup and 10 ps for hold on ``clk_core`` and ``clk_adc``, and 300 ps and 10 ps on ``pclk``, and the port budgets are the same in picoseconds in both grades. Each reset port (``rst_core_n``, ``rst_adc_n``, ``apb_presetn``) reaches its synchronizers within one fast period of the port (909 ps or 1.0 ns), clock latency ignored, and has no hold check.
+
+.. list-table:: Boundary constraints by grade
+   :header-rows: 1
+
+   * - Grade
+     - Functional mode
+     - Shift mode
+   * - 1.1 GHz
+     - ``auckland_tic_func_1100.sdc``
+     - ``auckland_tic_shift_1100.sdc``
+   * - 1.0 GHz
+     - ``auckland_tic_func_1000.sdc``
+     - ``auckland_tic_shift_1000.sdc``
+
+The two grades' files differ only in the fast clocks' period and in the bound on the reset ports. One set of timing models, written with the 1.1 GHz constraints, serves both grades, since its arcs are delays and checks that do not depend on the period. ``make views-check`` times the models against the netlist at the 1.1 GHz grade only.
 
 Resets
 ------
@@ -244,8 +259,8 @@ Views
      - The final netlist, without fill, taps and other cells that have no logic.
    * - ``auckland_tic_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - The parasitics of each corner. The kit has only one extraction rule set, with one process corner, so the three files are the same extraction of the final database. It equals sign-off's own extraction of ``full-4`` apart from its date line.
-   * - ``auckland_tic_func.sdc``, ``auckland_tic_shift.sdc``
-     - Each mode's constraints at the block's boundary, with clocks, uncertainty, case analysis, port loads, port budgets and the reset bounds. Each budget is written as a delay from the clock's edge at the pin and adds that corner's insertion delay, so ``::auckland_tic_corner`` is set to ``SS``, ``TT`` or ``FF`` before reading.
+   * - ``auckland_tic_func_1100.sdc``, ``auckland_tic_shift_1100.sdc``, ``auckland_tic_func_1000.sdc``, ``auckland_tic_shift_1000.sdc``
+     - Each mode's and grade's constraints at the block's boundary, with clocks, uncertainty, case analysis, port loads, port budgets and the reset bounds. Each budget is written as a delay from the clock's edge at the pin and adds that corner's insertion delay, so ``::auckland_tic_corner`` is set to ``SS``, ``TT`` or ``FF`` before reading.
 
 The models are written from the functional constraints with ``scan_en`` and ``test_mode`` free, so one model serves both modes and the mode's case analysis goes on the instance's pins. They carry no driver, no port load and no derate. The block was signed off with 5% early and late derates on cells and nets and 10% on the macros, so the chip's own derates must cover the block's arcs. No port path passes through a macro, so the models do not rest on the macros' typical-only views. ``VDD`` and ``VSS`` appear in the models as plain input pins and are left unconnected in a netlist.
 

@@ -13,10 +13,13 @@ set swaps $::env(RESULTS_DIR)/5_2_route_swaps.txt
 exec env BALANCE_ODB=$::env(RESULTS_DIR)/5_2_route.odb BALANCE_SPEF=$spef BALANCE_SWAPS=$swaps BALANCE_SKEW_PS=74 \
     FUNC_SDC=$::env(FUNC_SDC) openroad -no_init -exit $::env(FLOW_DIR)/clock_balance.tcl >@ stdout
 set file [open $swaps]
+# names keep their escaped brackets as the database spells them, so the lines are split as text, not as lists
 foreach line [split [string trim [read $file]] "\n"] {
     if {$line eq ""} continue
-    lassign $line name twin
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster $twin]
+    if {![regexp {^(\S+)\s+(\S+)$} $line -> name twin]} { utl::error FLW 978 "route_eco: unread swap line $line" }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 977 "route_eco: no instance $name to swap" }
+    $inst swapMaster [[ord::get_db] findMaster $twin]
 }
 close $file
 
