@@ -247,6 +247,8 @@ The mutation check of the sign-off tool (``signoff run signoff/auckland_tic_1100
      - 5.7 s
      - 6.3 s
 
+Release 2.0's RTL, release 1.1's with the output-saturation change folded in, leaves, with the locked bench of twelve runs, 26 of 30 and 16 of 20 caught (run ``f20-1``). Its survivors are the four over all modules that ``runs/mutants-3.rst`` examines (the forward stage 1 difference limit, bit 7 of the fold's low sum, the even-sample frame number's reset value and the intake's tag register) and the four in control logic examined below.
+
 Some mutants change nothing that a port or register can show, and they remain as survivors. The four survivors over all modules were examined with ``tests/mutants/evidence.sh``, which writes only to ``build/mutants``. It runs two SAT proofs with Yosys, runs the nine runs with probes inside the RTL from three random starts, and runs them again on the mutation check's own mutated design with a trace of every output (``out_vld``, ``out_d0``, ``out_d1``, the APB outputs and ``scan_out``) at each ``clk_core`` and ``pclk`` edge, each mutant against none.
 
 .. list-table::
