@@ -21,7 +21,7 @@ RTL_TARGET ?= $(if $(filter $(ECO)/rtl,$(RTL)),eco-rtl)
 FINAL ?= $(ECO_RESULTS)
 FINAL_TARGET ?= eco
 
-.PHONY: all test ci cases lint bench function reset-x memory-gates status-read scan-flush clock-report timing-report picture block-picture layout-picture stamp synth floorplan place cts route finish early check-floorplan views views-check ir-mirrored drc-draws cut-search eco-rtl eco-synth eco eco-function locked-bench signoff signoff-1.1 clean
+.PHONY: all test ci cases lint bench function reset-x memory-gates status-read scan-flush clock-report timing-report picture block-picture layout-picture stamp synth floorplan place cts route finish early check-floorplan views views-check ir-mirrored drc-draws cut-search grid-vias eco-rtl eco-synth eco eco-function locked-bench signoff signoff-1.1 clean
 
 all: test
 
@@ -186,6 +186,11 @@ drc-draws: $(FINAL_TARGET)
 # grid cuts outside their own metals in the final GDS, the fault that the finish ECO removes from the database
 cut-search: $(FINAL_TARGET)
 	$(PYTHON_EXE) flow/cut_search.py $(FINAL)/6_final.gds
+
+# the same fault on the grid stage's database, before the finish ECO removes any such via
+GRID_ODB ?= $(RESULTS)/2_4_floorplan_pdn.odb
+grid-vias:
+	GRID_ODB=$(GRID_ODB) openroad -no_init -exit flow/grid_vias_check.tcl
 
 # release 1.2: the patched copies of the RTL and of the locked bench, where files of unchanged content keep their dates
 eco-rtl:

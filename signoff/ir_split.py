@@ -64,19 +64,10 @@ def read_network(path):
     return np.array(ends_a), np.array(ends_b), np.array(ohms), layer.astype(str), x, y, kind.astype(str)
 
 
-def main():
-    if len(sys.argv) != 4:
-        fail("usage: ir_split.py NET IR_DIR SPICE")
-    net, folder, spice = sys.argv[1:]
-    supply = {"VDD": 0.7, "VSS": 0.0}.get(net)
-    if supply is None:
-        fail(f"unknown net {net}")
-    a, b, ohms, layer, x, y, kind = read_network(spice)
-    count = len(layer)
+def read_terminals(folder, net, layer, x, y, kind):
+    """Terminal voltages of the check's table, NaN elsewhere."""
+    fixed = np.full(len(layer), np.nan)
     terminal = kind == "ITermNode"
-
-    # fixed voltages
-    fixed = np.full(count, np.nan)
     by_place = {(x[n], y[n]): n for n in np.nonzero(terminal)[0]}
     with open(f"{folder}/{net}.voltage.csv") as table:
         rows = csv.reader(table)
@@ -88,31 +79,47 @@ def main():
             fixed[node] = float(row[5])
     if np.isnan(fixed[terminal]).any():
         fail(f"{np.isnan(fixed[terminal]).sum()} terminals have no voltage in the table")
+    return fixed
+
+
+def read_feed(folder, net, layer, x, y):
+    """M9 nodes under the check's feed boxes."""
     script = open(f"{folder}/{net}.tcl").read()
     line = re.search(r"^set ::so::sources (.*)$", script, re.M)
     if line is None:
         fail(f"no feed boxes in {folder}/{net}.tcl")
     top = np.nonzero(layer == "M9")[0]
-    feed = np.zeros(count, bool)
+    feed = np.zeros(len(layer), bool)
     for box in re.findall(r'\[list "M9" \[list "(\d+)" "(\d+)" "(\d+)" "(\d+)"\]\]', line.group(1)):
         x0, y0, x1, y1 = map(int, box)
         feed[top[(x[top] >= x0) & (x[top] <= x1) & (y[top] >= y0) & (y[top] <= y1)]] = True
     if not feed.any():
         fail("no feed node under the feed boxes")
-    fixed[feed] = supply
+    return feed
 
-    # grid voltages
+
+def laplacian(a, b, ohms, count):
     g = 1.0 / ohms
-    laplace = sparse.coo_matrix((np.concatenate([-g, -g, g, g]),
-                                 (np.concatenate([a, b, a, b]), np.concatenate([b, a, a, b]))),
-                                shape=(count, count)).tocsr()
+    return sparse.coo_matrix((np.concatenate([-g, -g, g, g]),
+                              (np.concatenate([a, b, a, b]), np.concatenate([b, a, a, b]))),
+                             shape=(count, count)).tocsr()
+
+
+def solve(matrix, fixed, load=None):
+    """Node voltages with the fixed ones held, and a current drawn out of each other node (load)."""
     known = ~np.isnan(fixed)
     free = np.nonzero(~known)[0]
     held = np.nonzero(known)[0]
+    right = -matrix[free][:, held] @ fixed[held]
+    if load is not None:
+        right = right - load[free]
     volts = fixed.copy()
-    volts[free] = linalg.spsolve(laplace[free][:, free].tocsc(), -laplace[free][:, held] @ fixed[held])
+    volts[free] = linalg.spsolve(matrix[free][:, free].tocsc(), right)
+    return volts
 
-    # rebuilt currents against the table
+
+def check_currents(folder, net, a, b, ohms, layer, x, y, terminal, volts):
+    """Worst relative error of the rebuilt segment currents against the table; stops on a mismatch."""
     segment = {}
     for k in np.nonzero(~terminal[a] & ~terminal[b])[0]:
         ends = sorted([(layer[a[k]], x[a[k]], y[a[k]]), (layer[b[k]], x[b[k]], y[b[k]])])
@@ -139,8 +146,13 @@ def main():
         fail("empty current table")
     if misses:
         fail(f"{misses} rebuilt currents differ from the table, by up to {100 * worst_error:.2f}%")
+    return worst_error
 
-    # upstream walk from the worst terminal
+
+def report(net, supply, a, b, ohms, layer, x, y, kind, feed, volts, note):
+    """Prints the worst terminal's drop, its split by level and the path of the largest current."""
+    count = len(layer)
+    terminal = kind == "ITermNode"
     rise = volts if net == "VDD" else -volts
     ends = np.concatenate([a, b])
     order = np.argsort(ends, kind="stable")
@@ -178,8 +190,7 @@ def main():
     total = abs(supply - volts[worst])
     counted = sum(drop.values())
     print(f"{net}: worst terminal at ({x[worst] / 1000:.3f}, {y[worst] / 1000:.3f}) um, {1000 * total:.2f} mV "
-          f"({100 * total / 0.7:.2f}%), {1000 * counted:.2f} mV counted along the current; "
-          f"rebuilt currents within {100 * worst_error:.2f}% of the table above {1e6 * MATCH_CURRENT:.0f} uA")
+          f"({100 * total / 0.7:.2f}%), {1000 * counted:.2f} mV counted along the current; {note}")
     for name in LEVELS:
         if drop.get(name, 0.0) > 0:
             print(f"  {name:3s} {1000 * drop[name]:6.2f} mV {100 * drop[name] / counted:5.1f}%")
@@ -197,6 +208,33 @@ def main():
             print(f"    {layer[source]} at ({x[source] / 1000:.3f}, {y[source] / 1000:.3f}) "
                   f"{1000 * volts[source]:.2f} mV, {1000 * current[pick]:.3f} mA")
         node = source
+
+
+SUPPLY = {"VDD": 0.7, "VSS": 0.0}
+
+
+def rebuild(net, folder, spice):
+    """The network of a check's run with its grid voltages rebuilt from the tables."""
+    supply = SUPPLY.get(net)
+    if supply is None:
+        fail(f"unknown net {net}")
+    a, b, ohms, layer, x, y, kind = read_network(spice)
+    fixed = read_terminals(folder, net, layer, x, y, kind)
+    feed = read_feed(folder, net, layer, x, y)
+    fixed[feed] = supply
+    matrix = laplacian(a, b, ohms, len(layer))
+    volts = solve(matrix, fixed)
+    error = check_currents(folder, net, a, b, ohms, layer, x, y, kind == "ITermNode", volts)
+    return (a, b, ohms, layer, x, y, kind), feed, matrix, volts, error
+
+
+def main():
+    if len(sys.argv) != 4:
+        fail("usage: ir_split.py NET IR_DIR SPICE")
+    net, folder, spice = sys.argv[1:]
+    network, feed, _, volts, error = rebuild(net, folder, spice)
+    report(net, SUPPLY[net], *network, feed, volts,
+           f"rebuilt currents within {100 * error:.2f}% of the table above {1e6 * MATCH_CURRENT:.0f} uA")
 
 
 if __name__ == "__main__":
