@@ -457,3 +457,14 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - 134,070
      - 18,634
      - ``release-1.2.rst``
+   * - ir-3
+     - release 1.1's rebuilt final database (``r12``) with the grid built again by release 1.2's and by the new ``flow/pdn.tcl``; its floorplan database gridded by both
+     - sign-off ``ir`` only, worst offset and mirrored
+     -
+     -
+     -
+     -
+     - not run
+     -
+     -
+     - ``ir-3.rst``
