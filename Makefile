@@ -19,7 +19,7 @@ RTL_TARGET ?=
 FINAL ?= $(RESULTS)
 FINAL_TARGET ?= finish
 
-.PHONY: all test ci cases lint bench function reset-x memory-gates status-read scan-flush clock-report timing-report picture block-picture layout-picture stamp synth floorplan place cts grt route finish early check-floorplan views views-check ir-mirrored drc-draws cut-search design-1000 signoff signoff-1.2 signoff-1.1 clean
+.PHONY: all test ci cases lint bench function reset-x memory-gates status-read scan-flush clock-report timing-report picture block-picture layout-picture stamp synth floorplan place cts grt route finish early check-floorplan views views-check ir-mirrored drc-draws cut-search grid-vias design-1000 signoff signoff-1.2 signoff-1.1 clean
 
 all: test
 
@@ -197,12 +197,17 @@ drc-draws: $(FINAL_TARGET)
 cut-search: $(FINAL_TARGET)
 	$(PYTHON_EXE) flow/cut_search.py $(FINAL)/6_final.gds
 
+# the same fault on the grid stage's database, before the finish ECO removes any such via
+GRID_ODB ?= $(RESULTS)/2_4_floorplan_pdn.odb
+grid-vias: $(FINAL_TARGET)
+	GRID_ODB=$(GRID_ODB) openroad -no_init -exit flow/grid_vias_check.tcl
+
 # release 2.0: the flow to GDS, then the whole runs at 1.1 and 1.0 GHz and the release run at 1.1 GHz one after the
 # other, with the team scripts and the views beside them, each with its own log under build/signoff; the target fails at
 # the end when any of them failed
 # side by side with the team scripts, two sign-off runs were once killed for memory, so they go one at a time
 # SIGNOFF_ARGS=--record writes the 1.1 GHz whole run's figures to runs/signoff.csv
-TEAM_SCRIPTS := reset-x memory-gates status-read scan-flush clock-report views-check ir-mirrored cut-search
+TEAM_SCRIPTS := reset-x memory-gates status-read scan-flush clock-report views-check ir-mirrored cut-search grid-vias
 TEAM_CORES ?= 2
 RUN_CORES ?= 6
 signoff: finish design-1000
