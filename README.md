@@ -36,7 +36,7 @@ The whole sign-off run at 1.1 GHz on full-8 passed 28 checks, slack, power, drop
 Closed for release 2.0:
 - The RTL with the output-saturation change folded in, and the locked bench with its twelve runs (f20-1).
 - Constraints by grade (`FAST_PERIOD_PS` of 909 or 1000) and a configuration for each grade, naming the same files; the budgets at 909 ps in the specification (Timing plan, Speed grades).
-- Timing at 909 ps: met after the flow's repair at placement and global route without new pipeline stages, and within +6.1 ps after the route ECO's repair on the routed database (`runs/place-9.rst`, `runs/full-8.rst`). A product register in the complex multipliers was tried and not taken.
+- Timing at 909 ps without new pipeline stages: met after the flow's repair at placement and global route, and +1.5 ps of setup and +7.4 ps of hold at sign-off on full-8 (`runs/place-9.rst`, `runs/full-8.rst`). A product register in the complex multipliers was tried and not taken.
 - The grid for 126.5 mW (K1) and the grid script's faulty via, fixed at its cause (`runs/ir-3.rst`, `make grid-vias`). Measured on release 1.1's database with the grid rebuilt, not yet on a release 2.0 build.
 - The clock report prints each port register's offset against the window (K3), and `make ir-mirrored` holds the drop to 2.5%. Review rows K1 to K3 are in `doc/design_review.rst`.
 
