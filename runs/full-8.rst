@@ -150,7 +150,19 @@ Sign-off at 1.1 GHz
 The drop of 2.35% at 114.8 mW is under the 2.5% goal on this build, since the power came in below the 126.5 mW goal. The grid of ``runs/ir-3.rst`` is for the goal's power and goes into the next build.
 
 
+Sign-off at 1.0 GHz
+-------------------
+
+The whole run of ``signoff/auckland_tic.toml`` on the same database (``build/signoff/auckland_tic``, commit 9c7ab5d, whose configuration and constraints equal 1ac8be9's) passed 28 checks, with +92.5 ps of setup, +7.4 ps of hold, 106.0 mW against the 115 mW goal and 2.16% of drop. It failed only ``record``, whose rows are still release 1.2's:
+
+.. code-block:: text
+
+   FAIL  record       16 of 18 items passed, 0 s
+           fail excepted_endpoints: 1322, recorded as 1314 (within 0.02)
+           fail setup_slack_ns: 0.092545, recorded as 0.013546 (within 0.02)
+   SIGNOFF FAIL auckland_tic (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not run
 -------
 
-The 1.0 GHz whole run, the release run, the views, the scan flush, the mirrored drop and DRC draws were not run on full-8, which misses the clock limits and carries the old grid. The ECO's global-route estimate after its second routing read +56.5 ps of setup and -28.7 ps of hold, which, as in release 1.2, does not judge the routed block.
+The release run, the views, the scan flush, the mirrored drop and DRC draws were not run on full-8, which misses the clock limits and carries the old grid. The ECO's global-route estimate after its second routing read +56.5 ps of setup and -28.7 ps of hold, which, as in release 1.2, does not judge the routed block.

@@ -492,7 +492,7 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - ``place-9.rst``
    * - full-8
      - as place-9 P0, route ECO at commit 1ac8be9, release 1.2's grid
-     - GDS; 1.1 GHz whole run: 28 passed, ``record`` failed (no row yet); clock report misses insertion (359.4 ps) and skew (90.4 ps) at SS
+     - GDS; whole runs at 1.1 and 1.0 GHz: 28 passed each, ``record`` failed; clock report misses insertion (359.4 ps) and skew (90.4 ps) at SS
      - +1.5 at sign-off
      -
      - +7.4 at sign-off

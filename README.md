@@ -31,7 +31,7 @@ Release 2.0 at 1.1 GHz. f20-1 is the function check of commit 7570a34, and full-
 
 Release 2.0 is not signed off. Release 1.2 stands signed off at its commit and is rebuilt with `make signoff-1.2`.
 
-The whole sign-off run at 1.1 GHz on full-8 passed 28 checks, slack, power, drop, DRC, LVS, mutants and the goals among them, and failed only `record`, since `runs/signoff.csv` has no row for that configuration yet. full-8 misses the clock report's insertion and skew limits, and carries release 1.2's grid.
+The whole sign-off runs on full-8 each passed 28 checks, slack, power, drop, DRC, LVS, mutants and the goals among them, and failed only `record`: at 1.1 GHz `runs/signoff.csv` has no row yet, and at 1.0 GHz its rows are release 1.2's (setup +92.5 ps against +13.5 ps recorded, 106.0 mW). full-8 misses the clock report's insertion and skew limits, and carries release 1.2's grid.
 
 Closed for release 2.0:
 - The RTL with the output-saturation change folded in, and the locked bench with its twelve runs (f20-1).
