@@ -136,6 +136,7 @@ module auckland_tic #(
     wire                 snap_req;
     wire                 snap_ack;
     wire                 snap_active;
+    wire                 snap_lost;
     wire                 snap_acc_req;
     wire                 snap_acc_write;
     wire                 snap_acc_select;
@@ -420,9 +421,11 @@ module auckland_tic #(
         .raw_d0      (raw_d0),
         .raw_d1      (raw_d1),
         .in_sof      (in_sof),
+        .streaming   (streaming),
         .snap_req    (snap_req),
         .snap_ack    (snap_ack),
         .snap_active (snap_active),
+        .snap_lost   (snap_lost),
         .acc_req     (snap_acc_req),
         .acc_write   (snap_acc_write),
         .acc_select  (snap_acc_select),
@@ -515,6 +518,7 @@ module auckland_tic #(
         .snap_req           (snap_req),
         .snap_ack           (snap_ack),
         .snap_active        (snap_active),
+        .snap_lost          (snap_lost),
         .snap_acc_req       (snap_acc_req),
         .snap_acc_write     (snap_acc_write),
         .snap_acc_select    (snap_acc_select),

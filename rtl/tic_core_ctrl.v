@@ -50,6 +50,7 @@ module tic_core_ctrl #(
     output reg snap_req,
     input snap_ack,
     input snap_active,
+    input snap_lost,
     output reg snap_acc_req,
     output snap_acc_write,
     output snap_acc_select,
@@ -78,16 +79,19 @@ module tic_core_ctrl #(
         .q(req_sync)
     );
 
-    // the previous-request flop resets to 1 so that a request still high
-    // after a core reset is not taken as a new one
+    // the handshake takes the apb reset only, so that every request gets one
+    // answer from the core, a refusal while the core is in reset; the
+    // previous-request flop resets to 1 so that a request still high after an
+    // apb reset is not taken as a new one
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!apb_rst_n)
             req_prev <= 1'b1;
         else
             req_prev <= req_sync;
     end
 
     wire command = req_sync & ~req_prev & ~cmd_ack;
+    wire command_run = command & rst_n;
 
     // decision
     reg mem_busy;
@@ -123,16 +127,18 @@ module tic_core_ctrl #(
             OP_MEM: refused = mem_refused;
             default: refused = 1'b0;
         endcase
+        if (!rst_n)
+            refused = 1'b1;
     end
 
-    wire clear_accept = command & (cmd_opcode == OP_CLEAR);
-    wire apply_accept = command & (cmd_opcode == OP_APPLY) & ~apply_refused;
-    wire arm_accept = command & (cmd_opcode == OP_ARM) & ~arm_refused;
-    wire mem_accept = command & (cmd_opcode == OP_MEM) & ~mem_refused;
+    wire clear_accept = command_run & (cmd_opcode == OP_CLEAR);
+    wire apply_accept = command_run & (cmd_opcode == OP_APPLY) & ~apply_refused;
+    wire arm_accept = command_run & (cmd_opcode == OP_ARM) & ~arm_refused;
+    wire mem_accept = command_run & (cmd_opcode == OP_MEM) & ~mem_refused;
 
     // acknowledge
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!apb_rst_n)
             cmd_ack <= 1'b0;
         else if (command)
             cmd_ack <= 1'b1;
@@ -140,8 +146,8 @@ module tic_core_ctrl #(
             cmd_ack <= 1'b0;
     end
 
-    // held without reset so that a core reset never changes it while the
-    // pclk side may be sampling it
+    // held without reset so that no reset changes it while the pclk side may
+    // be sampling it
     always @(posedge clk) begin
         if (command)
             cmd_refused <= refused;
@@ -243,6 +249,7 @@ module tic_core_ctrl #(
     reg snap_acc_ack_q;
     reg snap_ack_q;
     reg snap_active_q;
+    reg snap_lost_q;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -250,11 +257,13 @@ module tic_core_ctrl #(
             snap_acc_ack_q <= 1'b0;
             snap_ack_q <= 1'b0;
             snap_active_q <= 1'b0;
+            snap_lost_q <= 1'b0;
         end else begin
             cor_acc_ack_q <= cor_acc_ack;
             snap_acc_ack_q <= snap_acc_ack;
             snap_ack_q <= snap_ack;
             snap_active_q <= snap_active;
+            snap_lost_q <= snap_lost;
         end
     end
 
@@ -304,7 +313,9 @@ module tic_core_ctrl #(
 
     // snapshot arm
     wire snap_done = snap_req & snap_ack_q;
-    wire snap_abort = snap_busy & ~run_q & ~snap_done;
+    // a capture is abandoned at a stop of run, or when the stream stops after
+    // the capture has begun, since its pairs would not be consecutive
+    wire snap_abort = snap_busy & (~run_q | snap_lost_q) & ~snap_done;
     wire snap_start = snap_busy & snap_unit_idle;
 
     always @(posedge clk) begin

@@ -132,18 +132,24 @@ module tic_regs #(
     wire register_write = write & ~is_command;
 
     // command handshake
+    // a command seen during a core reset is refused here and never sent; once
+    // sent, the transfer waits for the core's answer whatever the reset does,
+    // since the core answers every request and refuses one taken in reset
+    reg response_q;
+
+    wire command_open = command & ~response_q;
     wire handshake_idle = ~cmd_req & ~ack_sync;
-    wire command_start = command & ~core_reset_seen & handshake_idle;
-    wire command_done = command & (core_reset_seen | (cmd_req & ack_sync));
+    wire command_start = command_open & handshake_idle & ~core_reset_seen;
+    wire command_reset = command_open & handshake_idle & core_reset_seen;
+    wire command_done = command_open & cmd_req & ack_sync;
 
     // registered response, one wait state on every transfer, so that no apb
     // input or core flop reaches an apb output in the same cycle
-    reg response_q;
     reg error_q;
     reg [31:0] prdata_q;
     reg [31:0] read_value;
 
-    wire respond = access & ~response_q & (~command | command_done);
+    wire respond = access & ~response_q & (~command | command_done | command_reset);
 
     always @(posedge pclk) begin
         if (!rst_n) begin
@@ -151,7 +157,7 @@ module tic_regs #(
             error_q <= 1'b0;
         end else begin
             response_q <= respond;
-            error_q <= respond & command & (core_reset_seen | cmd_refused);
+            error_q <= command_reset | (command_done & cmd_refused);
         end
     end
 

@@ -4,9 +4,11 @@ module tic_snapshot (
     input  [9:0]  raw_d0,
     input  [9:0]  raw_d1,
     input         in_sof,
+    input         streaming,
     input         snap_req,
     output        snap_ack,
     output        snap_active,
+    output        snap_lost,
     input         acc_req,
     input         acc_write,
     input         acc_select,
@@ -26,11 +28,17 @@ module tic_snapshot (
         sample_d1 <= raw_d1;
     end
 
+    // the stream flag leads the raw pairs by three cycles, so a stop is seen
+    // before the first pair that the stopped intake presents
+    reg       stream_q;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             sample_sof <= 1'b0;
+            stream_q <= 1'b0;
         end else begin
             sample_sof <= in_sof;
+            stream_q <= streaming;
         end
     end
 
@@ -77,8 +85,10 @@ module tic_snapshot (
     reg  [1:0] host_state;
     reg  [2:0] lane;
     reg  [7:0] word_count;
+    reg        lost_q;
 
     wire capture_start = (state == ARMED) && sample_sof && snap_req_q;
+    wire capture_lost = (state == CAPTURE) && snap_req_q && !stream_q;
     wire capturing = (state == CAPTURE) || capture_start;
     wire word_full = capturing && (lane == 3'd5);
     wire host_fire = (host_state == HOST_IDLE) && (state == IDLE) && acc_req_q;
@@ -88,10 +98,11 @@ module tic_snapshot (
             state <= IDLE;
             lane <= 3'd0;
             word_count <= 8'd0;
+            lost_q <= 1'b0;
         end else begin
             case (state)
                 IDLE: begin
-                    if (snap_req_q && !host_fire && (host_state == HOST_IDLE)) begin
+                    if (snap_req_q && !lost_q && !host_fire && (host_state == HOST_IDLE)) begin
                         state <= ARMED;
                     end
                 end
@@ -103,7 +114,7 @@ module tic_snapshot (
                     end
                 end
                 CAPTURE: begin
-                    if (!snap_req_q) begin
+                    if (!snap_req_q || capture_lost) begin
                         state <= IDLE;
                     end else if (word_full && (word_count == 8'd255)) begin
                         state <= DONE;
@@ -115,6 +126,12 @@ module tic_snapshot (
                     end
                 end
             endcase
+
+            if (capture_lost) begin
+                lost_q <= 1'b1;
+            end else if (!snap_req_q) begin
+                lost_q <= 1'b0;
+            end
 
             if (capturing) begin
                 lane <= (lane == 3'd5) ? 3'd0 : lane + 3'd1;
@@ -234,13 +251,14 @@ module tic_snapshot (
             acc_ack_q <= 1'b0;
         end else begin
             snap_ack_q <= (state == DONE);
-            snap_active_q <= (state != IDLE);
+            snap_active_q <= (state != IDLE) || lost_q;
             acc_ack_q <= (host_state == HOST_DONE);
         end
     end
 
     assign snap_ack = snap_ack_q;
     assign snap_active = snap_active_q;
+    assign snap_lost = lost_q;
     assign acc_ack = acc_ack_q;
     assign acc_rdata = read_word;
 
