@@ -137,7 +137,7 @@ APB transfers
 
 The APB is APB3. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are registered, so every transfer has one wait state and completes in the second cycle of its access phase, unless stated below. Unmapped addresses, including EQ_COEF entries above (``EQ_TAPS``-1)/2, read 0 and ignore writes without an error. Writes to read-only registers are ignored without an error, and unused bits read 0. While ``apb_presetn`` is low ``apb_pready`` is low and no transfer is taken.
 
-Commands (a write to APPLY, SNAP_ARM, MEM_COMMAND, or a write to STATUS) cross into the core by a four-phase handshake. Such a transfer waits with ``apb_pready`` low until the core has accepted or refused the command, which takes a few ``pclk`` cycles, and completes with ``apb_pslverr`` high if the core refused it. A command transfer that starts while the previous handshake is still returning to idle also waits for it. The command then goes on in the core without holding the APB, and STATUS shows its progress. While the core is in reset every command completes at once with ``apb_pslverr``. Register writes that are not commands never wait and never fail.
+Commands (a write to APPLY, SNAP_ARM, MEM_COMMAND, or a write to STATUS) cross into the core by a four-phase handshake. Such a transfer waits with ``apb_pready`` low until the core has accepted or refused the command, which takes a few ``pclk`` cycles, and completes with ``apb_pslverr`` high if the core refused it. A command transfer that starts while the previous handshake is still returning to idle also waits for it. The command then goes on in the core without holding the APB, and STATUS shows its progress. A command that the register file sees while the core is in reset completes at once with ``apb_pslverr`` (Resets). Register writes that are not commands never wait and never fail.
 
 Registers
 ---------
@@ -256,7 +256,7 @@ A read at the moment of a set switch or an apply returns either the old word or 
    * - 4
      - SNAP_ABORTED
      - sticky
-     - a capture met a fall of ``run`` and was abandoned
+     - a capture was abandoned, at a fall of ``run`` or at a stop of the stream after it began
    * - 5
      - SNAP_BUSY
      - state
@@ -327,7 +327,7 @@ The core decides each command when it sees the request, in this order. The first
      - Refused when
      - Accepted
    * - any
-     - the core is in reset (``apb_pslverr`` at once, CMD_ERROR is not set since the core is in reset)
+     - the core is in reset (CMD_ERROR is not set, since the reset clears it)
      -
    * - APPLY
      - ``run_q`` is 1 and APPLY_PENDING is 1; or MEM_BUSY is 1
@@ -348,14 +348,20 @@ Where requests meet
 - A memory command to the active set, or to the pending set, is refused with ``apb_pslverr``. Idle sets can be written and read while data streams, with no effect on the output.
 - A command that the core accepts while ``run_q`` is 1 is held in the ungated control until the region's access logic acknowledges it. If ``run`` falls first, the access is carried out after ``run`` rises again, and MEM_BUSY stays 1 meanwhile. It is never lost or repeated. A command that reaches the core in the cycle in which ``run_q`` falls is refused.
 - An apply while a switch is pending and ``run`` is high is refused. While ``run`` is low an apply is accepted at once and replaces any earlier one. The control takes it over at the intake's next frame start, since the intake is never stopped, and the correction unit uses it from the first frames that reach it after ``run`` rises.
-- A snapshot arm during a capture is refused. A fall of ``run`` during a capture abandons it, clears SNAP_BUSY and sets SNAP_ABORTED. The host arms it again.
+- A snapshot arm during a capture is refused. A fall of ``run`` while a capture is armed or in progress abandons it, clears SNAP_BUSY and sets SNAP_ABORTED. So does a stop of the intake's stream once the capture has begun (a reset of either fast domain, a FIFO overflow or underflow), since the rest of the capture would not follow on from its first pairs. SNAP_DONE therefore always stands for 1,536 consecutive pairs. A capture armed while the stream is stopped, or armed and waiting for its frame start when the stream stops, starts at the first frame start of the next stream. The host arms an abandoned capture again.
 - Two commands never overlap, because a command transfer waits for the previous handshake to return to idle.
 - A status-clear write and a sticky event in the same core cycle leave the bit set.
 
 Resets
 ------
 
-No port accepts a transfer while the logic behind it is in reset. While ``apb_presetn`` is low the APB takes no transfer. While the core is in reset every command completes at once with ``apb_pslverr``, and register writes that are not commands still reach the ``pclk`` side. A command in flight when ``rst_core_n`` is asserted is dropped and completes with ``apb_pslverr``. It is never repeated after the release, since the core acts only on a rising request while its acknowledge is low. A command in flight when ``apb_presetn`` is asserted has been seen by the core, because the request is held for at least one ``pclk`` cycle, so the core carries it out once, and the host reads the outcome in STATUS. The request and acknowledge are both 0 after either reset.
+No port accepts a transfer while the logic behind it is in reset. While ``apb_presetn`` is low the APB takes no transfer. Register writes that are not commands reach the ``pclk`` side during a core reset too. The outcome of a command against ``rst_core_n`` is always what the core did, a command is carried out at most once, and no later command is affected.
+
+- The register file passes a command to the core at the rising edge of ``pclk`` that samples its first access cycle, or at a later one if the previous handshake is still returning to idle. If it sees the core in reset at that edge, the command completes at the next edge with ``apb_pslverr`` and never reaches the core. It sees the reset from the first rising edge of ``pclk`` after ``rst_core_n`` falls until the third rising edge after it rises, so a command whose first access cycle is sampled by one of the first three edges after the release is refused.
+- A command passed to the core waits for the core's answer, whatever the reset does meanwhile. The core answers every request once. A request that it takes while in reset is refused, changes nothing and completes with ``apb_pslverr``. One that it takes outside reset is decided as in Commands and their outcomes. The request reaches the core two to three ``clk_core`` cycles after it is raised, so a reset that falls in a command's setup or first access cycle can refuse it or, when it is short and ends first, let it be carried out.
+- A command that the core accepted before the reset completes without ``apb_pslverr``, also when the reset falls in its last cycles, and the reset then acts on it as on any accepted command. LOADED and SNAP_BUSY are cleared, and a memory access whose MEM_BUSY had not yet fallen may or may not have reached the memory. The coefficient sets have to be applied again after every core reset, so nothing depends on such a write.
+
+A command in flight when ``apb_presetn`` is asserted has been seen by the core, because the request is held for at least one ``pclk`` cycle, so the core carries it out once, and the host reads the outcome in STATUS. The command handshake takes ``apb_presetn`` alone on both sides, and the request and acknowledge are both 0 after an APB reset.
 
 The handshake that carries ACTIVE_SET and LOADED takes ``apb_presetn`` alone, on both sides, so a core reset never changes the word while the register file may be taking it. After an APB reset the two fields read 0 and APPLY_PENDING reads 1 until the core has sent the word again, within five ``pclk`` cycles of the release.
 
