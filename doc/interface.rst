@@ -135,7 +135,7 @@ The converter side presents a pair at every ``clk_adc`` rising edge, with no val
 APB transfers
 -------------
 
-The APB is APB3. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are registered, so every transfer has one wait state and completes in the second cycle of its access phase, unless stated below. Unmapped addresses, including EQ_COEF entries above (``EQ_TAPS``-1)/2, read 0 and ignore writes without an error. Writes to read-only registers are ignored without an error, and unused bits read 0. While ``apb_presetn`` is low ``apb_pready`` is low and no transfer is taken.
+The APB is APB3. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are registered, so every transfer has one wait state and completes in the second cycle of its access phase, unless stated below. Unmapped addresses, the write-only registers and EQ_COEF entries above (``EQ_TAPS``-1)/2 read 0. Writes to unmapped addresses, those EQ_COEF entries included, are ignored without an error. Writes to read-only registers are ignored without an error, and unused bits read 0. While ``apb_presetn`` is low ``apb_pready`` is low and no transfer is taken.
 
 Commands (a write to APPLY, SNAP_ARM, MEM_COMMAND, or a write to STATUS) cross into the core by a four-phase handshake. Such a transfer waits with ``apb_pready`` low until the core has accepted or refused the command, which takes a few ``pclk`` cycles, and completes with ``apb_pslverr`` high if the core refused it. A command transfer that starts while the previous handshake is still returning to idle also waits for it. The command then goes on in the core without holding the APB, and STATUS shows its progress. A command that the register file sees while the core is in reset completes at once with ``apb_pslverr`` (Resets). Register writes that are not commands never wait and never fail.
 
@@ -179,7 +179,7 @@ Registers
      - APPLY
      - WO, command
      -
-     - any value: apply OFFSET0, OFFSET1, EQ_COEF and CONTROL.SET, and mark that set loaded
+     - any value: apply the values that OFFSET0, OFFSET1, EQ_COEF and CONTROL.SET hold at this write, and mark that set loaded
    * - 0x018
      - SNAP_ARM
      - WO, command
@@ -226,7 +226,7 @@ Registers
      -
      - [0] 0 reads, 1 writes the selected memory at MEM_ADDRESS
 
-STATUS fields. Sticky bits are set by the core and cleared by writing 1 to them (a command). The other single bits follow the core's state through synchronizers, a few ``pclk`` cycles late. ACTIVE_SET and LOADED cross as one word that the core holds for a four-phase handshake of its own, and the register file takes the word whole. Every bit reads 0 after core reset, except PHASE_FALLING, which core reset does not change.
+STATUS fields. Sticky bits are set by the core and cleared by writing 1 to them (a command). The other single bits follow the core's state through synchronizers, a few ``pclk`` cycles late. ACTIVE_SET and LOADED cross as one word that the core holds for a four-phase handshake of its own, and the register file takes the word whole. Every bit reads 0 after core reset, except PHASE_FALLING, which core reset does not change, and the three fields below. After a core reset ACTIVE_SET and LOADED are sent again. Until the register file holds the new word, at most twelve ``pclk`` cycles after ``rst_core_n`` falls, they can read their old value, and after the release APPLY_PENDING reads 1 until then.
 
 A read at the moment of a set switch or an apply returns either the old word or the new one, never a mix of the two (a switch from set 3 to set 4 reads 3 or 4). The register file takes the new word at the third or fourth rising edge of ``pclk`` after the change in the core. A read whose data is registered more than four ``pclk`` cycles after the change therefore returns the new word, and an earlier one may still return the old word. Each word keeps the handshake busy for about seven ``pclk`` cycles, and a change in that time is sent when it is idle again, so it can be seen up to eleven ``pclk`` cycles late. Set switches are at least a frame (128 ``clk_core`` cycles) apart, so this happens only when an apply comes just after a switch. APPLY_PENDING falls only once the register file holds the applied set in ACTIVE_SET, so a read that returns APPLY_PENDING at 0 also returns the set in use. The core decides an apply on its own switch state, which clears a few ``pclk`` cycles before APPLY_PENDING does.
 
@@ -331,12 +331,12 @@ The core decides each command when it sees the request, in this order. The first
      -
    * - APPLY
      - ``run_q`` is 1 and APPLY_PENDING is 1; or MEM_BUSY is 1
-     - LOADED[SET] is set at once. While the intake streams, offsets, equalizer coefficients and set take effect from its next frame start, within 128 cycles, and exactly the two transform frames that begin there and after it are not valid. While the intake does not stream they take effect at once and no frame is lost. While ``run`` is low an apply is never refused for a pending switch, and the last apply wins.
+     - LOADED[SET] is set at once. While the intake streams, offsets, equalizer coefficients and set take effect from its next frame start, within 128 cycles, and exactly the two transform frames that begin there and after it are not valid. While the intake does not stream they take effect at once and no frame is lost. ACTIVE_SET shows the set, and APPLY_PENDING falls, when the first frame of the next stream reaches the correction unit, and until then a further apply with ``run`` high is refused. While ``run`` is low an apply is never refused for a pending switch, and the last apply wins.
    * - SNAP_ARM
      - ``run_q`` is 0, SNAP_BUSY is 1, or a snapshot memory command is busy
      - SNAP_BUSY is set. The capture starts at the intake's next frame start.
    * - MEM_COMMAND
-     - ``run_q`` is 0; MEM_BUSY is 1; MEM_SELECT above 9; an address above 127 for a set; a set equal to ACTIVE_SET, to the applied set, or to a set that a frame in flight will use; a snapshot while SNAP_BUSY
+     - ``run_q`` is 0; MEM_BUSY is 1; MEM_SELECT above 9; an address above 127 for a set; a set equal to ACTIVE_SET, to the applied set, or to a set used by any of the four latest intake frames (after a switch the previous set is refused until the third intake frame start after the takeover); a snapshot while SNAP_BUSY
      - MEM_BUSY is set until the access completes. A read's word appears in MEM_RDATA_LO and MEM_RDATA_HI when MEM_BUSY falls. A write stores all 64 bits, also in a snapshot memory.
    * - write to STATUS
      - never, outside reset
@@ -359,7 +359,7 @@ No port accepts a transfer while the logic behind it is in reset. While ``apb_pr
 
 - The register file passes a command to the core at the rising edge of ``pclk`` that samples its first access cycle, or at a later one if the previous handshake is still returning to idle. If it sees the core in reset at that edge, the command completes at the next edge with ``apb_pslverr`` and never reaches the core. It sees the reset from the first rising edge of ``pclk`` after ``rst_core_n`` falls until the third rising edge after it rises, so a command whose first access cycle is sampled by one of the first three edges after the release is refused.
 - A command passed to the core waits for the core's answer, whatever the reset does meanwhile. The core answers every request once. A request that it takes while in reset is refused, changes nothing and completes with ``apb_pslverr``. One that it takes outside reset is decided as in Commands and their outcomes. The request reaches the core two to three ``clk_core`` cycles after it is raised, so a reset that falls in a command's setup or first access cycle can refuse it or, when it is short and ends first, let it be carried out.
-- A command that the core accepted before the reset completes without ``apb_pslverr``, also when the reset falls in its last cycles, and the reset then acts on it as on any accepted command. LOADED and SNAP_BUSY are cleared, and a memory access whose MEM_BUSY had not yet fallen may or may not have reached the memory. The coefficient sets have to be applied again after every core reset, so nothing depends on such a write.
+- The core takes a request at the third rising edge of ``clk_core`` after the register file raises it, and it is in reset from the first rising edge of ``clk_core`` after ``rst_core_n`` falls until the third after it rises. A reset that falls after the core has taken a command finds it accepted. Such a command completes without ``apb_pslverr``, also when the reset falls in the last cycles of its transfer, and the reset then acts on it as on any accepted command. LOADED and SNAP_BUSY are cleared, and a memory access whose MEM_BUSY had not yet fallen may or may not have reached the memory. The coefficient sets have to be applied again after every core reset, so nothing depends on such a write.
 
 A command in flight when ``apb_presetn`` is asserted has been seen by the core, because the request is held for at least one ``pclk`` cycle, so the core carries it out once, and the host reads the outcome in STATUS. The command handshake takes ``apb_presetn`` alone on both sides, and the request and acknowledge are both 0 after an APB reset.
 
