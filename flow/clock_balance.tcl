@@ -64,11 +64,41 @@ proc driver {inst pin} {
     return [[[[$inst findITerm $pin] getNet] getFirstOutput] getInst]
 }
 
+# padding buffers above the latest registers take their SLVT twin first, about 4 ps faster at SS each, since routing
+# can make a head that the tree stage padded the latest one (full-8's west heads)
+set swaps {}
+for {set round 0} {$round < 2} {incr round} {
+    lassign [spread $sinks] latest early late
+    set hastened 0
+    dict for {leaf highest} $late {
+        if {$highest < $latest - 5.0} continue
+        set inst [$block findInst $leaf]
+        set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        while {1} {
+            set inst [driver $inst $pin]
+            set pin A
+            set name [$inst getName]
+            if {[string match *_middle*_buffer $name]} continue
+            if {![string match clock_pad* $name]} break
+            set master [[$inst getMaster] getName]
+            if {[string match *_SL $master]} continue
+            set twin [regsub {_(L|R)$} $master _SL]
+            if {[$db findMaster $twin] eq "NULL"} continue
+            $inst swapMaster [$db findMaster $twin]
+            dict set swaps $name $twin
+            incr hastened
+        }
+    }
+    if {!$hastened} break
+}
+lassign [spread $sinks] latest early late
+utl::info FLW 993 [format "clock balance: %d padding buffers above the latest registers hastened, latest now %.1f ps" \
+    [dict size $swaps] $latest]
+
 # registers earlier than the latest one less the target are delayed at their head (gate, branch or padding buffer),
 # their middle buffer and their leaf, twice over; LVT adds about 4 ps to a BUFx12f at SS and RVT about 11, and a
 # head or middle buffer is left alone where that would make one of its registers the latest
 set skew_target [expr {$env(BALANCE_SKEW_PS)}]
-set swaps {}
 lassign [spread $sinks] latest early late
 set lowest [tcl::mathfunc::min {*}[dict values $early]]
 utl::info FLW 990 [format "clock balance: latest %.1f ps, earliest %.1f ps, %.1f ps apart" $latest $lowest [expr {$latest - $lowest}]]

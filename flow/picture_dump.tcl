@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 }
 # clock trunk and region heads as straight lines from each driver to its loads
 foreach net [$block getNets] {
-    if {![regexp {^clk_core(_pre_root|_middle|_tap[0-9][ns]?)?$} [$net getName]]} continue
+    if {![regexp {^clk_core(_pre_root|_middle[0-9]?|_tap[0-9](_[0-9]+|[ns])?)?$} [$net getName]]} continue
     set driver ""
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getLocation] }

@@ -96,7 +96,9 @@ proc memory_gate {inst} {
 
 # region heads
 # the six regional gates and the two ungated branch buffers of the placement, each split into heads of at most
-# 360 registers and 110 um by location; a copy takes the same clock, enable and test enable, and stands at its registers' centroid
+# 360 registers and 60 um by location; a copy takes the same clock, enable and test enable, and stands at its registers' centroid
+# at 110 um the output assembly kept one gate over 88 by 85 um of registers, whose 300 ps at the tree stage's estimate
+# stood 20 ps above every other head and gave each of them two or three padding buffers
 set head_size 360
 set heads {}
 foreach inst [$block getInsts] {
@@ -106,7 +108,7 @@ foreach inst [$block getInsts] {
 }
 set clock_heads {}
 foreach head $heads {
-    set groups [bisect [loads $micron [output_net $head]] $head_size 110.0]
+    set groups [bisect [loads $micron [output_net $head]] $head_size 60.0]
     set part 0
     foreach group $groups {
         if {$part == 0} {
@@ -216,8 +218,11 @@ utl::info FLW 968 "trunk: $strong heads take the ICGx8DC"
 utl::info FLW 964 "trunk: [llength $clock_heads] heads, $leaf_count leaf buffers below them"
 
 # trunk
-# pre-root from the pin to the middle of the strip, where one buffer drives the four taps at 1/8, 3/8, 5/8 and 7/8
-# each tap has a buffer for its north and one for its south heads, since one buffer for up to 15 heads took 60 ps
+# pre-root from the pin to the middle of the strip, where one buffer for each tap drives that tap's buffers at 1/8, 3/8,
+# 5/8 or 7/8, and each tap has a buffer for every six heads or fewer, at least two
+# one middle buffer for all four taps took 56 ps into 630 um of the wide wire, and tap buffers of up to 11 heads 40
+# to 50 ps, which left the heads' inputs at 172 to 193 ps at the tree stage's estimate; split so they read 142 to 166
+# the inner taps' middle buffers are LVT, which makes up most of the 15 ps that their shorter wires save
 # a BUFx16f in SLVT drives 150 to 200 um of the wide wire at about 25 ps per 100 um at SS, and a quarter-point
 # level took 34 ps where it saved the middle buffer about 15
 set root [[$block findBTerm clk_core] getNet]
@@ -239,15 +244,18 @@ foreach iterm [$root getITerms] {
 }
 
 set pre_root [buffer $block $micron $repeater clk_core_pre_root [expr {$core_x + 2.0}] $centre $root]
-set middle [buffer $block $micron $repeater clk_core_middle [{*}$at 0.5] $centre $pre_root]
-set created [list $pre_root $middle]
+set inner_repeater [$db findMaster BUFx16f_ASAP7_75t_L]
+set created [list $pre_root]
 foreach tap {0 1 2 3} {
     set points [lmap iterm [dict get $tap_loads $tap] { pin_point $micron $iterm }]
     if {![llength $points]} continue
-    set half 0
-    foreach group [bisect $points [expr {int(ceil([llength $points] / 2.0))}] 1000.0] {
+    set middle [buffer $block $micron [expr {$tap in {1 2} ? $inner_repeater : $repeater}] clk_core_middle$tap [{*}$at 0.5] $centre $pre_root]
+    lappend created $middle
+    set part 0
+    set parts [expr {max(2, int(ceil([llength $points] / 6.0)))}]
+    foreach group [bisect $points [expr {int(ceil([llength $points] / double($parts)))}] 1000.0] {
         set y [lindex [centroid $group] 1]
-        set name clk_core_tap[expr {2 * $tap + 1}][lindex {s n} $half]
+        set name clk_core_tap[expr {2 * $tap + 1}]_$part
         set net [buffer $block $micron $repeater $name [lindex $tap_x $tap] $y $middle]
         lappend created $net
         foreach point $group {
@@ -256,7 +264,7 @@ foreach tap {0 1 2 3} {
             $iterm connect $net
         }
         utl::info FLW 961 "trunk: $name drives [llength $group] heads"
-        incr half
+        incr part
     }
 }
 foreach net $created {
