@@ -19,7 +19,7 @@ RTL_TARGET ?=
 FINAL ?= $(RESULTS)
 FINAL_TARGET ?= finish
 
-.PHONY: all test ci cases lint bench function reset-x memory-gates status-read scan-flush clock-report timing-report picture block-picture layout-picture stamp synth floorplan place cts grt route finish early check-floorplan views views-check ir-mirrored drc-draws cut-search grid-vias design-1000 signoff signoff-1.2 signoff-1.1 clean
+.PHONY: all test ci cases lint bench function restart-bench reset-x memory-gates status-read scan-flush clock-report timing-report picture block-picture layout-picture stamp synth floorplan place cts grt route finish early check-floorplan views views-check ir-mirrored drc-draws cut-search grid-vias design-1000 signoff signoff-1.2 signoff-1.1 clean
 
 all: test
 
@@ -41,6 +41,22 @@ bench:
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(NUM_CORES)
+
+# the restart bench alone, each run at the 1.1 GHz grade's period; the coverage and mutation checks run it too, and
+# the faults check undoes each repair in a copy of the project, where this target must fail
+RESTART_RUNS := first_apply first_arm first_mem first_status reset_mem reset_apply snap_restart snap_stopped \
+  snap_underflow snap_overflow
+restart-bench: $(RTL_TARGET)
+	mkdir -p build/restart_bench
+	verilator --binary --timing -j $(NUM_CORES) -Wno-fatal --Mdir build/restart_bench/obj -o restart_sim \
+	  --top-module auckland_tic_restart_tb tests/auckland_tic_restart_tb.v $(RTL)/*.v tb/macros/*.v \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > build/restart_bench/build.log 2>&1
+	status=0; for run in $(RESTART_RUNS); do \
+	  build/restart_bench/obj/restart_sim +test=$$run +period_ns=0.909 > build/restart_bench/$$run.log 2>&1; \
+	  if grep -qx 'BENCH PASS' build/restart_bench/$$run.log && ! grep -q 'BENCH FAIL' build/restart_bench/$$run.log; then \
+	    echo "pass $$run"; \
+	  else echo "FAIL $$run: $$(grep -m 1 ERROR build/restart_bench/$$run.log)"; status=1; fi; \
+	done; exit $$status
 
 # four-state simulation: no control output unknown after each reset, with run low
 reset-x: $(RTL_TARGET)
