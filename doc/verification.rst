@@ -223,6 +223,29 @@ Of the runs that judge the bit, only ``odd_halves`` fails on a copy of the patch
 
 The times are Verilator's wall times of the runs in release 1.2's ``build/signoff/func``, 5.5 s together against the 40 s of ``design.json``.
 
+Restart bench
+-------------
+
+``tests/auckland_tic_restart_tb.v`` is a second bench of the same top, for commands against core resets and snapshots against stream stops. The sign-off configurations name it as an extra bench, so the coverage and mutation checks run it beside the main bench, and ``make restart-bench`` runs it alone. Every run keeps the stream going with a loaded set, unless it stops it on purpose, and checks only ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``first_apply``, ``first_arm``, ``first_mem``, ``first_status``
+     - One command kind each, with its first access cycle at the last ``pclk`` edge before the release of ``rst_core_n`` and at edges 1 to 6 after it, for releases 0.6, 4.3 and 8.9 ns after a ``pclk`` edge and resets of 4.5, 40 and 250 cycles. A transfer with ``apb_pslverr`` changed nothing, one without it was carried out, edges 1 to 3 are refused at the next edge and edge 4 reaches the core, CMD_ERROR stays 0, and the MEM_COMMAND write that follows is carried out or refused, never lost.
+   * - ``reset_mem``, ``reset_apply``
+     - A MEM_COMMAND write or an APPLY with ``rst_core_n`` falling from 4.75 ns before to 64.25 ns after the setup edge in 1 ns steps, low for 4.5 cycles, and at seven offsets for 40 cycles. The outcome matches ``apb_pslverr``, and a later command is carried out.
+   * - ``snap_restart``
+     - ``rst_adc_n`` low for 100 cycles, 700 cycles into a capture. The capture ends with SNAP_ABORTED and without SNAP_DONE. The capture armed next holds 1,536 consecutive pairs of the new stream, from one of its frame starts, read back in full.
+   * - ``snap_stopped``
+     - Captures armed while the stream is stopped, at boot and after a stop, each starting at the next stream's first pair with 1,536 consecutive pairs.
+   * - ``snap_underflow``, ``snap_overflow``
+     - As ``snap_restart``, with the stream stopped by pausing ``clk_adc`` for 40 cycles or running it 20% fast for 150 edges, and FIFO_UNDERFLOW or FIFO_OVERFLOW set.
+
+A MEM_COMMAND write that the core accepted just before a reset may be lost, which the interface allows, and the bench accepts it only where the reset fell before the transfer completed. The ten runs take about 8 s of Verilator time together. On the RTL before the command-handshake and snapshot repairs every run fails except ``snap_stopped`` (for example ``APPLY of set 3 completed with apb_pslverr, yet ACTIVE_SET is 3 and LOADED 00001000 after the core reset`` and ``SNAP_DONE set for a capture that the stream stop cut``), and on the repaired RTL all ten pass. The sign-off faults check repeats this for each repair: ``tests/faults/`` holds a patch that undoes it, and ``make restart-bench`` must fail on the patched copy.
+
 Mutation check
 --------------
 
@@ -247,7 +270,7 @@ The mutation check of the sign-off tool (``signoff run signoff/auckland_tic_1100
      - 5.7 s
      - 6.3 s
 
-Release 2.0's RTL, release 1.1's with the output-saturation change folded in, leaves, with the locked bench of twelve runs, 26 of 30 and 16 of 20 caught (run ``f20-1``). Its survivors are the four over all modules that ``runs/mutants-3.rst`` examines (the forward stage 1 difference limit, bit 7 of the fold's low sum, the even-sample frame number's reset value and the intake's tag register) and the four in control logic examined below.
+Release 2.0's RTL, release 1.1's with the output-saturation change folded in, leaves, with the locked bench of twelve runs, 26 of 30 and 16 of 20 caught (run ``f20-1``). With the command-handshake and snapshot repairs and the restart bench beside the locked one, the draw and its eight survivors are the same, 26 of 30 and 16 of 20 (run ``f20-2``, ``make function`` at commit 44fedc7), and line and branch coverage read 92.2% and 92.3% with the locked bench alone. Its survivors are the four over all modules that ``runs/mutants-3.rst`` examines (the forward stage 1 difference limit, bit 7 of the fold's low sum, the even-sample frame number's reset value and the intake's tag register) and the four in control logic examined below.
 
 Some mutants change nothing that a port or register can show, and they remain as survivors. The four survivors over all modules were examined with ``tests/mutants/evidence.sh``, which writes only to ``build/mutants``. It runs two SAT proofs with Yosys, runs the nine runs with probes inside the RTL from three random starts, and runs them again on the mutation check's own mutated design with a trace of every output (``out_vld``, ``out_d0``, ``out_d1``, the APB outputs and ``scan_out``) at each ``clk_core`` and ``pclk`` edge, each mutant against none.
 
