@@ -357,7 +357,7 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset. While ``apb_presetn`` is low the APB takes no transfer. Register writes that are not commands reach the ``pclk`` side during a core reset too. The outcome of a command against ``rst_core_n`` is always what the core did, a command is carried out at most once, and no later command is affected.
 
-- The register file passes a command to the core at the rising edge of ``pclk`` that samples its first access cycle, or at a later one if the previous handshake is still returning to idle. If it sees the core in reset at that edge, the command completes at the next edge with ``apb_pslverr`` and never reaches the core. A command is refused so at the second and every later rising edge of ``pclk`` after ``rst_core_n`` falls, up to and including the third rising edge after it rises, so a command whose first access cycle is sampled by one of the first three edges after the release is refused. At the first edge after the fall the register file does not yet see the reset, and the command goes to the core.
+- The register file passes a command to the core at the rising edge of ``pclk`` that samples its first access cycle, or at a later one if the previous handshake is still returning to idle. If it sees the core in reset at that edge, the command completes at the next edge with ``apb_pslverr`` and never reaches the core. The register file sees the reset through a synchronizer and one more flop, so a command is refused at the second and every later rising edge of ``pclk`` after ``rst_core_n`` falls, up to and including the third rising edge after it rises. A command whose first access cycle is sampled by one of the first three edges after the release is therefore refused, and at the first edge after the fall the command still goes to the core. Where the fall or the release lies within the synchronizer's resolving window of an edge, that bound can move one edge later.
 - A command passed to the core waits for the core's answer, whatever the reset does meanwhile. The core answers every request once. A request that it takes while in reset is refused, changes nothing and completes with ``apb_pslverr``. One that it takes outside reset is decided as in Commands and their outcomes. The request reaches the core two to three ``clk_core`` cycles after it is raised, so a reset that falls in a command's setup or first access cycle can refuse it or, when it is short and ends first, let it be carried out.
 - The core takes a request at the third rising edge of ``clk_core`` after the register file raises it, and it is in reset from the first rising edge of ``clk_core`` after ``rst_core_n`` falls until the third after it rises. A reset that falls after the core has taken a command finds it accepted. Such a command completes without ``apb_pslverr``, also when the reset falls in the last cycles of its transfer, and the reset then acts on it as on any accepted command. LOADED and SNAP_BUSY are cleared, and a memory access whose MEM_BUSY had not yet fallen may or may not have reached the memory. The coefficient sets have to be applied again after every core reset, so nothing depends on such a write.
 

@@ -74,6 +74,8 @@ for {set round 0} {$round < 8} {incr round} {
         set head_net [$iterm getNet]
         set net [odb::dbNet_create $block ${name}_pad$padded]
         $net setSigType CLOCK
+        # the net to the middle buffers keeps the head's wide rule, which the tree stage's estimate assumes
+        assign_ndr -ndr clock_trunk -net [$net getName]
         foreach load [$head_net getITerms] {
             if {[$load isInputSignal]} {
                 $load disconnect

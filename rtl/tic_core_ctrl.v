@@ -80,14 +80,11 @@ module tic_core_ctrl #(
     );
 
     // the handshake takes the apb reset only, so that every request gets one
-    // answer from the core, a refusal while the core is in reset; the
-    // previous-request flop resets to 1 so that a request still high after an
-    // apb reset is not taken as a new one
+    // answer from the core, a refusal while the core is in reset
+    // the previous-request flop follows the request through an apb reset too,
+    // so that a request that rose just before the reset is still taken once
     always @(posedge clk) begin
-        if (!apb_rst_n)
-            req_prev <= 1'b1;
-        else
-            req_prev <= req_sync;
+        req_prev <= req_sync;
     end
 
     wire command = req_sync & ~req_prev & ~cmd_ack;
@@ -315,7 +312,9 @@ module tic_core_ctrl #(
     wire snap_done = snap_req & snap_ack_q;
     // a capture is abandoned at a stop of run, or when the stream stops after
     // the capture has begun, since its pairs would not be consecutive
-    wire snap_abort = snap_busy & (~run_q | snap_lost_q) & ~snap_done;
+    // the lost flag counts only while the request stands, since a stop of
+    // run can freeze it in the gated unit until after the next arm
+    wire snap_abort = snap_busy & (~run_q | (snap_req & snap_lost_q)) & ~snap_done;
     wire snap_start = snap_busy & snap_unit_idle;
 
     always @(posedge clk) begin
