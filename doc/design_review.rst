@@ -419,3 +419,43 @@ The plan for release 2.0, with its budgets at 909 ps, was read against the requi
      - Sign-off holds each port register within the larger of 5% of the period and 30 ps of the mean arrival, 45.5 ps at 909 ps against 50 ps at 1.0 GHz. The plan put the ``out_*`` registers on the earliest leaf, which that window punishes, and an early arrival also eats hold margin against the 0 ps minimum output delay.
      - Port registers placed near the mean arrival. The clock report prints each port register's offset against the window and fails outside it.
      - ``make clock-report`` at SS, TT and FF; sign-off ``clocks``
+
+Review of the command-handshake repair and the split trunk
+----------------------------------------------------------
+
+The command handshake was changed so that the core answers every request and the register file refuses for reset only what it never sent, and a capture that has begun is abandoned at a stop of the stream. The trunk was changed to one middle buffer for each tap, tap buffers of at most six heads, and heads within 60 µm. One reader, who had no part in either change, worked cases through both from the specification, the interface specification and the changed scripts and RTL, for about half an hour. Nothing was run for the review. The reader found the rows below. Found within limits were the core-reset handshake (no command carried out twice or lost, no APB hang, the outcome equal to what the core did), the lead of the stream flag over the raw pairs, the consecutive pairs behind SNAP_DONE, the LVT middle buffers across corners (about 2 ps of change from SS to FF in the residual between inner and outer taps), the gated share and the SLVT share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - serious
+     - The register file raises the request at a ``pclk`` edge, and ``apb_presetn`` falls 0.3 ns later, before the next ``clk_core`` edge. The core's previous-request flop, newly on the APB reset, is forced to 1 at the edge at which the synchronized request rises, so the core never sees a rising request and the command is not carried out, where the interface says that it is carried out once.
+     - The previous-request flop follows the request through the APB reset too. The acknowledge is still held at 0 by the reset, so a request that rose before the reset is taken once and never twice.
+     - restart bench run ``apb_command``
+   * - L2
+     - minor
+     - A capture is lost to a stream stop, and ``run`` falls within four cycles, so the snapshot's lost flag is frozen behind its gate. After ``run`` rises, a SNAP_ARM that the core takes in the first two cycles is aborted before its capture begins.
+     - The lost flag aborts a capture only while the core's snapshot request stands, and a new request rises only when the unit is idle with the flag clear.
+     - restart bench run ``snap_stop_arm``
+   * - L3
+     - minor
+     - With ``rst_core_n`` falling within the synchronizer's resolving window of a ``pclk`` edge, the register file may first see the reset one edge later than the interface gave, and the release likewise, so the stated edges for an immediate refusal are not exact.
+     - The interface states that each bound can move one edge later in that case. The outcome reported is still what the core did.
+     - restart bench runs ``first_*`` at three release offsets
+   * - L4
+     - minor
+     - The padding buffer's output net carries the head's long wire to its middle buffers at minimum width, while the tree stage estimates every clock net at the wide rule's resistance. A 60 µm line into five middle buffers reads 2.1 ps estimated and 8.8 ps at minimum width, so a padded head comes out later than the padding aimed for, as full-8's padded west heads did.
+     - ``flow/post_cts.tcl`` gives each padding net the head's wide rule.
+     - clock report on the routed database (``runs/full-9.rst``)
+   * - L5
+     - minor
+     - The specification's clock budget rows still describe one middle buffer driving eight tap buffers.
+     - The rows restated for four middle buffers and the tap buffers that the heads need.
+     - the specification (Clocks and regional gates)
