@@ -226,7 +226,7 @@ The times are Verilator's wall times of the runs in release 1.2's ``build/signof
 Restart bench
 -------------
 
-``tests/auckland_tic_restart_tb.v`` is a second bench of the same top, for commands against core resets and snapshots against stream stops. The sign-off configurations name it as an extra bench, so the coverage and mutation checks run it beside the main bench, and ``make restart-bench`` runs it alone. Every run keeps the stream going with a loaded set, unless it stops it on purpose, and checks only ports.
+``tests/auckland_tic_restart_tb.v`` is a second bench of the same top, for commands against core and APB resets and snapshots against stream stops. The sign-off configurations name it as an extra bench, so the coverage and mutation checks run it beside the main bench, and ``make restart-bench`` runs it alone. Every run checks only ports. Each keeps the stream going with a loaded set, unless it stops it on purpose, except ``apb_command``, whose stream runs with no set loaded.
 
 .. list-table::
    :header-rows: 1
@@ -243,8 +243,12 @@ Restart bench
      - Captures armed while the stream is stopped, at boot and after a stop, each starting at the next stream's first pair with 1,536 consecutive pairs.
    * - ``snap_underflow``, ``snap_overflow``
      - As ``snap_restart``, with the stream stopped by pausing ``clk_adc`` for 40 cycles or running it 20% fast for 150 edges, and FIFO_UNDERFLOW or FIFO_OVERFLOW set.
+   * - ``apb_command``
+     - An APPLY of set 3, not loaded, with ``apb_presetn`` falling from 0.55 ns before to 2.95 ns after the edge that samples its first access cycle in 0.1 ns steps, and 4.5 to 44.5 ns after it in 5 ns steps, low for 3, 4 or 5 ``pclk`` cycles. The bench's master drops the transfer at the fall. Once APPLY_PENDING reads 0, ACTIVE_SET is 3 and LOADED 00001000 where the fall came after that edge, and both are 0 where it came before. CMD_ERROR stays 0, so the apply was not taken twice. A core reset clears LOADED before the next point.
+   * - ``snap_stop_arm``
+     - ``rst_adc_n`` falls 700 cycles into a capture and ``run`` 0 to 4 cycles after it in half-cycle steps, low for 40 to 51 cycles. A SNAP_ARM is taken by the core 1 to 6 cycles after ``run_q`` rises, with the stream still stopped, and the stream starts again 100 cycles after the stop. The arm is accepted, and the capture ends with SNAP_DONE, SNAP_BUSY at 0 and CMD_ERROR at 0. For the first point its 1,536 pairs are read back and start at the new stream's first pair.
 
-A MEM_COMMAND write that the core accepted just before a reset may be lost, which the interface allows, and the bench accepts it only where the reset fell before the transfer completed. The ten runs take about 8 s of Verilator time together. On the RTL before the command-handshake and snapshot repairs every run fails except ``snap_stopped`` (for example ``APPLY of set 3 completed with apb_pslverr, yet ACTIVE_SET is 3 and LOADED 00001000 after the core reset`` and ``SNAP_DONE set for a capture that the stream stop cut``), and on the repaired RTL all ten pass. The sign-off faults check repeats this for each repair: ``tests/faults/`` holds a patch that undoes it, and ``make restart-bench`` must fail on the patched copy.
+A MEM_COMMAND write that the core accepted just before a reset may be lost, which the interface allows, and the bench accepts it only where the reset fell before the transfer completed. The twelve runs take about 11 s of Verilator time together, of which ``snap_stop_arm`` takes 2 s and ``apb_command`` 0.4 s. On the RTL before the command-handshake and snapshot repairs every run fails except ``snap_stopped`` (for example ``APPLY of set 3 completed with apb_pslverr, yet ACTIVE_SET is 3 and LOADED 00001000 after the core reset`` and ``SNAP_DONE set for a capture that the stream stop cut``), and on the repaired RTL all ten pass. The sign-off faults check repeats this for each repair: ``tests/faults/`` holds a patch that undoes it, and ``make restart-bench`` must fail on the patched copy. On the RTL before the review's fixes of the command handshake's APB reset and the snapshot's lost flag (commit e0400f2), ``apb_command`` fails where ``apb_presetn`` falls 0.05 to 0.35 ns after the first access edge (``APPLY of set 3 with apb_presetn falling 0.05 ns after its first access edge: ACTIVE_SET 0 and LOADED 00000000 after the apb reset``), and ``snap_stop_arm`` fails for arms taken 1 or 2 cycles after ``run_q`` rises where ``run`` fell 0.5 to 4 cycles after the stop, with SNAP_BUSY at 0 and no SNAP_DONE. All twelve pass on the current RTL.
 
 Mutation check
 --------------

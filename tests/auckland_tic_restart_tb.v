@@ -1172,6 +1172,250 @@ module auckland_tic_restart_tb;
         end
     endtask
 
+    // The master below drops the transfer at the fall of apb_presetn, as a master on the same reset would, which the
+    // shared master cannot do. The fall is offset ns from the edge that samples the first access cycle.
+    task presetn_command;
+        input [11:0] address;
+        input [31:0] data;
+        input real offset;
+        input integer hold;
+        output completed;
+        output refused;
+        integer access_edge;
+        real fall_time;
+        reg ready;
+        begin
+            completed = 1'b0;
+            refused = 1'b0;
+            @(posedge pclk);
+            access_edge = pclk_count + 2;
+            fall_time = pclk_rise(access_edge) + offset;
+            apb_psel <= 1'b1;
+            apb_penable <= 1'b0;
+            apb_pwrite <= 1'b1;
+            apb_paddr <= address;
+            apb_pwdata <= data;
+            fork
+                begin
+                    #(fall_time - $realtime);
+                    apb_presetn = 1'b0;
+                    apb_psel = 1'b0;
+                    apb_penable = 1'b0;
+                    #(hold * PCLK_PERIOD);
+                    apb_presetn = 1'b1;
+                    presetn_time = $realtime;
+                end
+                begin
+                    @(posedge pclk);
+                    apb_penable <= 1'b1;
+                    @(posedge pclk);
+                    ready = 1'b0;
+                    while (apb_presetn && !ready) begin
+                        @(negedge pclk);
+                        if (apb_presetn && apb_pready === 1'b1) begin
+                            ready = 1'b1;
+                            refused = (apb_pslverr === 1'b1);
+                        end
+                    end
+                    if (ready) begin
+                        @(posedge pclk);
+                        completed = apb_presetn;
+                        apb_psel <= 1'b0;
+                        apb_penable <= 1'b0;
+                    end
+                end
+            join
+        end
+    endtask
+
+    // apply of an unloaded set against an apb reset
+    task presetn_apply;
+        input real offset;
+        input integer hold;
+        reg completed;
+        reg refused;
+        reg expected;
+        reg [31:0] status;
+        reg [2:0] active;
+        reg [7:0] loaded;
+        begin
+            presetn_command(ADDR_APPLY, 32'd0, offset, hold, completed, refused);
+            read_sets(active, loaded);
+            read_reg(ADDR_STATUS, status);
+            expected = (offset > 0.0);
+            if (verbose)
+                $display("%0.3f ns: apb_presetn low %0d cycles from %0.2f ns after the APPLY's first access edge, transfer %0s, ACTIVE_SET %0d, LOADED %b",
+                         $realtime, hold, offset, completed ? (refused ? "refused" : "accepted") : "cut", active, loaded);
+
+            checks = checks + 1;
+            if (expected && (active !== SET_APPLIED || loaded !== 8'd1 << SET_APPLIED)) begin
+                $display("ERROR %0.3f ns: APPLY of set %0d with apb_presetn falling %0.2f ns after its first access edge: ACTIVE_SET %0d and LOADED %b after the apb reset",
+                         $realtime, SET_APPLIED, offset, active, loaded);
+                note_error;
+            end
+            if (!expected && (active !== 3'd0 || loaded !== 8'd0)) begin
+                $display("ERROR %0.3f ns: APPLY of set %0d with apb_presetn falling %0.2f ns before its first access edge was carried out: ACTIVE_SET %0d and LOADED %b",
+                         $realtime, SET_APPLIED, -offset, active, loaded);
+                note_error;
+            end
+            if (status[BIT_CMD_ERROR] !== 1'b0 || (completed && refused)) begin
+                $display("ERROR %0.3f ns: APPLY with apb_presetn falling %0.2f ns after its first access edge was refused, or taken twice (transfer %0s, STATUS %h)",
+                         $realtime, offset, completed ? (refused ? "refused" : "accepted") : "cut", status);
+                note_error;
+            end
+
+            // core reset clears LOADED
+            @(negedge clk_core);
+            rst_core_n = 1'b0;
+            repeat (50) @(negedge clk_core);
+            rst_core_n = 1'b1;
+            settle;
+            wait_status(BIT_STREAMING, 1'b1, 40, status);
+            read_sets(active, loaded);
+            checks = checks + 1;
+            if (active !== 3'd0 || loaded !== 8'd0) begin
+                $display("ERROR %0.3f ns: ACTIVE_SET %0d and LOADED %b after a core reset", $realtime, active, loaded);
+                note_error;
+            end
+            write_reg(ADDR_CONTROL, SET_APPLIED);
+        end
+    endtask
+
+    task run_apb_command;
+        integer step;
+        reg [31:0] status;
+        begin
+            boot;
+            write_reg(ADDR_CONTROL, SET_APPLIED);
+            start_stream;
+            wait_status(BIT_STREAMING, 1'b1, 20, status);
+
+            // across the first access edge
+            for (step = 0; step < 36; step = step + 1) presetn_apply(-0.55 + 0.1 * step, 3 + step % 3);
+
+            // later in the transfer, and after it
+            for (step = 0; step < 9; step = step + 1) presetn_apply(4.5 + 5.0 * step, 3 + step % 3);
+        end
+    endtask
+
+    // time of the third rising edge of clk_core after t
+    function real core_third_rise;
+        input real t;
+        integer n;
+        begin
+            n = $rtoi(t / period);
+            while ((n + 0.5) * period <= t) n = n + 1;
+            while (n > 0 && (n - 0.5) * period > t) n = n - 1;
+            core_third_rise = (n + 2.5) * period;
+        end
+    endfunction
+
+    // capture cut by a stream stop and a fall of run, then an arm taken lead cycles after run_q rises
+    task stop_and_arm;
+        input real delay;
+        input integer lead;
+        input check_pairs;
+        integer access_edge;
+        integer first;
+        reg refused;
+        reg clean;
+        reg [31:0] status;
+        real stop_time;
+        real fall_time;
+        real rise_time;
+        real take_time;
+        real access;
+        begin
+            command_accepted(ADDR_SNAP_ARM, 32'd1);
+            repeat (700) @(negedge clk_core);
+
+            // The stop is put off by clk_adc cycles while the arm's first access edge would lie within 5 ps of a
+            // clk_core edge, where the cycle that takes the request is a race. pclk drifts by about 1 ps a cycle
+            // against clk_core at 0.909 ns, so this costs at most a few hundred cycles of the capture.
+            clean = 1'b0;
+            while (!clean) begin
+                @(negedge clk_adc);
+                stop_time = $realtime;
+                fall_time = stop_time + delay * period;
+                access_edge = edge_after(fall_time + (37 + lead) * period);
+                access = pclk_rise(access_edge);
+                take_time = core_third_rise(access);
+                rise_time = take_time - (lead + 0.5) * period;
+                while (rise_time < fall_time + 40 * period) begin
+                    access_edge = access_edge + 1;
+                    access = pclk_rise(access_edge);
+                    take_time = core_third_rise(access);
+                    rise_time = take_time - (lead + 0.5) * period;
+                end
+                clean = take_time - access - 2.0 * period > 0.005 && take_time - access - 3.0 * period < -0.005;
+            end
+            rst_adc_n = 1'b0;
+            stream_pending = 1'b0;
+
+            // run rises half a cycle before the edge that takes it into run_q
+            fork
+                begin
+                    #(fall_time - $realtime);
+                    run = 1'b0;
+                    #(rise_time - $realtime);
+                    run = 1'b1;
+                end
+                begin
+                    while (pclk_count < access_edge - 2) @(posedge pclk);
+                    command(ADDR_SNAP_ARM, 32'd1, refused);
+                end
+            join
+            if (verbose)
+                $display("%0.3f ns: run low %0.2f to %0.2f cycles after the stream stop, SNAP_ARM taken %0d cycles after run_q rises, %0s",
+                         $realtime, delay, (rise_time - stop_time) / period, lead, refused ? "refused" : "accepted");
+            checks = checks + 1;
+            if (access_time != access) begin
+                $display("ERROR %0.3f ns: the bench placed the first access at %0.3f ns, not %0.3f ns", $realtime,
+                         access_time, access);
+                note_error;
+            end
+            if (refused) begin
+                $display("ERROR %0.3f ns: SNAP_ARM taken %0d cycles after run_q rises refused (run fell %0.2f cycles after the stream stop)",
+                         $realtime, lead, delay);
+                note_error;
+            end
+
+            // capture on the next stream
+            while ($realtime < stop_time + 100 * period) @(negedge clk_core);
+            start_stream;
+            wait_status(BIT_SNAP_DONE, 1'b1, 200, status);
+            checks = checks + 1;
+            if (status[BIT_SNAP_DONE] !== 1'b1 || status[BIT_SNAP_BUSY] !== 1'b0 || status[BIT_SNAP_ABORTED] !== 1'b1
+                || status[BIT_CMD_ERROR] !== 1'b0) begin
+                $display("ERROR %0.3f ns: SNAP_ARM taken %0d cycles after run_q rises, run fell %0.2f cycles after the stream stop: STATUS %h, SNAP_DONE %b, SNAP_BUSY %b, SNAP_ABORTED %b, CMD_ERROR %b, expected 1, 0, 1 from the cut capture, 0",
+                         $realtime, lead, delay, status, status[BIT_SNAP_DONE], status[BIT_SNAP_BUSY],
+                         status[BIT_SNAP_ABORTED], status[BIT_CMD_ERROR]);
+                note_error;
+            end
+            if (check_pairs) begin
+                snapshot_check(SNAP_WORDS, first);
+                checks = checks + 1;
+                if (first !== stream_first % 1024) begin
+                    $display("ERROR %0.3f ns: capture armed after run rose with the stream stopped starts at pair %h, not at the next stream's first pair %h",
+                             $realtime, first, stream_first[9:0]);
+                    note_error;
+                end
+            end
+            clear_sticky;
+            wait_status(BIT_STREAMING, 1'b1, 20, status);
+        end
+    endtask
+
+    task run_snap_stop_arm;
+        integer step;
+        integer lead;
+        begin
+            stream_with_set;
+            for (step = 0; step <= 8; step = step + 1)
+                for (lead = 1; lead <= 6; lead = lead + 1) stop_and_arm(0.5 * step, lead, step == 0 && lead == 1);
+        end
+    endtask
+
     initial begin : bench_state
         errors = 0;
         checks = 0;
@@ -1241,6 +1485,8 @@ module auckland_tic_restart_tb;
         else if (test_name == "snap_stopped") run_snap_stopped;
         else if (test_name == "snap_underflow") run_snap_fifo(1'b0);
         else if (test_name == "snap_overflow") run_snap_fifo(1'b1);
+        else if (test_name == "apb_command") run_apb_command;
+        else if (test_name == "snap_stop_arm") run_snap_stop_arm;
         else begin
             $display("ERROR: unknown test %0s", test_name);
             note_error;
