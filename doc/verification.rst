@@ -248,7 +248,7 @@ Restart bench
    * - ``snap_stop_arm``
      - ``rst_adc_n`` falls 700 cycles into a capture and ``run`` 0 to 4 cycles after it in half-cycle steps, low for 40 to 51 cycles. A SNAP_ARM is taken by the core 1 to 6 cycles after ``run_q`` rises, with the stream still stopped, and the stream starts again 100 cycles after the stop. The arm is accepted, and the capture ends with SNAP_DONE, SNAP_BUSY at 0 and CMD_ERROR at 0. For the first point its 1,536 pairs are read back and start at the new stream's first pair.
 
-A MEM_COMMAND write that the core accepted just before a reset may be lost, which the interface allows, and the bench accepts it only where the reset fell before the transfer completed. The twelve runs take about 11 s of Verilator time together, of which ``snap_stop_arm`` takes 2 s and ``apb_command`` 0.4 s. On the RTL before the command-handshake and snapshot repairs every run fails except ``snap_stopped`` (for example ``APPLY of set 3 completed with apb_pslverr, yet ACTIVE_SET is 3 and LOADED 00001000 after the core reset`` and ``SNAP_DONE set for a capture that the stream stop cut``), and on the repaired RTL all ten pass. The sign-off faults check repeats this for each repair, the two of the design review's rows L1 and L2 included: ``tests/faults/`` holds a patch that undoes it, and ``make restart-bench`` must fail on the patched copy (``signoff run ... --only faults``, 4 of 4). On the RTL before the review's fixes of the command handshake's APB reset and the snapshot's lost flag (commit e0400f2), ``apb_command`` fails where ``apb_presetn`` falls 0.05 to 0.35 ns after the first access edge (``APPLY of set 3 with apb_presetn falling 0.05 ns after its first access edge: ACTIVE_SET 0 and LOADED 00000000 after the apb reset``), and ``snap_stop_arm`` fails for arms taken 1 or 2 cycles after ``run_q`` rises where ``run`` fell 0.5 to 4 cycles after the stop, with SNAP_BUSY at 0 and no SNAP_DONE. All twelve pass on the current RTL.
+A MEM_COMMAND write that the core accepted just before a reset may be lost, which the interface allows, and the bench accepts it only where the reset fell before the transfer completed. The twelve runs take about 11 s of Verilator time together, of which ``snap_stop_arm`` takes 2 s and ``apb_command`` 0.4 s. On the RTL before the command-handshake and snapshot repairs every run fails except ``snap_stopped`` (for example ``APPLY of set 3 completed with apb_pslverr, yet ACTIVE_SET is 3 and LOADED 00001000 after the core reset`` and ``SNAP_DONE set for a capture that the stream stop cut``), and on the repaired RTL those ten pass. The sign-off faults check repeats this for each repair, the two of the design review's rows L1 and L2 included: ``tests/faults/`` holds a patch that undoes it, and ``make restart-bench`` must fail on the patched copy (``signoff run ... --only faults``, 4 of 4). On the RTL before the review's fixes of the command handshake's APB reset and the snapshot's lost flag (commit e0400f2), ``apb_command`` fails where ``apb_presetn`` falls 0.05 to 0.35 ns after the first access edge (``APPLY of set 3 with apb_presetn falling 0.05 ns after its first access edge: ACTIVE_SET 0 and LOADED 00000000 after the apb reset``), and ``snap_stop_arm`` fails for arms taken 1 or 2 cycles after ``run_q`` rises where ``run`` fell 0.5 to 4 cycles after the stop, with SNAP_BUSY at 0 and no SNAP_DONE. All twelve pass on the current RTL.
 
 Mutation check
 --------------
