@@ -501,6 +501,28 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - 134,670
      - 18,650
      - ``full-8.rst``
+   * - f20-2
+     - commit 44fedc7, with the command-handshake and snapshot repairs and the restart bench
+     - function checks: bench, coverage 92.2% and 92.3%, mutants 26 of 30 and 16 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``full-9.rst``
+   * - full-9
+     - commit 86f1403: the repairs, the grid of ir-3, the split trunk
+     - GDS; route ECO clock balancing: latest 342.1 ps, spread 91.2 ps at SS; sign-off not run before the record
+     - +0.1 at global route, +5.5 after the route ECO's repair
+     - 0.0 at global route
+     - +10.0 after the route ECO's repair
+     - 0
+     -
+     -
+     -
+     - ``full-9.rst``
    * - ir-3
      - release 1.1's rebuilt final database (``r12``) with the grid built again by release 1.2's and by the new ``flow/pdn.tcl``; its floorplan database gridded by both
      - sign-off ``ir`` only, worst offset and mirrored
