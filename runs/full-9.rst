@@ -107,7 +107,21 @@ The latest register arrives at 342.1 ps, under the 350 ps limit where full-8 rea
 
 The insertion limit is met at SS with 7.7 ps to spare (full-8: 359.4 ps), and the skew is missed at SS and TT. FF was not read before this record was written.
 
+Sign-off at 1.1 GHz, in progress
+---------------------------------
+
+The whole run of ``signoff/auckland_tic_1100.toml`` on full-9 was started at commit 1eff00c and had not ended when this was written. Of its checks that had ended, all passed except two:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 397 s
+           fail slew/func/SS: 6 pins over; worst _146870_/A 0.3219 ns (at most 0.32), _146946_/A 0.3219 ns (at most 0.32)
+   FAIL  slack        38 of 39 items passed, 404 s
+           fail setup/func/SS: -0.01047 ns (at least 0), u_snapshot.state[1]$_SDFFE_PN0P_/QN to u_snapshot.ram_wdata0[10]$_DFFE_PP_/D; 3 of 31843 endpoints miss, by 0.01694 ns in all
+
+Passed: lock, size, placement, structure, design, grid, bench, coverage, crossings, equiv, parasitics, corners, lvs, macros, power, constrained, clocks, exceptions, sdc, ir, rtl, gatesim and routing. The setup miss is on the snapshot's capture state into its memory write data, a path that the stream-stop abandonment lengthened, and the slew misses are 1.9 ps over on six pins. Both are for the route ECO's repair of the next build or an ECO on this one. Their figures were not read further.
+
 Not run
 -------
 
-The whole sign-off runs at 1.1 and 1.0 GHz, the release run, the team scripts, the views and the DRC draws were not run on full-9 before this record was written, so its sign-off figures are not known here. ``runs/signoff.csv`` has no row for release 2.0.
+The whole run's remaining checks, the whole run at 1.0 GHz, the release run, the team scripts other than the clock report, the views and the DRC draws had not ended or were not run on full-9 when this record was written. ``runs/signoff.csv`` has no row for release 2.0.

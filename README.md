@@ -29,7 +29,7 @@ Release 2.0 at 1.1 GHz. f20-2 is the function check of commit 44fedc7, with the 
 
 ## Status
 
-Release 2.0 is not signed off. Release 1.2 stands signed off at its commit and is rebuilt with `make signoff-1.2`. The slack, power and drop rows above are full-8's sign-off figures. full-9 carries the repairs and is the build that the next sign-off runs judge, but its whole runs, release run, team scripts other than the clock report, and views were not run.
+Release 2.0 is not signed off. Release 1.2 stands signed off at its commit and is rebuilt with `make signoff-1.2`. The slack, power and drop rows above are full-8's sign-off figures. full-9 carries the repairs and is the build that the next sign-off runs judge, and its first whole run at 1.1 GHz, not ended when this was written, had failed setup (-10.5 ps on 3 snapshot endpoints) and slew (six pins 1.9 ps over) and passed 23 other checks (`runs/full-9.rst`). Its run at 1.0 GHz, release run, team scripts other than the clock report, and views were not run.
 
 Closed for release 2.0:
 - The RTL with the output-saturation change folded in, and the locked bench with its twelve runs.
