@@ -143,13 +143,91 @@ foreach level {head middle leaf head middle leaf} {
         dict set swaps $name $twin
     }
 }
-lassign [spread $sinks] latest early late
+# leaves still below the floor get a padding buffer at their input, on the leaf: its SLVT twin first, then the slower
+# ones while the leaf stays short and none of its registers becomes the latest (full-9's snapshot leaves, whose middle
+# and head buffers were already RVT)
+proc leaf_range {pins} {
+    set lowest 1e9
+    set highest 0.0
+    foreach pin $pins {
+        set highest [expr {max($highest, [get_property [get_pins $pin] arrival_max_rise])}]
+        set lowest [expr {min($lowest, [get_property [get_pins $pin] arrival_min_rise])}]
+    }
+    return [list $lowest $highest]
+}
+
+# a leaf buffer or a memory gate is padded at its clock input, so that its own output net keeps its extracted wire
+proc lift_pin {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [get_pins [$inst getName]/CLK]
+    }
+    return [get_pins [$inst getName]/A]
+}
+
+# the twins' swaps leave their nets marked for estimation, which the buffer insertion refuses (EST-0104), so the
+# parasitics are read again ahead of each round; nets that a padding buffer changes are estimated from placement
+source $env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set micron [$block getDbUnitsPerMicron]
+set twins {BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_R}
+set lifts {}
+set lift_cells {}
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    read_spef $env(BALANCE_SPEF)
+    lassign [spread $sinks] latest early late
+    set floor [expr {$latest - $skew_target}]
+    if {$round == 2} break
+
+    dict for {leaf lowest} $early {
+        if {[dict exists $lifts $leaf] || $lowest >= $floor - 2.0 || [dict get $late $leaf] + 12.0 > $latest} continue
+        set inst [$block findInst $leaf]
+        lassign [$inst getLocation] x y
+        set name clock_lift[dict size $lifts]
+        set pin [lift_pin $inst]
+        insert_buffer -buffer_cell [lindex $twins 0] -load_pins $pin \
+            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+            -buffer_name $name -net_name ${name}_net
+        set net [get_nets -of_objects $pin]
+        dict set lift_cells $leaf [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+        dict set lifts $leaf [lindex $twins 0]
+    }
+
+    dict for {leaf master} $lifts {
+        set lift [dict get $lift_cells $leaf]
+        foreach twin [lrange $twins [expr {[lsearch $twins $master] + 1}] end] {
+            lassign [leaf_range [dict get $sinks $leaf]] low high
+            if {$low >= $floor} break
+            $lift swapMaster [$db findMaster $twin]
+            lassign [leaf_range [dict get $sinks $leaf]] low high
+            if {$high > $latest} {
+                $lift swapMaster [$db findMaster $master]
+                break
+            }
+            set master $twin
+        }
+        dict set lifts $leaf $master
+    }
+}
+dict for {leaf master} $lifts {
+    utl::info FLW 994 [format "clock balance: %s padded by %s, earliest %.1f ps" $leaf $master [dict get $early $leaf]]
+}
+dict for {leaf lowest} $early {
+    if {$lowest < $floor} {
+        utl::info FLW 995 [format "clock balance: %s still short, earliest %.1f ps, latest below it %.1f ps" $leaf $lowest [dict get $late $leaf]]
+    }
+}
 set lowest [tcl::mathfunc::min {*}[dict values $early]]
-utl::info FLW 991 [format "clock balance: %d buffers swapped, latest %.1f ps, earliest %.1f ps, %.1f ps apart" \
-    [dict size $swaps] $latest $lowest [expr {$latest - $lowest}]]
+dict for {leaf highest} $late {
+    if {$highest >= $latest} { utl::info FLW 997 [format "clock balance: latest registers below %s, %.1f ps" $leaf $highest] }
+}
+utl::info FLW 991 [format "clock balance: %d buffers swapped, %d leaves padded, latest %.1f ps, earliest %.1f ps, %.1f ps apart" \
+    [dict size $swaps] [dict size $lifts] $latest $lowest [expr {$latest - $lowest}]]
 
 set out [open $env(BALANCE_SWAPS) w]
 dict for {name twin} $swaps {
     puts $out "$name $twin"
+}
+dict for {leaf master} $lifts {
+    puts $out "lift $leaf $master"
 }
 close $out

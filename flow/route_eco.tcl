@@ -10,12 +10,18 @@ exec env ECO_ODB=$::env(RESULTS_DIR)/5_2_route.odb ECO_SPEF=$spef \
 # clock leaves balanced at SS in a session of their own, since this one holds both corners; their swaps keep every
 # footprint, so the wires and the extraction stand
 set swaps $::env(RESULTS_DIR)/5_2_route_swaps.txt
-exec env BALANCE_ODB=$::env(RESULTS_DIR)/5_2_route.odb BALANCE_SPEF=$spef BALANCE_SWAPS=$swaps BALANCE_SKEW_PS=74 \
+exec env BALANCE_ODB=$::env(RESULTS_DIR)/5_2_route.odb BALANCE_SPEF=$spef BALANCE_SWAPS=$swaps BALANCE_SKEW_PS=70 \
     FUNC_SDC=$::env(FUNC_SDC) openroad -no_init -exit $::env(FLOW_DIR)/clock_balance.tcl >@ stdout
 set file [open $swaps]
-# names keep their escaped brackets as the database spells them, so the lines are split as text, not as lists
+# names keep their escaped brackets as the database spells them, so the lines are split as text, not as lists; a
+# padding buffer ahead of a leaf changes the netlist, so those lines wait for the incremental global router below
+set lifts {}
 foreach line [split [string trim [read $file]] "\n"] {
     if {$line eq ""} continue
+    if {[regexp {^lift\s+(\S+)\s+(\S+)$} $line -> leaf master]} {
+        lappend lifts $leaf $master
+        continue
+    }
     if {![regexp {^(\S+)\s+(\S+)$} $line -> name twin]} { utl::error FLW 978 "route_eco: unread swap line $line" }
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { utl::error FLW 977 "route_eco: no instance $name to swap" }
@@ -47,6 +53,21 @@ report_worst_slack -min -digits 1
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
+# padding buffers of the clock balance, each on its leaf
+set micron [$block getDbUnitsPerMicron]
+set padded 0
+foreach {leaf master} $lifts {
+    set inst [$block findInst $leaf]
+    if {$inst eq "NULL"} { utl::error FLW 976 "route_eco: no leaf $leaf to pad" }
+    lassign [$inst getLocation] x y
+    set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    insert_buffer -buffer_cell $master -load_pins [get_pins $leaf/$pin] \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name clock_lift$padded -net_name clock_lift${padded}_net
+    incr padded
+}
+utl::info FLW 975 "route_eco: $padded clock leaves padded"
+
 # an input port that meets logic directly gets a buffer beside its pin: scan stitching connects scan_in after the
 # flow has buffered the ports, and only the chains whose first net got a hold or repair buffer have one
 set clock_ports {}
@@ -73,12 +94,15 @@ foreach port [$block getBTerms] {
 }
 
 # slew and capacitance on the extracted wires: a port buffer beside its pin can drive a net that routing made longer
-# than placement estimated
-repair_design -verbose
+# than placement estimated, and the routing below can lengthen a net again (full-9: six pins 2 ps over the 320 ps limit
+# at sign-off), so nets within a fifth of the limit are repaired too
+repair_design -slew_margin 20 -cap_margin 10 -verbose
 report_check_types -max_slew -max_capacitance -violators
 
-# margins of 5 ps for setup and 10 ps for hold, since the block is routed again from its guides below
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+# margins of 20 ps for setup and 10 ps for hold, since the block is routed again from its guides below: full-9 read
+# +5.5 ps here after a repair to 5 ps and -10.5 ps at sign-off, on a snapshot path through a chain of six fanout buffers
+# that only new buffering shortens
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
 # repair_timing can leave endpoints short of its margin (RSZ-0064), where a buffer at its driver would also delay
