@@ -107,10 +107,10 @@ The latest register arrives at 342.1 ps, under the 350 ps limit where full-8 rea
 
 The insertion limit is met at SS with 7.7 ps to spare (full-8: 359.4 ps), and the skew is missed at SS and TT. FF was not read before this record was written.
 
-Sign-off at 1.1 GHz, in progress
----------------------------------
+Sign-off
+--------
 
-The whole run of ``signoff/auckland_tic_1100.toml`` on full-9 was started at commit 1eff00c and had not ended when this was written. Of its checks that had ended, all passed except two:
+The whole run of ``signoff/auckland_tic_1100.toml`` on full-9, started at commit 1eff00c, ended every check but the last two (faults and record) before the session stopped. All passed except two:
 
 .. code-block:: text
 
@@ -119,9 +119,19 @@ The whole run of ``signoff/auckland_tic_1100.toml`` on full-9 was started at com
    FAIL  slack        38 of 39 items passed, 404 s
            fail setup/func/SS: -0.01047 ns (at least 0), u_snapshot.state[1]$_SDFFE_PN0P_/QN to u_snapshot.ram_wdata0[10]$_DFFE_PP_/D; 3 of 31843 endpoints miss, by 0.01694 ns in all
 
-Passed: lock, size, placement, structure, design, grid, bench, coverage, crossings, equiv, parasitics, corners, lvs, macros, power, constrained, clocks, exceptions, sdc, ir, rtl, gatesim and routing. The setup miss is on the snapshot's capture state into its memory write data, a path that the stream-stop abandonment lengthened, and the slew misses are 1.9 ps over on six pins. Both are for the route ECO's repair of the next build or an ECO on this one. Their figures were not read further.
+The whole run of ``signoff/auckland_tic.toml`` at 1.0 GHz on the same database, at commit 4912b78, ended:
 
-Not run
--------
+.. code-block:: text
 
-The whole run's remaining checks, the whole run at 1.0 GHz, the release run, the team scripts other than the clock report, the views and the DRC draws had not ended or were not run on full-9 when this record was written. ``runs/signoff.csv`` has no row for release 2.0.
+   FAIL  electrical   11 of 13 items passed, 446 s
+           fail slew/func/SS: 6 pins over; worst _146870_/A 0.3219 ns (at most 0.32), _146946_/A 0.3219 ns (at most 0.32)
+   FAIL  record       16 of 18 items passed, 0 s
+           fail excepted_endpoints: 1322, recorded as 1314 (within 0.02)
+           fail setup_slack_ns: 0.08053, recorded as 0.013546 (within 0.02)
+   SIGNOFF FAIL auckland_tic (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels
+
+At 1.0 GHz setup reads +80.5 ps, hold +2.3 ps and power 106.25 mW. The record check compares the figures with release 1.2's rows in ``runs/signoff.csv`` and passes once a run of this release writes its own.
+
+The setup miss at 1.1 GHz is launched from ``u_snapshot.state[1]``, below ``u_gate_snap.u_icg_copy7`` on tap 3 at 312.5 ps (late), and captured below ``u_gate_snap.u_icg`` on tap 1 at 269.8 ps (early). Of its 719 ps of data path, 403 ps are a chain of six BUFx16f fanout buffers in series that the flow's design repair built on the decoded state. The route ECO repaired setup by sizing alone to a margin of 5 ps and read +5.5 ps, and the second detailed route took 16 ps of that. Sizing cannot shorten the chain, which is already at the largest buffer. The six slew misses are the loads of one net, driven by the scan flop ``u_fft.new_d0[9]`` (SDFHx1) with eight loads, 2 ps over the 320 ps limit after the second detailed route, for which the ECO's design repair left no margin.
+
+The release run, the team scripts other than the clock report, the views and the DRC draws were not run on full-9. Its route ECO was run again with padding for the clock and new margins (``runs/full-9b.rst``).
