@@ -222,7 +222,7 @@ grid-vias: $(FINAL_TARGET)
 # other, with the team scripts and the views beside them, each with its own log under build/signoff; the target fails at
 # the end when any of them failed
 # side by side with the team scripts, two sign-off runs were once killed for memory, so they go one at a time
-# SIGNOFF_ARGS=--record writes the 1.1 GHz whole run's figures to runs/signoff.csv
+# SIGNOFF_ARGS=--record writes both whole runs' figures to runs/signoff.csv
 TEAM_SCRIPTS := reset-x memory-gates status-read scan-flush clock-report views-check ir-mirrored cut-search grid-vias
 TEAM_CORES ?= 2
 RUN_CORES ?= 6
@@ -233,7 +233,7 @@ signoff: finish design-1000
 	  done; exit $$status; } > build/signoff/team.log 2>&1 & team_job=$$!; \
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff/auckland_tic_1100 -j $(RUN_CORES) $(SIGNOFF_ARGS) > build/signoff/whole_1100.log 2>&1 || status=1; \
-	signoff run $(CONFIG_1000) --out build/signoff/auckland_tic -j $(RUN_CORES) > build/signoff/whole_1000.log 2>&1 || status=1; \
+	signoff run $(CONFIG_1000) --out build/signoff/auckland_tic -j $(RUN_CORES) $(SIGNOFF_ARGS) > build/signoff/whole_1000.log 2>&1 || status=1; \
 	signoff run $(CONFIG) --release --out build/signoff/release -j $(RUN_CORES) > build/signoff/release.log 2>&1 || status=1; \
 	wait $$team_job || status=1; \
 	grep -E '^=== |^FAILED' build/signoff/team.log; \
