@@ -514,15 +514,26 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      - ``full-9.rst``
    * - full-9
      - commit 86f1403: the repairs, the grid of ir-3, the split trunk
-     - GDS; route ECO clock balancing: latest 342.1 ps, spread 91.2 ps at SS; sign-off not run before the record
-     - +0.1 at global route, +5.5 after the route ECO's repair
+     - GDS; sign-off at 1.1 GHz: setup -10.5 ps and slew missed; at 1.0 GHz: slew missed; clock skew 91.2 ps at SS
+     - +0.1 at global route, +5.5 after the route ECO's repair, -10.5 at sign-off
      - 0.0 at global route
      - +10.0 after the route ECO's repair
      - 0
      -
      -
-     -
+     - 18,653 (sign-off)
      - ``full-9.rst``
+   * - full-9b
+     - full-9's detailed route, route ECO of commit 716596d: clock leaves padded, setup margin 20 ps with buffering
+     - GDS; sign-off at 1.1 GHz: setup -6.3 ps and capacitance at FF missed; clock insertion 353.0 ps and skew 86.0 ps at SS
+     - +20.1 after the route ECO's repair, -6.3 at sign-off
+     -
+     - +10.0 after the route ECO's repair, +5.1 at sign-off
+     -
+     - 0
+     -
+     - 18,733 (sign-off)
+     - ``full-9b.rst``
    * - ir-3
      - release 1.1's rebuilt final database (``r12``) with the grid built again by release 1.2's and by the new ``flow/pdn.tcl``; its floorplan database gridded by both
      - sign-off ``ir`` only, worst offset and mirrored

@@ -2,46 +2,47 @@
 
 auckland-tic is the time-interleaved ADC correction block of a four-channel oscilloscope acquisition chip, one copy per input. Two 10-bit sub-converters sample alternately. The block removes their offsets, equalizes the interleaved stream with a symmetric FIR, corrects the odd sub-converter's frequency response against the even one through a 256-point forward and a folded 128-point inverse transform, and returns two corrected 12-bit samples per core cycle. It is one flat level, `auckland_tic`, in ASAP7 with 19 SRAM macros, built with OpenROAD-flow-scripts and the hooks in `flow/`.
 
-Release 2.0 is the 1.1 GHz speed grade: `clk_core` and `clk_adc` at 909 ps and 2.2 GS/s out, with release 1.2's function (the STATUS bit OUT_SATURATED, now in `rtl/`) and two repairs: a command's outcome against a core reset is now what the core did, and a snapshot capture that meets a stop of the intake's stream is abandoned and reported. Every build before full-9, the releases 1.0 to 1.2 and full-8 included, carries both faults. One database is to be signed off at 1.1 GHz (`signoff/auckland_tic_1100.toml`) and at 1.0 GHz (`signoff/auckland_tic.toml`).
+Release 2.0 is the 1.1 GHz speed grade: `clk_core` and `clk_adc` at 909 ps and 2.2 GS/s out, with release 1.2's function (the STATUS bit OUT_SATURATED, now in `rtl/`) and two repairs: a command's outcome against a core reset is now what the core did, and a snapshot capture that meets a stop of the intake's stream is abandoned and reported. The builds full-9 and full-9b carry both repairs. Every build before full-9, the releases 1.0 to 1.2 and full-8 included, carries both faults. One database is to be signed off at 1.1 GHz (`signoff/auckland_tic_1100.toml`) and at 1.0 GHz (`signoff/auckland_tic.toml`).
 
-![release 1.2's final database: macros in blue along the north and south edges, each unit's cells in its colour, the regional gates and memory gates in red, and the clock trunk in yellow from the clk_core pin at the west edge](runs/block.png)
-
-The picture is release 1.2's build (eco-1). full-9, the build that carries the repairs, is not drawn.
+![full-9b's final database: macros in blue along the north and south edges, each unit's cells in its colour, the regional gates and memory gates in red, and the clock trunk in yellow from the clk_core pin at the west edge](runs/block.png)
 
 ## Targets and results
 
-Release 2.0 at 1.1 GHz. f20-2 is the function check of commit 44fedc7, with the repairs and the restart bench. full-8 is the first full build at 909 ps, made with release 1.2's grid and without the repairs (`runs/full-8.rst`), and full-9 the build of commit 86f1403 with the repairs, the new grid and the split clock trunk (`runs/full-9.rst`), on which only the clock report was run. `runs/runs.rst` gives each run's commit.
+Release 2.0 at 1.1 GHz. full-9b is the build of the head's scripts: full-9's detailed route (commit 86f1403) with the route ECO and final stage of commit 716596d (`runs/full-9b.rst`). Its sign-off runs and team scripts ran at commit 8db4284. `runs/runs.rst` gives each run's commit.
 
 | Target | Limit | Release 2.0 | Run |
 |---|---|---|---|
-| Throughput | 2.0 samples per cycle | 2.0 | f20-2, sign-off `bench` |
-| Latency, port to port, equal in every run | at most 520 cycles | 404 in every run | f20-2, sign-off `bench` |
-| Mutants, all and control logic | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | f20-2, sign-off `mutants` |
-| Coverage of lines and branches | 90% | 92.2% and 92.3% | f20-2, sign-off `coverage` |
-| Setup and hold slack, 909 ps | 0 ps | +1.5 ps setup at SS, +7.4 ps hold | full-8, sign-off `slack` |
-| Power, workload at 1.1 GHz | at most 126.5 mW | 114.8 mW | full-8, sign-off `power` |
-| Static drop, worst bump offset and mirrored | at most 2.5% per rail | 2.35% on full-8 with release 1.2's grid; the new grid read 1.83% and 1.85% mirrored on release 1.1's database at 106 mW, about 2.2% at 126.5 mW | full-8 sign-off `ir`; ir-3 |
-| `clk_core` insertion, SS | at most 350 ps | 342.3 ps | full-9, clock report |
-| `clk_core` skew, SS and TT | at most 80 ps | 91.2 and 91.2 ps, missed | full-9, clock report |
-| Port registers from their clock's mean arrival | within 45.5 ps | -8.9 to +2.8 ps at SS | full-9, clock report |
-| `clk_core` flops behind a regional gate | at least 90% | 95.6% | full-9, clock report |
-| SLVT share of cells | under 25% planned, at most 32% | 10.0% | full-9, clock report |
+| Throughput | 2.0 samples per cycle | 2.0 | full-9b, sign-off `bench` |
+| Latency, port to port, equal in every run | at most 520 cycles | 404 in every run | full-9b, sign-off `bench` |
+| Mutants, all and control logic | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | full-9b, sign-off `mutants` |
+| Coverage of lines and branches | 90% | 92.1% and 92.2% | full-9b, sign-off `coverage` |
+| Setup and hold slack, 909 ps | 0 ps | -6.3 ps setup at SS on 2 endpoints, missed; +5.1 ps hold | full-9b, sign-off `slack` |
+| Setup and hold slack, 1000 ps | 0 ps | +84.7 ps setup, +5.1 ps hold | full-9b, sign-off `slack` |
+| Slew, capacitance | Liberty limits | capacitance 24.7 fF against 23.04 at FF on 2 nets, missed | full-9b, sign-off `electrical` |
+| Power, workload at 1.1 GHz | at most 126.5 mW | 115.8 mW | full-9b, sign-off `power` |
+| Static drop, worst bump offset and mirrored | at most 2.5% per rail | 2.00% (VDD), 1.93% (VSS); mirrored 2.04% | full-9b, sign-off `ir`, `make ir-mirrored` |
+| `clk_core` insertion, SS | at most 350 ps | 353.0 ps, missed | full-9b, clock report |
+| `clk_core` skew, SS, TT and FF | at most 80 ps | 86.0, 89.2 and 96.0 ps, missed | full-9b, clock report |
+| Port registers from their clock's mean arrival | within 45.5 ps | -9.6 to +3.2 ps at SS | full-9b, clock report |
+| `clk_core` flops behind a regional gate | at least 90% | 95.6% | full-9b, clock report |
+| SLVT share of cells | under 25% planned, at most 32% | 10.2% | full-9b, clock report |
 
 ## Status
 
-Release 2.0 is not signed off. Release 1.2 stands signed off at its commit and is rebuilt with `make signoff-1.2`. The slack, power and drop rows above are full-8's sign-off figures. full-9 carries the repairs and is the build that the next sign-off runs judge, and its first whole run at 1.1 GHz, not ended when this was written, had failed setup (-10.5 ps on 3 snapshot endpoints) and slew (six pins 1.9 ps over) and passed 23 other checks (`runs/full-9.rst`). Its run at 1.0 GHz, release run, team scripts other than the clock report, and views were not run.
+Release 2.0 is not signed off. Release 1.2 stands signed off at its commit and is rebuilt with `make signoff-1.2`. On full-9b the whole run at 1.1 GHz fails `slack` and `electrical`, the whole run at 1.0 GHz fails `electrical` alone, and the clock report fails. Each miss stands in `signoff/pending` with its figure. The other team scripts (reset-x, memory-gates, status-read, scan-flush through all 16 chains, views-check, ir-mirrored, cut-search, grid-vias) and the restart bench pass. `runs/signoff.csv` holds full-9b's figures of both whole runs.
 
 Closed for release 2.0:
 - The RTL with the output-saturation change folded in, and the locked bench with its twelve runs.
 - The command-handshake and snapshot repairs in `rtl/`, stated in the interface specification (APB transfers, STATUS fields, Commands and their outcomes, Where requests meet, Resets) and the specification (Snapshot). The restart bench (`tests/auckland_tic_restart_tb.v`, `make restart-bench`) fails on the RTL before each repair and passes now; the sign-off faults check repeats this with `tests/faults/` (4 of 4). The sign-off `bench` check runs only the locked bench; `coverage` and `mutants` run both.
 - Constraints by grade (`FAST_PERIOD_PS` of 909 or 1000) and a configuration for each grade, naming the same files.
-- Timing at 909 ps without new pipeline stages: +1.5 ps of setup and +7.4 ps of hold at sign-off on full-8, and +5.5 and +10.0 ps after full-9's route ECO repair (flow's estimate).
-- The grid for 126.5 mW and the grid script's faulty via (`runs/ir-3.rst`, `make grid-vias`), measured on release 1.1's database, not yet on a release 2.0 build by sign-off.
-- `clk_core` insertion: 342.3 ps at SS on full-9, with one middle buffer per tap, tap buffers of six heads, heads within 60 µm and padding nets on the wide rule.
+- The grid for 126.5 mW and the grid script's faulty via: 2.00% and 2.04% mirrored on full-9b, and no cut outside its metals in its GDS.
+- The hand-off views of full-9b (`make views`, `make views-check`).
 
 Open:
-- `clk_core` skew: 91.2 ps at SS and TT on full-9 against 80 ps (`signoff/pending`). The earliest registers lie below buffers already at their slowest twins; padding those heads in the route ECO from the routed arrivals is the next step (`runs/full-9.rst`).
-- Sign-off of full-9: both whole runs with `--record`, the release run, the team scripts and the views, then the clean-checkout release run; `runs/signoff.csv` has no release 2.0 row.
+- Setup at 1.1 GHz: 2 snapshot endpoints at -6.3 ps, on a chain of six fanout buffers from the capture state's decode (`runs/full-9b.rst`).
+- Capacitance at FF: two NAND2x1p5 nets, 7% over.
+- `clk_core` insertion and skew. The route ECO now pads early clock leaves (skew at SS 91.2 ps on full-9, 86.0 on full-9b), but the trunk's wire to the east taps came out 10 ps slower after the ECO's second detailed route, and its delay does not fall with the cells at FF. A repeater in that wire is the next step, from the tree stage on.
+- The clean-checkout release run (`make signoff` at a release commit).
 - The DRC draws of release 1.2 stalled at 370 of 462 windows (`runs/release-1.2.rst`, `flow/drc_windows.py --def`).
 
 ## Releases
