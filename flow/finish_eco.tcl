@@ -12,3 +12,114 @@ foreach item [grid_vias_outside [ord::get_db_block]] {
     incr removed
 }
 utl::info FLW 976 "finish_eco: $removed grid vias removed"
+
+# clock drivers off rails that the grid does not feed, and a delay buffer at each scan chain's first flop
+source $::env(FLOW_DIR)/finish_rails.tcl
+source $::env(FLOW_DIR)/finish_scan.tcl
+set block [ord::get_db_block]
+set vias [rail_vias $block]
+set starved [starved_clock_cells $block $vias]
+set heads [chain_heads $block]
+
+# only the moved cells and the new buffers are placed again, and only their nets are routed again
+set_routing_layers -signal $::env(ECO_ROUTING_LAYERS)
+grt::clear_route_guides
+remove_fillers
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+set moved [move_off_starved_rails $block $vias $starved]
+foreach inst $moved { $inst setPlacementStatus LOCKED }
+set buffers [buffer_chain_heads $block $heads]
+detailed_placement
+foreach inst [concat $locked $moved] { $inst setPlacementStatus PLACED }
+check_placement
+filler_placement $::env(ECO_FILL_CELLS)
+global_route -end_incremental
+
+# every clock driver now stands within the limit of its rails' vias
+set left [starved_clock_cells $block $vias]
+if {[llength $left]} {
+    utl::error FLW 1007 "finish_eco: [llength $left] clock drivers still on starved rails, first [[lindex $left 0 0] getName]"
+}
+
+set nets {}
+foreach inst [concat $moved $buffers] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+    }
+}
+foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+# a trunk net of a moved branch head keeps to M6 and M7, as flow/route_trunk.tcl makes it at global routing
+foreach net [lsort -unique $nets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[[$guide getLayer] getRoutingLevel] < 6 && max([$box dx], [$box dy]) > 1200} {
+            utl::error FLW 1014 "finish_eco: trunk net [$net getName] has a guide on [[$guide getLayer] getName]"
+        }
+    }
+}
+utl::info FLW 1008 "finish_eco: [llength $moved] clock drivers moved, [llength $buffers] scan heads buffered, [llength [lsort -unique $nets]] nets to route"
+
+# the router can stop on a pin without an access point (DRT-1231) on a net that was not touched: that net's wire
+# is taken off too and the router runs again, at most four times
+proc eco_detailed_route {block report} {
+    for {set round 0} {$round < 4} {incr round} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $report -droute_end_iter 30 -verbose 1} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} return
+        set pins [lmap {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $text] { set pin }]
+        if {![llength $pins]} { utl::error FLW 1009 "finish_eco: detailed routing stopped: $message" }
+        foreach pin $pins {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL"} { utl::error FLW 1010 "finish_eco: pin $pin of DRT-1231 is not in the database" }
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        utl::warn FLW 1011 "finish_eco: no access point on [join $pins {, }]; their nets are routed again"
+    }
+    utl::error FLW 1012 "finish_eco: detailed routing still stopped on pins without access after four rounds"
+}
+
+# the violations that the router left, and the signal nets named in them
+proc eco_violations {block report} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set count [regexp -all {violation type:} $text]
+    set nets {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+    }
+    return [list $count [lsort -unique $nets]]
+}
+
+# in the first trial the router left one M6 spacing violation between a trunk net whose wires it kept and a moved
+# gate's net beside it, through 30 rounds; the wires of every signal net named in a violation are taken off and
+# routed again, at most twice
+set report $::env(REPORTS_DIR)/6_eco_drc.rpt
+eco_detailed_route $block $report
+for {set round 0} {$round < 2} {incr round} {
+    lassign [eco_violations $block $report] count named
+    if {!$count} break
+    if {![llength $named]} { utl::error FLW 1015 "finish_eco: $count violations left on no signal net" }
+    foreach net $named {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    utl::warn FLW 1016 "finish_eco: $count violations left on [join [lmap net $named { $net getName }] {, }]; routed again"
+    eco_detailed_route $block $report
+}
+lassign [eco_violations $block $report] count named
+if {$count} { utl::error FLW 1017 "finish_eco: $count violations left after two more routes" }
+utl::info FLW 1018 "finish_eco: routed with no violations"
