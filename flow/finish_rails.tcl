@@ -71,14 +71,37 @@ proc clock_drivers {block} {
 # clock drivers fed from more than this far along their rail are moved; 4 um lets a rail miss one via
 set ::rails_limit_um 4.0
 
-proc starved_clock_cells {block vias} {
+# a clock gate's CLK and GCLK pins stand 0.4 um apart and both nets take wide M6 wires above them; in the first
+# trial on full-10 the router could not clear an M6 spacing violation over u_gate_fft.u_icg_copy10 in three
+# routes once its head net was routed again for two moved middle buffers, so gates and the cells that a gate drives
+# stay where they are, and the ones on starved rails are listed
+proc beside_gate {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} { return 1 }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+# clock drivers fed from further than the limit, except gates and the cells they drive unless all is set
+proc starved_clock_cells {block vias {all 0}} {
     set micron [$block getDbUnitsPerMicron]
     set limit [expr {round($::rails_limit_um * $micron)}]
     set starved {}
     foreach inst [clock_drivers $block] {
         set box [$inst getBBox]
         set distance [feed_distance $vias [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        if {$distance > $limit} { lappend starved [list $inst $distance] }
+        if {$distance <= $limit} continue
+        if {!$all && [beside_gate $inst]} {
+            utl::info FLW 1019 [format "finish_rails: %s (%s) fed from %.1f um stays, at a clock gate" \
+                [$inst getName] [[$inst getMaster] getName] [expr {double($distance) / $micron}]]
+            continue
+        }
+        lappend starved [list $inst $distance]
     }
     return $starved
 }
