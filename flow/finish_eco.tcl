@@ -22,7 +22,8 @@ set starved [starved_clock_cells $block $vias]
 set heads [chain_heads $block]
 
 # only the moved cells and the new buffers are placed again, and only their nets are routed again
-set_routing_layers -signal $::env(ECO_ROUTING_LAYERS)
+# clock nets that drive only buffers and gates keep to M6 and M7, as the platform's global routing setup puts them
+set_routing_layers -signal $::env(ECO_ROUTING_LAYERS) -clock $::env(ECO_CLOCK_LAYERS)
 grt::clear_route_guides
 remove_fillers
 global_route -start_incremental
@@ -57,10 +58,40 @@ foreach inst [concat $moved $buffers] {
 foreach net [lsort -unique $nets] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-# a trunk net of a moved branch head keeps to M6 and M7, as flow/route_trunk.tcl makes it at global routing
-foreach net [lsort -unique $nets] {
+# every clock net above the leaves is routed again too, so that the router places the wide wires and the narrow
+# ones beside them together, as in the route ECO's full route: in the third trial on full-10 it kept the wide rule's
+# 0.072 um spacing only from the wires it routed, and left three narrow M6 wires of moved leaf buffers' nets 0.032 um
+# from kept trunk and gate wires, which sign-off's routing check found
+proc above_leaves {net} {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} { return 0 }
+    }
+    return 1
+}
+set clock_nets 0
+foreach net [$block getNets] {
+    if {[above_leaves $net]} {
+        lappend nets $net
+        incr clock_nets
+    }
+}
+set nets [lsort -unique $nets]
+foreach net $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
+# the trunk nets keep to M6 and M7, as flow/route_trunk.tcl makes them at global routing
+foreach net $nets {
     set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk" || [llength [$net getBTerms]]} continue
+    set trunk 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set trunk 0 }
+    }
+    if {!$trunk} continue
     foreach guide [$net getGuides] {
         set box [$guide getBox]
         if {[[$guide getLayer] getRoutingLevel] < 6 && max([$box dx], [$box dy]) > 1200} {
@@ -68,7 +99,7 @@ foreach net [lsort -unique $nets] {
         }
     }
 }
-utl::info FLW 1008 "finish_eco: [llength $moved] clock drivers moved, [llength $buffers] scan heads buffered, [llength [lsort -unique $nets]] nets to route"
+utl::info FLW 1008 "finish_eco: [llength $moved] clock drivers moved, [llength $buffers] scan heads buffered, [llength $nets] nets to route, $clock_nets of them clock nets above the leaves"
 
 # the router can stop on a pin without an access point (DRT-1231) on a net that was not touched: that net's wire
 # is taken off too and the router runs again, at most four times
