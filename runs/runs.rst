@@ -545,6 +545,17 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      -
      - 18,772 (sign-off)
      - ``full-10.rst``
+   * - eco-2
+     - full-10's routed database (commit 4b2806e) through the finish stage of commit f110ce9: clock buffers off starved rails, a delay buffer at each scan chain head, clock nets above the leaves routed again
+     - GDS; sign-off passes at 1.1 and 1.0 GHz
+     - +6.9 at sign-off
+     -
+     - +1.7 at sign-off
+     -
+     - 0
+     -
+     - 18,773 (sign-off)
+     - ``eco-2.rst``
    * - ir-3
      - release 1.1's rebuilt final database (``r12``) with the grid built again by release 1.2's and by the new ``flow/pdn.tcl``; its floorplan database gridded by both
      - sign-off ``ir`` only, worst offset and mirrored
