@@ -19,7 +19,7 @@ RTL_TARGET ?=
 FINAL ?= $(RESULTS)
 FINAL_TARGET ?= finish
 
-.PHONY: all test ci cases lint bench function restart-bench reset-x memory-gates status-read scan-flush clock-report timing-report picture block-picture layout-picture stamp synth floorplan place cts grt route finish early check-floorplan views views-check ir-mirrored drc-draws cut-search grid-vias design-1000 signoff signoff-1.2 signoff-1.1 clean
+.PHONY: all test ci cases lint bench function restart-bench reset-x memory-gates status-read scan-flush clock-report timing-report picture block-picture layout-picture stamp synth floorplan place cts grt route finish early check-floorplan views views-check ir-mirrored drc-draws die-rules die-rules-test cut-search grid-vias design-1000 signoff signoff-1.2 signoff-1.1 clean
 
 all: test
 
@@ -133,7 +133,9 @@ block-picture: $(FINAL_TARGET)
 layout-picture: $(FINAL_TARGET)
 	RENDER_GDS=$(FINAL)/6_final.gds RENDER_PNG=runs/layout.png $(PYTHON_EXE) flow/render_gds.py
 
+# the run-time technology LEF comes first, so that the results that stamp.sh keeps are dated after it
 stamp:
+	$(PYTHON) flow/tech_lef.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(WORK)/tech/asap7_tech_eol.lef
 	flow/stamp.sh $(WORK)
 
 synth: stamp
@@ -171,6 +173,7 @@ include flow/views.mk
 # the function checks take four cores beside the flow's eight: at eight, on a loaded machine, the sign-off tool once
 # failed to start one of its own bench scripts (Text file busy)
 ci:
+	$(MAKE) --no-print-directory die-rules-test
 	$(MAKE) --no-print-directory reset-x
 	$(MAKE) --no-print-directory memory-gates
 	$(MAKE) --no-print-directory function NUM_CORES=4 & function_job=$$!; \
@@ -212,6 +215,16 @@ drc-draws: $(FINAL_TARGET)
 	   || { echo "drc draw SEED failed"; exit 1; }'
 	$(PYTHON_EXE) flow/drc_windows.py --def $(FINAL)/6_final.def $(wildcard build/signoff/auckland_tic_1100) $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed))
 
+# the kit's gaps at short edges (M1 to M3) and even widths (M4 to M7) measured over the whole die of the final GDS,
+# where the sign-off deck reads sampled windows; die-rules-test shows the script failing on a layout drawn with one
+# fault of each kind and passing on the same shapes at the rules' values
+die-rules: $(FINAL_TARGET)
+	mkdir -p build/die_rules
+	$(PYTHON_EXE) flow/die_rules.py $(FINAL)/6_final.gds auckland_tic --report build/die_rules/faults.txt
+
+die-rules-test:
+	$(PYTHON_EXE) tests/die_rules_test.py build/die_rules_test
+
 # grid cuts outside their own metals in the final GDS, the fault that the finish ECO removes from the database
 cut-search: $(FINAL_TARGET)
 	$(PYTHON_EXE) flow/cut_search.py $(FINAL)/6_final.gds
@@ -226,7 +239,7 @@ grid-vias: $(FINAL_TARGET)
 # the end when any of them failed
 # side by side with the team scripts, two sign-off runs were once killed for memory, so they go one at a time
 # SIGNOFF_ARGS=--record writes both whole runs' figures to runs/signoff.csv
-TEAM_SCRIPTS := reset-x memory-gates status-read scan-flush clock-report views-check ir-mirrored cut-search grid-vias
+TEAM_SCRIPTS := reset-x memory-gates status-read scan-flush clock-report views-check ir-mirrored cut-search grid-vias die-rules
 TEAM_CORES ?= 2
 RUN_CORES ?= 6
 signoff: finish design-1000

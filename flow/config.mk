@@ -38,6 +38,10 @@ export ABC_CLOCK_PERIOD_IN_PS = $(FAST_PERIOD_PS)
 # yosys maps every flop to DFFHQx4, which has no scan twin, and the platform resets this list after this file
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# the kit's technology LEF with the design rule manual's end-of-line spacing on M1 to M3, which make writes into the
+# build folder with flow/tech_lef.py before any stage; the platform sets this name after this file
+override export TECH_LEF = $(WORK_HOME)/tech/asap7_tech_eol.lef
+
 # routing layers, read by placement and routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

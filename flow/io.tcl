@@ -16,7 +16,10 @@ foreach bterm [$block getBTerms] {
 
 # clock entry
 # clk_core enters at the middle of the west edge, where the pre-root starts along the centre line
-place_pin -pin_name clk_core -layer M6 -location [list 0 $middle] -pin_size {0.4 0.064} -force_to_die_boundary
+# the pin is as tall as the M6 wire that joins it on the same track (32 nm): the kit's M6.W.3 forbids an M6 shape
+# whose vertical width is an even multiple of 32 nm, so a taller pin, or one that leaves a step of 64 nm beside the
+# wire, breaks it
+place_pin -pin_name clk_core -layer M6 -location [list 0 $middle] -pin_size {0.4 0.032} -force_to_die_boundary
 
 # edges
 set_io_pin_constraint -region "left:[expr {$middle - 14}]-[expr {$middle + 14}]" \

@@ -6,7 +6,7 @@ work=$1
 mkdir -p "$work"
 
 declare -A inputs=(
-    [1]="rtl/*.v constraints/*.sdc flow/config.mk flow/auckland_tic.sdc"
+    [1]="rtl/*.v constraints/*.sdc flow/config.mk flow/auckland_tic.sdc flow/tech_lef.py"
     [2]="flow/settings/floorplan.mk flow/io.tcl flow/floorplan.tcl flow/pdn.tcl flow/rows.tcl flow/scan.tcl"
     [3]="flow/settings/place.mk flow/regions.tcl flow/clock.tcl flow/ports.tcl flow/place_repair.tcl"
     [4]="flow/settings/cts.mk flow/trunk.tcl flow/post_cts.tcl"

@@ -29,7 +29,9 @@ Release 2.0 at 1.1 GHz. eco-2 is full-10's routed database (synthesis to the rou
 
 ## Status
 
-Release 2.0 is signed off on eco-2 at both grades: the whole runs of `signoff/auckland_tic_1100.toml` and `signoff/auckland_tic.toml` with `--record` each read SIGNOFF PASS (29 passed; frozen, antenna, rebuilt, levels and record not applicable). At 1.0 GHz setup reads +97.9 ps, the drop 1.85% and 1.55%, and power 107.2 mW against the goal of 115 mW. `signoff/pending` is empty. The release run (`--release`) after them reads SIGNOFF PASS, 30 passed, `record` among them (18 of 18 figures within 2% of the csv). The team scripts on eco-2: reset-x, memory-gates, status-read, scan-flush (15,293 scan flops in 16 chains), clock-report, views-check, ir-mirrored (2.05%), cut-search and grid-vias all pass. `runs/signoff.csv` holds eco-2's figures of both whole runs. Release 1.2 stands signed off at its commit and is rebuilt with `make signoff-1.2`.
+eco-2's GDS breaks two families of the kit's rules that sign-off's `drc` did not report, since its deck reads sampled windows of the die and its M1 to M3 spacing rules do not report a tip facing a side: the `clk_core` pin on M6 was 0.064 µm tall, twice M6's minimum width (M6.W.3), and routed vias and wire ends on M1 to M3 stand closer than the ASAP7 design rule manual's 25 to 31 nm to other edges (section 3.12, table 3.12.1). The head's flow draws the pin 0.032 µm tall and gives the router the manual's end-of-line spacing on M1 to M3 in a run-time copy of the technology LEF (`flow/tech_lef.py`); `make die-rules` measures both families over the whole die. full-11, the flow from synthesis with both changes, is the build that is to replace eco-2; until it is signed off, the figures below are eco-2's and release 2.0 is not signed off on a database free of these faults.
+
+On eco-2 the whole runs of `signoff/auckland_tic_1100.toml` and `signoff/auckland_tic.toml` with `--record` each read SIGNOFF PASS (29 passed; frozen, antenna, rebuilt, levels and record not applicable). At 1.0 GHz setup reads +97.9 ps, the drop 1.85% and 1.55%, and power 107.2 mW against the goal of 115 mW. `signoff/pending` is empty. The release run (`--release`) after them reads SIGNOFF PASS, 30 passed, `record` among them (18 of 18 figures within 2% of the csv). The team scripts on eco-2: reset-x, memory-gates, status-read, scan-flush (15,293 scan flops in 16 chains), clock-report, views-check, ir-mirrored (2.05%), cut-search and grid-vias all pass. `runs/signoff.csv` holds eco-2's figures of both whole runs. Release 1.2 stands signed off at its commit and is rebuilt with `make signoff-1.2`.
 
 Against full-8, the last build before the three repairs, eco-2 meets every item that full-8 met at 909 ps, setup and electrical among them, and is better in setup (+6.9 against +1.5 ps), the drop (2.02% against 2.35%), and `clk_core` insertion and skew (311.2 against 359.4 ps at SS; 78.0, 71.9 and 71.8 against 90.4, 86.0 and 85.7 ps at SS, TT and FF). Two figures are worse than full-8's, both within their limits:
 - Hold slack: +1.7 ps against +7.4 ps, from `u_snapshot.ram_address[5]` to the snapshot memory `u_snapshot.u_ram1` at FF, a path whose memory has a typical timing view only.
@@ -46,6 +48,7 @@ Closed for release 2.0:
 - The hand-off views of eco-2 (`make views`, `make views-check`).
 
 Open:
+- The two rule families above on a signed-off database (full-11).
 - The two figures above that are worse than full-8's.
 - The finish stage's detailed routing peaks at 46.8 GB, on a machine of 47 GB, so it runs alone.
 - After a core reset, STATUS can show LOADED 0 with the old ACTIVE_SET for up to twelve `pclk` cycles. The interface allows the delay but promises no mixed word only for switches and applies.
@@ -68,7 +71,7 @@ Tools: the `signoff` command (the project's sign-off, required), OpenROAD-flow-s
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command that CI runs (`.ci/run`): the reset simulation, the memory-gate testbench, `signoff run --only lock,design,bench,coverage,mutants` at 1.1 GHz, the flow through placement at 909 ps, `signoff run --early` on the placed database, and the floorplan check |
+| `make test` | the test command that CI runs (`.ci/run`): the die-rules script's test, the reset simulation, the memory-gate testbench, `signoff run --only lock,design,bench,coverage,mutants` at 1.1 GHz, the flow through placement at 909 ps, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow by stage, under `build/flow`, at 909 ps |
 | `make timing-report REPORT_STAGE=3_place` | worst slack at each corner and the worst setup path into each unit; `REPORT_GROUPS=N REPORT_SLACK=PS` adds the endpoints under `PS` by register group |
 | `make signoff` | release 2.0: the flow to GDS, the whole runs at 1.1 and 1.0 GHz and the release run, one after the other, with the team scripts beside them; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
@@ -76,6 +79,7 @@ Tools: the `signoff` command (the project's sign-off, required), OpenROAD-flow-s
 | `make scan-flush`, `make clock-report`, `make ir-mirrored`, `make cut-search`, `make grid-vias` | the scan flush through all 16 chains, the clock report at SS, TT and FF with the routed layers of the trunk, the drop of a mirrored copy, grid cuts outside their metals in the final GDS and in the grid stage's database |
 | `make views`, `make views-check` | the hand-off views under `build/views`, with the SDC by mode and grade, and their check |
 | `make drc-draws` | more seeded draws of the DRC windows, and where the windows never drawn lie |
+| `make die-rules`, `make die-rules-test` | gaps at short edges on M1 to M3 and even widths on M4 to M7 over the whole final GDS (`flow/die_rules.py`); the script on a layout drawn with one fault of each kind and on the same shapes at the rules' values |
 | `make design-1000` | the 1.0 GHz grade's design file, which `signoff/auckland_tic.toml` reads |
 | `make signoff-1.2`, `make signoff-1.1` | the earlier releases, each from its own commit |
 
