@@ -459,3 +459,28 @@ The command handshake was changed so that the core answers every request and the
      - The specification's clock budget rows still describe one middle buffer driving eight tap buffers.
      - The rows restated for four middle buffers and the tap buffers that the heads need.
      - the specification (Clocks and regional gates)
+
+Layout faults of eco-2
+----------------------
+
+eco-2's GDS, the database that release 2.0 first read SIGNOFF PASS on, breaks two families of the kit's rules that sign-off's ``drc`` did not report. Its deck runs on a sample of the die's 10 µm windows, a fifth on each draw, and, as its rule lines read, its M1 to M3 spacing rules drop a marker that touches an edge of the other length class, so a tip facing a side is not reported in any window. P1 follows from ``flow/io.tcl`` and the ASAP7 design rule manual, and the layout that ``make die-rules-test`` draws repeats it. P2 follows from the kit's technology LEF and the manual, and ``make die-rules`` measures it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - serious
+     - ``flow/io.tcl`` drew the ``clk_core`` pin on M6 0.4 × 0.064 µm at (0, 52.560) µm. 64 nm is twice M6's minimum width, which M6.W.3 forbids (design rule manual, section 3.16); the sign-off draw of eco-2 did not cover that window, and ``--only drc --seed 2`` does.
+     - The pin is 0.032 µm tall, the width of the M6 wire that leaves it on the same track.
+     - ``make die-rules`` (W.3 on M4 to M7 over the whole die) and ``signoff run --only drc --seed 2`` on full-11
+   * - P2
+     - serious
+     - The kit's technology LEF gives the router 18 nm from a tip narrower than 25 nm to other metal on M2 and M3 and no end-of-line rule on M1, where the manual asks 25 nm between an edge of at most 36 nm and a longer one (S.2) and 27 to 31 nm between two short edges (S.3 to S.5, section 3.12, table 3.12.1). Routed via pads and wire ends stood 18 to 24 nm from the sides of pins and wires.
+     - ``flow/tech_lef.py`` writes a run-time copy of the technology LEF with ``SPACING 0.025 ENDOFLINE 0.037 WITHIN 0.0 ENDTOEND 0.031`` on M1, M2 and M3, which the flow reads from synthesis on. ``flow/die_rules.py`` measures every such gap over the whole die.
+     - ``make die-rules`` on full-11 (``runs/full-11.rst``)

@@ -14,7 +14,9 @@ side is not reported there. Here every pair of facing edges of the merged layer 
 edge checks, projection metric: the parts of the two edges that face each other). A gap is judged when its marker
 touches metal of the project's own (routing, vias, grid, pins) where it does not lie on a standard cell's metal; a
 gap whose marker touches only the kit's cells' metal, or vias and rails that lie on it, is counted and printed, not
-judged, since those shapes are the kit's cell layouts and their abutment. Corner-to-corner spacing (S.6) and area (A.1) are not measured here.
+judged, since those shapes are the kit's cell layouts and their abutment. A judged gap whose marker touches a single polygon of the merged layer is a notch of that polygon,
+such as a via's pad beside the pin it stands on, and is counted apart as well. Corner-to-corner spacing (S.6) and area
+(A.1) are not measured here.
 
 Even widths, M4 to M7. The manual's W.3 rules (section 3.14, M4-M5 design rules, and section 3.16, M6-M7 design
 rules) forbid a width that is an even multiple of the layer's minimum width, across the routing direction. Here each edge
@@ -115,7 +117,10 @@ def main():
                 markers = pairs.polygons(1)
                 judged = markers.interacting(own)
                 faults += judged.count()
-                counts.append(f"{rule} {judged.count()} judged, {markers.count() - judged.count()} in the kit's cells")
+                # a marker that touches one polygon of the merged layer is a notch of that polygon
+                notches = judged.interacting(metal, 1, 1).count()
+                counts.append(f"{rule} {judged.count()} judged ({notches} within one polygon), "
+                              f"{markers.count() - judged.count()} in the kit's cells")
                 lines += [f"{name}.{rule} gap below {spacing} nm at {where(polygon.bbox())}"
                           for polygon in list(judged.each())[:EXAMPLES]]
             print(f"die rules: {name}: {metal.count()} polygons, {edges.count()} edges; " + "; ".join(counts))

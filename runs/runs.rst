@@ -556,6 +556,17 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      -
      - 18,773 (sign-off)
      - ``eco-2.rst``
+   * - full-11
+     - release 2.0's RTL, flow of commit 062c3f0 from synthesis to GDS: ``clk_core`` pin one M6 track tall, run-time technology LEF with the design rule manual's end-of-line spacing on M1 to M3
+     - GDS; sign-off passes at 1.1 and 1.0 GHz; ``make die-rules`` fails on 9,156 M1 gaps at V1 pads
+     - +20.0 after the route ECO's repair, +16.3 at sign-off
+     -
+     - +10.0 after the route ECO's repair, +1.6 at sign-off
+     -
+     - 0
+     -
+     - 18,778 (sign-off)
+     - ``full-11.rst``
    * - ir-3
      - release 1.1's rebuilt final database (``r12``) with the grid built again by release 1.2's and by the new ``flow/pdn.tcl``; its floorplan database gridded by both
      - sign-off ``ir`` only, worst offset and mirrored

@@ -1,6 +1,6 @@
 """Check of flow/die_rules.py on two small layouts that this script draws: a bad one with one gap below each rule
-of the ASAP7 design rule manual's table 3.12.1 (S.1 to S.5 on M2, S.2 on M3, and one M1 gap inside a cell named
-as the kit's), an M6 pin 64 nm tall at the die's edge with a 32 nm wire on its track, and an M5 wire 48 nm wide; and
+of the ASAP7 design rule manual's table 3.12.1 (S.1 to S.5 on M2, S.2 on M3, S.1 on M3 within one polygon, and one
+M1 gap inside a cell named as the kit's), an M6 pin 64 nm tall at the die's edge with a 32 nm wire on its track, and an M5 wire 48 nm wide; and
 a good one with the same gaps at exactly each rule's spacing, the pin 32 nm tall and the M5 wire 72 nm wide. The bad
 layout must fail with the counts below, the good one must pass. Generated layouts go to the folder given.
 
@@ -46,6 +46,10 @@ def draw(path, gaps, pin, strap):
     # S.2 on M3: a horizontal stub's tip against a vertical wire's side
     box(top, m3, 0, 0, 18, 1000, dx=25000)
     box(top, m3, -200, 500, -gaps["S.2"], 518, dx=25000)
+    # S.1 on M3 within one polygon: a U of two 18 nm prongs joined at the bottom
+    box(top, m3, 0, 0, 18, 1000, dx=50000)
+    box(top, m3, 18 + gaps["S.1"], 0, 36 + gaps["S.1"], 1000, dx=50000)
+    box(top, m3, 0, -100, 36 + gaps["S.1"], 0, dx=50000)
     # M1 inside a cell named as the kit's: counted, not judged
     kit = layout.create_cell("CASE_ASAP7_75t_R")
     box(kit, m1, 0, 0, 500, 18)
@@ -69,10 +73,11 @@ def run(path):
     for line in result.stdout.splitlines():
         match = re.match(r"die rules: (M\d):", line)
         if match:
-            for rule, judged, kit in re.findall(r"(S\.\d) (\d+) judged, (\d+) in the kit's cells", line):
-                counts[f"{match.group(1)}.{rule}"] = (int(judged), int(kit))
+            for rule, judged, notches, kit in re.findall(
+                    r"(S\.\d) (\d+) judged \((\d+) within one polygon\), (\d+) in the kit's cells", line):
+                counts[f"{match.group(1)}.{rule}"] = (int(judged), int(notches), int(kit))
             for edges in re.findall(r"W\.3 (\d+) edges", line):
-                counts[f"{match.group(1)}.W.3"] = (int(edges), 0)
+                counts[f"{match.group(1)}.W.3"] = (int(edges), 0, 0)
     return result.returncode, counts
 
 
@@ -86,15 +91,17 @@ def main():
     draw(good, {"S.1": 18, "S.2": 25, "S.3": 27, "S.4": 31, "S.5": 31}, 32, 72)
 
     status, counts = run(bad)
-    expected = {f"{layer}.S.{n}": (0, 0) for layer in ("M1", "M2", "M3") for n in range(1, 6)}
-    expected.update({f"M2.S.{n}": (1, 0) for n in range(1, 6)})
-    expected["M3.S.2"] = (1, 0)
-    expected["M1.S.4"] = (0, 1)
-    expected.update({f"{layer}.W.3": (0, 0) for layer in ("M4", "M5", "M6", "M7")})
-    # the pin's outer edge and the two 16 nm steps beside the wire: only the outer edge is 64 nm; the wire's tips
-    expected["M6.W.3"] = (1, 0)
+    # (judged, of them within one polygon, in the kit's cells)
+    expected = {f"{layer}.S.{n}": (0, 0, 0) for layer in ("M1", "M2", "M3") for n in range(1, 6)}
+    expected.update({f"M2.S.{n}": (1, 0, 0) for n in range(1, 6)})
+    expected["M3.S.1"] = (1, 1, 0)
+    expected["M3.S.2"] = (1, 0, 0)
+    expected["M1.S.4"] = (0, 0, 1)
+    expected.update({f"{layer}.W.3": (0, 0, 0) for layer in ("M4", "M5", "M6", "M7")})
+    # the pin's outer edge is 64 nm; the steps beside the wire are 16 nm and the wire's tip 32 nm
+    expected["M6.W.3"] = (1, 0, 0)
     # the M5 wire's two tips
-    expected["M5.W.3"] = (2, 0)
+    expected["M5.W.3"] = (2, 0, 0)
     if status != 1:
         failures.append(f"the bad layout returned {status}, not 1")
     if counts != expected:
@@ -103,7 +110,7 @@ def main():
     status, counts = run(good)
     if status != 0:
         failures.append(f"the good layout returned {status}, not 0")
-    if any(judged or kit for judged, kit in counts.values()) or len(counts) != 19:
+    if any(any(count) for count in counts.values()) or len(counts) != 19:
         failures.append(f"the good layout's counts are {counts}")
 
     for failure in failures:

@@ -2,40 +2,43 @@
 
 auckland-tic is the time-interleaved ADC correction block of a four-channel oscilloscope acquisition chip, one copy per input. Two 10-bit sub-converters sample alternately. The block removes their offsets, equalizes the interleaved stream with a symmetric FIR, corrects the odd sub-converter's frequency response against the even one through a 256-point forward and a folded 128-point inverse transform, and returns two corrected 12-bit samples per core cycle. It is one flat level, `auckland_tic`, in ASAP7 with 19 SRAM macros, built with OpenROAD-flow-scripts and the hooks in `flow/`.
 
-Release 2.0 is the 1.1 GHz speed grade: `clk_core` and `clk_adc` at 909 ps and 2.2 GS/s out, with release 1.2's function (the STATUS bit OUT_SATURATED, now in `rtl/`) and three repairs: a command's outcome against a core reset is now what the core did, a snapshot capture that meets a stop of the intake's stream is abandoned and reported, and a core reset while `run` is low no longer runs the stopped regions for one edge out of reset, which put out the stopped pair with `out_vld` high. full-10 and eco-2, full-10's routed database through the finish ECO, carry all three; eco-2 is the build signed off at 1.1 GHz. full-9 and full-9b carry the first two and the third fault, and every build before full-9, the releases 1.0 to 1.2 and full-8 included, carries all three faults. One database is to be signed off at 1.1 GHz (`signoff/auckland_tic_1100.toml`) and at 1.0 GHz (`signoff/auckland_tic.toml`).
+Release 2.0 is the 1.1 GHz speed grade: `clk_core` and `clk_adc` at 909 ps and 2.2 GS/s out, with release 1.2's function (the STATUS bit OUT_SATURATED, now in `rtl/`) and three repairs: a command's outcome against a core reset is now what the core did, a snapshot capture that meets a stop of the intake's stream is abandoned and reported, and a core reset while `run` is low no longer runs the stopped regions for one edge out of reset, which put out the stopped pair with `out_vld` high. full-10, eco-2 (full-10's routed database through the finish ECO) and full-11 carry all three; full-11 is the build signed off at both grades. full-9 and full-9b carry the first two and the third fault, and every build before full-9, the releases 1.0 to 1.2 and full-8 included, carries all three faults. One database is to be signed off at 1.1 GHz (`signoff/auckland_tic_1100.toml`) and at 1.0 GHz (`signoff/auckland_tic.toml`).
 
-![eco-2's final database: macros in blue along the north and south edges, each unit's cells in its colour, the regional gates and memory gates in red, and the clock trunk in yellow from the clk_core pin at the west edge](runs/block.png)
+![full-11's final database: macros in blue along the north and south edges, each unit's cells in its colour, the regional gates and memory gates in red, and the clock trunk in yellow from the clk_core pin at the west edge](runs/block.png)
 
 ## Targets and results
 
-Release 2.0 at 1.1 GHz. eco-2 is full-10's routed database (synthesis to the route ECO at commit 4b2806e, `runs/full-10.rst`) taken through the finish stage of commit f110ce9, which moves clock buffers off rails that the grid does not feed, puts a delay buffer at each scan chain's first flop and routes those cells' nets and every clock net above the leaves again (`runs/eco-2.rst`). Its whole sign-off runs, release run and team scripts ran on that database with the scripts of commit f110ce9. `runs/runs.rst` gives each run's commit.
+Release 2.0 at 1.1 GHz. full-11 is the head's flow from synthesis to GDS in one `make finish` with the scripts of commit 062c3f0 (`runs/full-11.rst`): release 2.0's RTL with its three repairs, the `clk_core` pin one M6 track tall, and a run-time copy of the technology LEF with the ASAP7 design rule manual's end-of-line spacing on M1 to M3. Its whole sign-off runs, release run and team scripts ran on that database with the scripts of the commit that records them, which differ from 062c3f0 only in `flow/die_rules.py`'s count of notches and its test. `runs/runs.rst` gives each run's commit.
 
 | Target | Limit | Release 2.0 | Run |
 |---|---|---|---|
-| Throughput | 2.0 samples per cycle | 2.0 | eco-2, sign-off `bench` |
-| Latency, port to port, equal in every run | at most 520 cycles | 404 in every run | eco-2, sign-off `bench` |
-| Mutants, all and control logic | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | eco-2, sign-off `mutants` |
-| Coverage of lines and branches | 90% | 92.2% and 92.3% | eco-2, sign-off `coverage` |
-| Setup and hold slack, 909 ps | 0 ps | +6.9 ps setup at SS, +1.7 ps hold | eco-2, sign-off `slack` |
-| Setup and hold slack, 1000 ps | 0 ps | +97.9 ps setup at SS, +1.7 ps hold | eco-2, sign-off `slack` |
-| Slew, capacitance | Liberty limits | met | eco-2, sign-off `electrical` |
-| Power, workload at 1.1 GHz | at most 126.5 mW | 116.2 mW | eco-2, sign-off `power` |
-| Static drop, worst bump offset and mirrored | at most 2.5% per rail | 2.02% (VDD), 1.69% (VSS); mirrored 2.05% | eco-2, sign-off `goals`, `make ir-mirrored` |
-| `clk_core` insertion, SS | at most 350 ps | 311.2 ps | eco-2, clock report |
-| `clk_core` skew, SS, TT and FF | at most 80 ps | 78.0, 71.9 and 71.8 ps | eco-2, clock report |
-| Port registers from their clock's mean arrival | within 45.5 ps | -4.1 to +4.7 ps at SS | eco-2, clock report |
-| `clk_core` flops behind a regional gate | at least 90% | 95.5% | eco-2, clock report |
-| SLVT share of cells | under 25% planned, at most 32% | 8.6% | eco-2, clock report |
+| Throughput | 2.0 samples per cycle | 2.0 | full-11, sign-off `bench` |
+| Latency, port to port, equal in every run | at most 520 cycles | 404 in every run | full-11, sign-off `bench` |
+| Mutants, all and control logic | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | full-11, sign-off `mutants` |
+| Coverage of lines and branches | 90% | 92.3% and 92.5% | full-11, sign-off `coverage` |
+| Setup and hold slack, 909 ps | 0 ps | +16.3 ps setup at SS, +1.6 ps hold | full-11, sign-off `slack` |
+| Setup and hold slack, 1000 ps | 0 ps | +107.3 ps setup at SS, +1.6 ps hold | full-11, sign-off `slack` |
+| Slew, capacitance | Liberty limits | met | full-11, sign-off `electrical` |
+| Power, workload at 1.1 GHz | at most 126.5 mW | 116.1 mW | full-11, sign-off `power` |
+| Static drop, worst bump offset and mirrored | at most 2.5% per rail | 2.02% (VDD), 1.69% (VSS); mirrored 2.05% | full-11, sign-off `goals`, `make ir-mirrored` |
+| `clk_core` insertion, SS | at most 350 ps | 306.2 ps | full-11, clock report |
+| `clk_core` skew, SS, TT and FF | at most 80 ps | 77.6, 71.5 and 70.8 ps | full-11, clock report |
+| Port registers from their clock's mean arrival | within 45.5 ps | -4.5 to +3.9 ps at SS | full-11, clock report |
+| `clk_core` flops behind a regional gate | at least 90% | 95.5% | full-11, clock report |
+| SLVT share of cells | under 25% planned, at most 32% | 8.6% | full-11, clock report |
+| The kit's rules over the whole die: gaps at short edges on M1 to M3, even widths on M4 to M7 | none (design rule manual, table 3.12.1 and W.3) | none on M2 to M7; 9,156 gaps on M1 at V1 pads on cell pins, a miss | full-11, `make die-rules` |
 
 ## Status
 
-eco-2's GDS breaks two families of the kit's rules that sign-off's `drc` did not report, since its deck reads sampled windows of the die and its M1 to M3 spacing rules do not report a tip facing a side: the `clk_core` pin on M6 was 0.064 µm tall, twice M6's minimum width (M6.W.3), and routed vias and wire ends on M1 to M3 stand closer than the ASAP7 design rule manual's 25 to 31 nm to other edges (section 3.12, table 3.12.1). The head's flow draws the pin 0.032 µm tall and gives the router the manual's end-of-line spacing on M1 to M3 in a run-time copy of the technology LEF (`flow/tech_lef.py`); `make die-rules` measures both families over the whole die. full-11, the flow from synthesis with both changes, is the build that is to replace eco-2; until it is signed off, the figures below are eco-2's and release 2.0 is not signed off on a database free of these faults.
+Release 2.0 is signed off on full-11 at both grades: the whole runs of `signoff/auckland_tic_1100.toml` and `signoff/auckland_tic.toml` with `--record` each read SIGNOFF PASS (29 passed; frozen, antenna, rebuilt, levels and record not applicable), side by side at 6 and 5 cores. At 1.0 GHz setup reads +107.3 ps, the drop 1.85% and 1.55%, and power 107.2 mW against the goal of 115 mW. `signoff/pending` is empty. The release run (`--release`) after them reads SIGNOFF PASS, 30 passed, `record` among them (18 of 18 figures within 2% of the csv). `runs/signoff.csv` holds full-11's figures of both whole runs. The team scripts on full-11: reset-x, memory-gates, status-read, scan-flush (15,293 scan flops in 16 chains), clock-report, views-check, ir-mirrored (2.05%), cut-search and grid-vias pass; die-rules fails on 9,156 M1 gaps (below). Release 1.2 stands signed off at its commit and is rebuilt with `make signoff-1.2`.
 
-On eco-2 the whole runs of `signoff/auckland_tic_1100.toml` and `signoff/auckland_tic.toml` with `--record` each read SIGNOFF PASS (29 passed; frozen, antenna, rebuilt, levels and record not applicable). At 1.0 GHz setup reads +97.9 ps, the drop 1.85% and 1.55%, and power 107.2 mW against the goal of 115 mW. `signoff/pending` is empty. The release run (`--release`) after them reads SIGNOFF PASS, 30 passed, `record` among them (18 of 18 figures within 2% of the csv). The team scripts on eco-2: reset-x, memory-gates, status-read, scan-flush (15,293 scan flops in 16 chains), clock-report, views-check, ir-mirrored (2.05%), cut-search and grid-vias all pass. `runs/signoff.csv` holds eco-2's figures of both whole runs. Release 1.2 stands signed off at its commit and is rebuilt with `make signoff-1.2`.
+eco-2, the database that release 2.0 first read SIGNOFF PASS on, breaks two families of the kit's rules that sign-off's `drc` does not report, since its deck reads sampled windows of the die and its M1 to M3 spacing rules do not report a tip facing a side (`doc/design_review.rst`, Layout faults of eco-2):
+- The `clk_core` pin on M6 was 0.4 × 0.064 µm, twice M6's minimum width, which M6.W.3 forbids. full-11 draws it 0.032 µm tall; `make die-rules` finds no M4 to M7 shape of an even multiple of the minimum width over the whole die, and the sign-off `drc` draw with `--seed 2`, whose windows cover the pin at (0, 52.560) µm, passes (93 of 462 windows, 0 markers in rules that stock blocks do not break).
+- The kit's technology LEF lets the router leave 18 nm where the manual asks 25 to 31 nm at an edge of at most 36 nm. With the manual's end-of-line rule in the run-time LEF, M2 and M3 of full-11 have no such gap. M1 has 9,156, each at the pad of a V1 via on a standard cell's pin: 9,111 are notches where the pad joins its own pin, and 45 lie between a pad on an `SDFHx2` pin and the next shape of that cell. They stay open; `make die-rules` fails on them. eco-2 was not measured, since its build no longer exists on this machine.
 
-Against full-8, the last build before the three repairs, eco-2 meets every item that full-8 met at 909 ps, setup and electrical among them, and is better in setup (+6.9 against +1.5 ps), the drop (2.02% against 2.35%), and `clk_core` insertion and skew (311.2 against 359.4 ps at SS; 78.0, 71.9 and 71.8 against 90.4, 86.0 and 85.7 ps at SS, TT and FF). Two figures are worse than full-8's, both within their limits:
-- Hold slack: +1.7 ps against +7.4 ps, from `u_snapshot.ram_address[5]` to the snapshot memory `u_snapshot.u_ram1` at FF, a path whose memory has a typical timing view only.
-- Power: 116.2 mW against 114.8 mW at 1.1 GHz, and 107.2 against 106.0 mW at 1.0 GHz. The difference is in the clock tree of full-10, which eco-2 keeps: 743 of its 757 leaf buffers are SLVT against 426 of 738 in full-8, and it has 131 padding buffers against 98. That tree took 48 ps off the insertion and 12 to 14 ps off the skew.
+Against full-8, the last build before the three repairs, full-11 meets every item that full-8 met at 909 ps and is better in setup (+16.3 against +1.5 ps), the drop (2.02% against 2.35%), and `clk_core` insertion and skew (306.2 against 359.4 ps at SS; 77.6, 71.5 and 70.8 against 90.4, 86.0 and 85.7 ps at SS, TT and FF). Two figures are worse than full-8's, both within their limits, as they were on eco-2:
+- Hold slack: +1.6 ps against +7.4 ps, from `u_fft.g_stage[2].u_stage.u_sdf0.out_re[0]` to `u_cmul0.data_sum[0]` of that stage at FF, in both modes.
+- Power: 116.1 mW against 114.8 mW at 1.1 GHz, and 107.2 against 106.0 mW at 1.0 GHz. On eco-2 the difference lay in the clock tree that full-10 built (743 of 757 leaf buffers SLVT against 426 of 738 in full-8); full-11's tree was not counted.
 
 Closed for release 2.0:
 - The RTL with the output-saturation change folded in, and the locked bench with its twelve runs.
@@ -44,15 +47,17 @@ Closed for release 2.0:
 - `clk_core` insertion and skew at SS, TT and FF, with the trunk's long wires on M6 and M7.
 - Static drop: clock buffers stand where the grid feeds their rails (specification, Power grid and IR drop).
 - Constraints by grade (`FAST_PERIOD_PS` of 909 or 1000) and a configuration for each grade, naming the same files.
-- The grid script's faulty via: no cut outside its metals in eco-2's GDS.
-- The hand-off views of eco-2 (`make views`, `make views-check`).
+- The `clk_core` pin's width (M6.W.3), and no even-width shape on M4 to M7 over the whole die.
+- Gaps at short edges on M2 and M3 over the whole die.
+- The grid script's faulty via: no cut outside its metals in full-11's GDS.
+- The hand-off views of full-11 (`make views`, `make views-check`).
 
 Open:
-- The two rule families above on a signed-off database (full-11).
+- 9,156 gaps at short edges on M1, at V1 pads on cell pins (above; `make die-rules` fails).
 - The two figures above that are worse than full-8's.
-- The finish stage's detailed routing peaks at 46.8 GB, on a machine of 47 GB, so it runs alone.
+- The finish stage's detailed routing peaks at 45.5 GB, on a machine of 47 GB, so it runs alone.
 - After a core reset, STATUS can show LOADED 0 with the old ACTIVE_SET for up to twelve `pclk` cycles. The interface allows the delay but promises no mixed word only for switches and applies.
-- The clean-checkout release run (`make signoff` at a release commit).
+- The clean-checkout release run (`make signoff` at a release commit). full-11 ran from an empty build folder in this checkout, with the whole runs side by side rather than through `make signoff`.
 - The DRC draws of release 1.2 stalled at 370 of 462 windows (`runs/release-1.2.rst`, `flow/drc_windows.py --def`).
 
 ## Releases
