@@ -105,6 +105,8 @@ No M4 to M7 shape has a width of an even multiple of the minimum, the ``clk_core
 
 eco-2's GDS was not measured with the script, since its build no longer exists on this machine; the gcd trial above shows the change that the LEF makes.
 
+After full-11, a third trial on gcd (trial eol-2) kept the run-time LEF and set the flow's ``VIA_IN_PIN_MIN_LAYER`` and ``VIA_IN_PIN_MAX_LAYER`` to M1, so that the router's access vias on M1 pins stand within the pin. The router ended with 0 violations and ``flow/die_rules.py`` judged no gap on M1 to M3 (one gap in the kit's cells, not judged). Pin access with that setting on full-11's placed database, run alone at 4 threads, found an access point for every pin. It has not been run through routing at full size, and the flow does not set it yet.
+
 Sign-off
 --------
 

@@ -53,7 +53,7 @@ Closed for release 2.0:
 - The hand-off views of full-11 (`make views`, `make views-check`).
 
 Open:
-- 9,156 gaps at short edges on M1, at V1 pads on cell pins (above; `make die-rules` fails).
+- 9,156 gaps at short edges on M1, at V1 pads on cell pins (above; `make die-rules` fails). On the platform's gcd example, vias inside M1 pins (`VIA_IN_PIN_MIN_LAYER` and `VIA_IN_PIN_MAX_LAYER` of M1) with the run-time LEF left none, and pin access with that setting succeeds on full-11's placed database; it has not been routed at full size (`runs/full-11.rst`).
 - The two figures above that are worse than full-8's.
 - The finish stage's detailed routing peaks at 45.5 GB, on a machine of 47 GB, so it runs alone.
 - After a core reset, STATUS can show LOADED 0 with the old ACTIVE_SET for up to twelve `pclk` cycles. The interface allows the delay but promises no mixed word only for switches and applies.
