@@ -2,7 +2,7 @@
 
 auckland-tic is the time-interleaved ADC correction block of a four-channel oscilloscope acquisition chip, one copy per input. Two 10-bit sub-converters sample alternately. The block removes their offsets, equalizes the interleaved stream with a symmetric FIR, corrects the odd sub-converter's frequency response against the even one through a 256-point forward and a folded 128-point inverse transform, and returns two corrected 12-bit samples per core cycle. It is one flat level, `auckland_tic`, in ASAP7 with 19 SRAM macros, built with OpenROAD-flow-scripts and the hooks in `flow/`.
 
-Release 2.0 is the 1.1 GHz speed grade: `clk_core` and `clk_adc` at 909 ps and 2.2 GS/s out, with release 1.2's function (the STATUS bit OUT_SATURATED, now in `rtl/`) and three repairs: a command's outcome against a core reset is now what the core did, a snapshot capture that meets a stop of the intake's stream is abandoned and reported, and a core reset while `run` is low no longer runs the stopped regions for one edge out of reset, which put out the stopped pair with `out_vld` high. full-10, eco-2 (full-10's routed database through the finish ECO) and full-11 carry all three; full-11 is the build signed off at both grades. full-9 and full-9b carry the first two and the third fault, and every build before full-9, the releases 1.0 to 1.2 and full-8 included, carries all three faults. One database is to be signed off at 1.1 GHz (`signoff/auckland_tic_1100.toml`) and at 1.0 GHz (`signoff/auckland_tic.toml`).
+Release 2.0 is the 1.1 GHz speed grade: `clk_core` and `clk_adc` at 909 ps and 2.2 GS/s out, with release 1.2's function (the STATUS bit OUT_SATURATED, now in `rtl/`) and three repairs: a command's outcome against a core reset is now what the core did, a snapshot capture that meets a stop of the intake's stream is abandoned and reported, and a core reset while `run` is low no longer runs the stopped regions for one edge out of reset, which put out the stopped pair with `out_vld` high. full-10, eco-2 (full-10's routed database through the finish ECO) and full-11 carry all three; full-11 is the build that reads SIGNOFF PASS at both grades. full-9 and full-9b carry the first two and the third fault, and every build before full-9, the releases 1.0 to 1.2 and full-8 included, carries all three faults. One database is to be signed off at 1.1 GHz (`signoff/auckland_tic_1100.toml`) and at 1.0 GHz (`signoff/auckland_tic.toml`).
 
 ![full-11's final database: macros in blue along the north and south edges, each unit's cells in its colour, the regional gates and memory gates in red, and the clock trunk in yellow from the clk_core pin at the west edge](runs/block.png)
 
@@ -30,7 +30,7 @@ Release 2.0 at 1.1 GHz. full-11 is the head's flow from synthesis to GDS in one 
 
 ## Status
 
-Release 2.0 is signed off on full-11 at both grades: the whole runs of `signoff/auckland_tic_1100.toml` and `signoff/auckland_tic.toml` with `--record` each read SIGNOFF PASS (29 passed; frozen, antenna, rebuilt, levels and record not applicable), side by side at 6 and 5 cores. At 1.0 GHz setup reads +107.3 ps, the drop 1.85% and 1.55%, and power 107.2 mW against the goal of 115 mW. `signoff/pending` is empty. The release run (`--release`) after them reads SIGNOFF PASS, 30 passed, `record` among them (18 of 18 figures within 2% of the csv). `runs/signoff.csv` holds full-11's figures of both whole runs. The team scripts on full-11: reset-x, memory-gates, status-read, scan-flush (15,293 scan flops in 16 chains), clock-report, views-check, ir-mirrored (2.05%), cut-search and grid-vias pass; die-rules fails on 9,156 M1 gaps (below). Release 1.2 stands signed off at its commit and is rebuilt with `make signoff-1.2`.
+Release 2.0 reads SIGNOFF PASS on full-11 at both grades, while the project's own whole-die measure still finds gaps at short edges on M1 (below): the whole runs of `signoff/auckland_tic_1100.toml` and `signoff/auckland_tic.toml` with `--record` each read SIGNOFF PASS (29 passed; frozen, antenna, rebuilt, levels and record not applicable), side by side at 6 and 5 cores. At 1.0 GHz setup reads +107.3 ps, the drop 1.85% and 1.55%, and power 107.2 mW against the goal of 115 mW. `signoff/pending` is empty. The release run (`--release`) after them reads SIGNOFF PASS, 30 passed, `record` among them (18 of 18 figures within 2% of the csv). `runs/signoff.csv` holds full-11's figures of both whole runs. The team scripts on full-11: reset-x, memory-gates, status-read, scan-flush (15,293 scan flops in 16 chains), clock-report, views-check, ir-mirrored (2.05%), cut-search and grid-vias pass; die-rules fails on 9,156 M1 gaps (below). Release 1.2 stands signed off at its commit and is rebuilt with `make signoff-1.2`.
 
 eco-2, the database that release 2.0 first read SIGNOFF PASS on, breaks two families of the kit's rules that sign-off's `drc` does not report, since its deck reads sampled windows of the die and its M1 to M3 spacing rules do not report a tip facing a side (`doc/design_review.rst`, Layout faults of eco-2):
 - The `clk_core` pin on M6 was 0.4 × 0.064 µm, twice M6's minimum width, which M6.W.3 forbids. full-11 draws it 0.032 µm tall; `make die-rules` finds no M4 to M7 shape of an even multiple of the minimum width over the whole die, and the sign-off `drc` draw with `--seed 2`, whose windows cover the pin at (0, 52.560) µm, passes (93 of 462 windows, 0 markers in rules that stock blocks do not break).
