@@ -106,7 +106,8 @@ utl::info FLW 1008 "finish_eco: [llength $moved] clock drivers moved, [llength $
 proc eco_detailed_route {block report} {
     for {set round 0} {$round < 4} {incr round} {
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $report -droute_end_iter 30 -verbose 1} message]
+        set failed [catch {detailed_route -output_drc $report -droute_end_iter 30 -verbose 1 \
+            -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)} message]
         set text [utl::teeStringEnd]
         if {!$failed} return
         set pins [lmap {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $text] { set pin }]

@@ -197,7 +197,8 @@ if {$changed} {
 proc eco_detailed_route {block} {
     for {set round 0} {$round < 4} {incr round} {
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 30 -verbose 1} message]
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 30 -verbose 1 \
+            -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)} message]
         set text [utl::teeStringEnd]
         if {!$failed} return
         set pins {}

@@ -9,3 +9,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco.tcl
 # detailed routing stops after 30 rounds and leaves what remains to the route ECO and the pending list
 export DETAILED_ROUTE_END_ITERATION = 30
+# the router places V1 vias inside the M1 cell pins, so that no V1 pad juts out of a pin and leaves a gap at its
+# short edges under the design rule manual's M1 spacing (trial eol-2 on the platform's gcd example); the route
+# ECO and the finish ECO pass the same layers to their own detailed routing
+export VIA_IN_PIN_MIN_LAYER = M1
+export VIA_IN_PIN_MAX_LAYER = M1
