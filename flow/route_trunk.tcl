@@ -56,10 +56,14 @@ if {[llength $off]} {
     global_route -end_incremental
 }
 
+# a new route may keep a few gcells below M6 where it reaches a pin; more than 3 um there stops the flow
 foreach name $off {
     set length [off_layers [$block findNet $name]]
-    if {$length > 0} {
+    if {$length > 3.0} {
         utl::error FLW 942 [format "route_trunk: %s still has %.1f um below M6 after its new route" $name $length]
+    }
+    if {$length > 0} {
+        utl::info FLW 944 [format "route_trunk: %s keeps %.1f um below M6 after its new route" $name $length]
     }
 }
 utl::info FLW 943 "route_trunk: [llength $nets] trunk nets, [llength $off] routed again on M6 and M7"
