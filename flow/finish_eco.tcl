@@ -92,11 +92,20 @@ foreach net $nets {
         if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set trunk 0 }
     }
     if {!$trunk} continue
+    # guides longer than two gcells below M6 add up to at most 3 um, the step next to a pin that route_trunk.tcl allows
+    set below 0
+    set layers {}
     foreach guide [$net getGuides] {
         set box [$guide getBox]
         if {[[$guide getLayer] getRoutingLevel] < 6 && max([$box dx], [$box dy]) > 1200} {
-            utl::error FLW 1014 "finish_eco: trunk net [$net getName] has a guide on [[$guide getLayer] getName]"
+            incr below [expr {max([$box dx], [$box dy])}]
+            lappend layers [[$guide getLayer] getName]
         }
+    }
+    if {$below > 3000} {
+        utl::error FLW 1014 [format "finish_eco: trunk net %s has %.1f um of guides on %s" [$net getName] [expr {$below / 1000.0}] [join [lsort -unique $layers] {, }]]
+    } elseif {$below > 0} {
+        utl::info FLW 1020 [format "finish_eco: trunk net %s keeps %.1f um of guides on %s" [$net getName] [expr {$below / 1000.0}] [join [lsort -unique $layers] {, }]]
     }
 }
 utl::info FLW 1008 "finish_eco: [llength $moved] clock drivers moved, [llength $buffers] scan heads buffered, [llength $nets] nets to route, $clock_nets of them clock nets above the leaves"
