@@ -482,7 +482,7 @@ eco-2's GDS, the database that release 2.0 first read SIGNOFF PASS on, breaks tw
    * - P2
      - serious
      - The kit's technology LEF gives the router 18 nm from a tip narrower than 25 nm to other metal on M2 and M3 and no end-of-line rule on M1, where the manual asks 25 nm between an edge of at most 36 nm and a longer one (S.2) and 27 to 31 nm between two short edges (S.3 to S.5, section 3.12, table 3.12.1). Routed via pads and wire ends stood 18 to 24 nm from the sides of pins and wires.
-     - ``flow/tech_lef.py`` writes a run-time copy of the technology LEF with ``SPACING 0.025 ENDOFLINE 0.037 WITHIN 0.0 ENDTOEND 0.031`` on M1, M2 and M3, which the flow reads from synthesis on. ``flow/die_rules.py`` measures every such gap over the whole die.
-     - ``make die-rules`` on full-11 (``runs/full-11.rst``)
+     - ``flow/tech_lef.py`` writes a run-time copy of the technology LEF with ``SPACING 0.025 ENDOFLINE 0.037 WITHIN 0.0 ENDTOEND 0.031`` on M1, M2 and M3, which the flow reads from synthesis on. The router and both ECOs place V1 vias within the M1 pins of the cells (``flow/settings/route.mk``), since on full-11 every gap left on M1 lay at a V1 pad that jutted out of its pin. ``flow/die_rules.py`` measures every such gap over the whole die.
+     - ``make die-rules`` on full-11 and full-12 (``runs/full-11.rst``, ``runs/full-12.rst``)
 
-On full-11 (``runs/full-11.rst``) P1 is met: ``make die-rules`` finds no M4 to M7 shape of an even multiple of the minimum width, and the sign-off ``drc`` draw with ``--seed 2``, which holds the pin, passes. P2 is met on M2 and M3 and not on M1, where 9,156 gaps lie at the pads of V1 vias on standard cells' pins; they stay open.
+On full-11 (``runs/full-11.rst``) P1 is met: ``make die-rules`` finds no M4 to M7 shape of an even multiple of the minimum width, and the sign-off ``drc`` draw with ``--seed 2``, which holds the pin, passes. P2 was met there on M2 and M3 and not on M1, where 9,156 gaps lay at the pads of V1 vias on standard cells' pins. On full-12 (``runs/full-12.rst``), routed with vias inside the M1 pins, ``make die-rules`` judges no gap on M1 to M3 and no even width on M4 to M7: P1 and P2 are met. 134 gaps on M1 touch only the kit's cells' own metal and are counted, not judged.

@@ -567,6 +567,17 @@ Every figure comes from the run named in its row. Slack in ps at SS (setup) and 
      -
      - 18,778 (sign-off)
      - ``full-11.rst``
+   * - full-12
+     - full-11's placed and clock-tree database, routed with V1 vias inside M1 pins: flow of commit 7cc6888 through the route ECO, c118d72 for the finish stage
+     - GDS; sign-off passes at 1.1 and 1.0 GHz; ``make die-rules`` passes
+     - +19.8 after the route ECO's repair, +0.6 at sign-off
+     -
+     - +10.0 after the route ECO's repair, +3.7 at sign-off
+     - 0
+     - 0
+     -
+     - 18,829 (sign-off)
+     - ``full-12.rst``
    * - ir-3
      - release 1.1's rebuilt final database (``r12``) with the grid built again by release 1.2's and by the new ``flow/pdn.tcl``; its floorplan database gridded by both
      - sign-off ``ir`` only, worst offset and mirrored
