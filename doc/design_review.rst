@@ -485,4 +485,4 @@ eco-2's GDS, the database that release 2.0 first read SIGNOFF PASS on, breaks tw
      - ``flow/tech_lef.py`` writes a run-time copy of the technology LEF with ``SPACING 0.025 ENDOFLINE 0.037 WITHIN 0.0 ENDTOEND 0.031`` on M1, M2 and M3, which the flow reads from synthesis on. The router and both ECOs place V1 vias within the M1 pins of the cells (``flow/settings/route.mk``), since on full-11 every gap left on M1 lay at a V1 pad that jutted out of its pin. ``flow/die_rules.py`` measures every such gap over the whole die.
      - ``make die-rules`` on full-11 and full-12 (``runs/full-11.rst``, ``runs/full-12.rst``)
 
-On full-11 (``runs/full-11.rst``) P1 is met: ``make die-rules`` finds no M4 to M7 shape of an even multiple of the minimum width, and the sign-off ``drc`` draw with ``--seed 2``, which holds the pin, passes. P2 was met there on M2 and M3 and not on M1, where 9,156 gaps lay at the pads of V1 vias on standard cells' pins. On full-12 (``runs/full-12.rst``), routed with vias inside the M1 pins, ``make die-rules`` judges no gap on M1 to M3 and no even width on M4 to M7: P1 and P2 are met. 134 gaps on M1 touch only the kit's cells' own metal and are counted, not judged.
+On full-11 (``runs/full-11.rst``) P1 is met: ``make die-rules`` finds no M4 to M7 shape of an even multiple of the minimum width, and the sign-off ``drc`` draw with ``--seed 2``, which holds the pin, passes. P2 was met there on M2 and M3 and not on M1, where 9,156 gaps lay at the pads of V1 vias on standard cells' pins. On full-12 (``runs/full-12.rst``), routed with vias inside the M1 pins, ``make die-rules`` judges no gap on M1 to M3 and no even width on M4 to M7, and the sign-off ``drc`` draw with ``--seed 2`` passes: P1 and P2 are met. 134 gaps on M1 touch only the kit's cells' own metal and are counted, not judged.

@@ -99,6 +99,9 @@ Team scripts on full-12:
    scan_flush: all passed
    clock_report: all passed (SS, TT and FF)
    views_check: all passed
+   drop_share: pass 2.05%, at most 2.5%
+   cut_search: all passed
+   grid_vias: all passed
 
 The clock report:
 
@@ -133,9 +136,22 @@ The clock report:
    pass slvt share 8.5 %, limit 32
    pass trunk layers: 5 trunk nets, most below M6 3.0 of 110.9 um (clk_core_middle1)
 
-The mirrored drop, cut-search, grid-vias, the pictures and the sign-off ``drc`` draw with ``--seed 2`` had not ended when this record was written.
+A sign-off ``drc`` run with ``--only drc --seed 2`` draws another 93 of the 462 windows; one of them (window 72) holds the ``clk_core`` pin's M6 shapes, read from its GDS:
 
-The release run (``signoff/auckland_tic_1100.toml --release``, at 10 cores after the whole runs) had not ended when this record was written.
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2000 s
+           note: the deck ran on 93 of the die's 462 windows; --seed draws others
+           note: 171173 markers lie in 18 rules that stock blocks break too, and are not judged
+
+The release run (``signoff/auckland_tic_1100.toml --release``, at 10 cores after the whole runs):
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS auckland_tic_1100: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The whole runs went side by side, not through ``make signoff``, which runs them one after the other; the clean-checkout release run was not run.
 
 Against full-11 and full-8
 --------------------------

@@ -4,7 +4,7 @@ auckland-tic is the time-interleaved ADC correction block of a four-channel osci
 
 Release 2.0 is the 1.1 GHz speed grade: `clk_core` and `clk_adc` at 909 ps and 2.2 GS/s out, with release 1.2's function (the STATUS bit OUT_SATURATED, now in `rtl/`) and three repairs: a command's outcome against a core reset is now what the core did, a snapshot capture that meets a stop of the intake's stream is abandoned and reported, and a core reset while `run` is low no longer runs the stopped regions for one edge out of reset, which put out the stopped pair with `out_vld` high. full-10, eco-2 (full-10's routed database through the finish ECO), full-11 and full-12 carry all three; full-12 is the build that reads SIGNOFF PASS at both grades with no fault left in the project's measure of the kit's layout rules over the whole die. full-9 and full-9b carry the first two and the third fault, and every build before full-9, the releases 1.0 to 1.2 and full-8 included, carries all three faults. One database is to be signed off at 1.1 GHz (`signoff/auckland_tic_1100.toml`) and at 1.0 GHz (`signoff/auckland_tic.toml`).
 
-![full-11's final database: macros in blue along the north and south edges, each unit's cells in its colour, the regional gates and memory gates in red, and the clock trunk in yellow from the clk_core pin at the west edge](runs/block.png)
+![full-12's final database: macros in blue along the north and south edges, each unit's cells in its colour, the regional gates and memory gates in red, and the clock trunk in yellow from the clk_core pin at the west edge](runs/block.png)
 
 ## Targets and results
 
@@ -20,7 +20,7 @@ Release 2.0 at 1.1 GHz. full-12 (`runs/full-12.rst`) is full-11's placed and clo
 | Setup and hold slack, 1000 ps | 0 ps | +91.6 ps setup at SS, +3.7 ps hold | full-12, sign-off `slack` |
 | Slew, capacitance | Liberty limits | met | full-12, sign-off `electrical` |
 | Power, workload at 1.1 GHz | at most 126.5 mW | 116.2 mW | full-12, sign-off `power` |
-| Static drop, worst bump offset and mirrored | at most 2.5% per rail | 2.02% (VDD), 1.69% (VSS); mirrored not yet read on full-12 | full-12, sign-off `goals`, `make ir-mirrored` |
+| Static drop, worst bump offset and mirrored | at most 2.5% per rail | 2.02% (VDD), 1.69% (VSS); mirrored 2.05% | full-12, sign-off `goals`, `make ir-mirrored` |
 | `clk_core` insertion, SS | at most 350 ps | 303.3 ps | full-12, clock report |
 | `clk_core` skew, SS, TT and FF | at most 80 ps | 73.3, 66.2 and 66.8 ps | full-12, clock report |
 | Port registers from their clock's mean arrival | within 45.5 ps | -4.5 to +3.0 ps at SS | full-12, clock report |
@@ -30,10 +30,10 @@ Release 2.0 at 1.1 GHz. full-12 (`runs/full-12.rst`) is full-11's placed and clo
 
 ## Status
 
-Release 2.0 reads SIGNOFF PASS on full-12 at both grades, and the project's own measure of the kit's layout rules over the whole die (`make die-rules`) passes on it: the whole runs of `signoff/auckland_tic_1100.toml` and `signoff/auckland_tic.toml` with `--record` each read SIGNOFF PASS (29 passed; frozen, antenna, rebuilt, levels and record not applicable), side by side at 6 and 5 cores. At 1.0 GHz setup reads +91.6 ps, the drop 1.85% and 1.55%, and power 107.2 mW against the goal of 115 mW. `signoff/pending` is empty. The release run (`--release`) on full-12 had not ended when these figures were written. `runs/signoff.csv` holds full-12's figures of both whole runs. The team scripts on full-12: reset-x, memory-gates, status-read, scan-flush (15,293 scan flops in 16 chains), clock-report and views-check pass; ir-mirrored, cut-search, grid-vias and the sign-off `drc` draw with `--seed 2` had not ended. `make die-rules` passes (`runs/full-12.rst`). Release 1.2 stands signed off at its commit and is rebuilt with `make signoff-1.2`.
+Release 2.0 reads SIGNOFF PASS on full-12 at both grades, and the project's own measure of the kit's layout rules over the whole die (`make die-rules`) passes on it: the whole runs of `signoff/auckland_tic_1100.toml` and `signoff/auckland_tic.toml` with `--record` each read SIGNOFF PASS (29 passed; frozen, antenna, rebuilt, levels and record not applicable), side by side at 6 and 5 cores. At 1.0 GHz setup reads +91.6 ps, the drop 1.85% and 1.55%, and power 107.2 mW against the goal of 115 mW. `signoff/pending` is empty. The release run (`--release`) after them reads SIGNOFF PASS, 30 passed, `record` among them (18 of 18 figures within 2% of the csv). `runs/signoff.csv` holds full-12's figures of both whole runs. The team scripts on full-12: reset-x, memory-gates, status-read, scan-flush (15,293 scan flops in 16 chains), clock-report, views-check, ir-mirrored (2.05%), cut-search and grid-vias pass, and the sign-off `drc` draw with `--seed 2` passes. `make die-rules` passes (`runs/full-12.rst`). Release 1.2 stands signed off at its commit and is rebuilt with `make signoff-1.2`.
 
 eco-2, the database that release 2.0 first read SIGNOFF PASS on, breaks two families of the kit's rules that sign-off's `drc` does not report, since its deck reads sampled windows of the die and its M1 to M3 spacing rules do not report a tip facing a side (`doc/design_review.rst`, Layout faults of eco-2):
-- The `clk_core` pin on M6 was 0.4 × 0.064 µm, twice M6's minimum width, which M6.W.3 forbids. full-11 and full-12 draw it 0.032 µm tall; `make die-rules` finds no M4 to M7 shape of an even multiple of the minimum width over full-12's die, and the sign-off `drc` draw with `--seed 2`, whose windows cover the pin at (0, 52.560) µm, passed on full-11 and had not ended on full-12.
+- The `clk_core` pin on M6 was 0.4 × 0.064 µm, twice M6's minimum width, which M6.W.3 forbids. full-11 and full-12 draw it 0.032 µm tall; `make die-rules` finds no M4 to M7 shape of an even multiple of the minimum width over full-12's die, and the sign-off `drc` draw with `--seed 2`, whose windows cover the pin at (0, 52.560) µm, passes on full-12 (93 of 462 windows, 0 markers in rules that stock blocks do not break).
 - The kit's technology LEF lets the router leave 18 nm where the manual asks 25 to 31 nm at an edge of at most 36 nm. The run-time LEF carries the manual's end-of-line rule on M1 to M3, and the router and both ECOs place V1 vias within the cells' M1 pins. full-12 has no such gap on M1 to M3; full-11, routed with the run-time LEF alone, had none on M2 and M3 and 9,156 on M1, every one at a V1 pad that jutted out of a cell pin. eco-2 was not measured, since its build no longer exists on this machine.
 
 Against full-11, full-12 is better in hold (+3.7 against +1.6 ps), `clk_core` insertion and skew (303.3 against 306.2 ps at SS; 73.3, 66.2 and 66.8 against 77.6, 71.5 and 70.8 ps) and the M1 gaps, and worse in setup at 909 ps (+0.6 against +16.3 ps, from `u_correction.host_set[1]` to `u_correction.host_rdata[42]` at SS), within the limit. Three figures are worse than full-8's, all within their limits:
@@ -50,7 +50,7 @@ Closed for release 2.0:
 - Constraints by grade (`FAST_PERIOD_PS` of 909 or 1000) and a configuration for each grade, naming the same files.
 - The `clk_core` pin's width (M6.W.3), and no even-width shape on M4 to M7 over the whole die.
 - Gaps at short edges on M1, M2 and M3 over the whole die.
-- The grid script's faulty via: no cut outside its metals in full-11's GDS; not yet read on full-12.
+- The grid script's faulty via: no cut outside its metals in full-12's GDS.
 - The hand-off views of full-12 (`make views`, `make views-check`).
 
 Open:
